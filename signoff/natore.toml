@@ -1,0 +1,33 @@
+include = "signoff/natore.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/natore/1_synth.v"
+odb = "build/natore/final.odb"
+gds = "build/natore/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# scan chains are stitched after placement; only the five scan ports stand in the RTL
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement; the RTL ties scan_out low"
