@@ -132,9 +132,9 @@ Every signal passes through a kit pad (``sg13g2_IOPadIn`` for inputs,
      - shift clock
      - five scan chains; ``scan_out`` is 0 in operation
 
-The remaining 22 pads are supplies: five core VDD and five core VSS pads
-(one pair on each side and a second pair on the north) and twelve IO supply
-pads, with a thirteenth IO ground on the west.
+The remaining 23 pads are supplies: five core VDD and five core VSS pads
+(one pair on each side and a second pair on the north) and thirteen IO supply
+pads.
 
 Clocks and resets
 -----------------
@@ -389,8 +389,8 @@ and entries. Writing ``REF_TIME`` clears them for all bundles.
 SPI
 ---
 
-SPI mode 0 (clock idle low). The master drives ``spi_mosi`` and samples
-``spi_miso`` on rising edges of ``spi_sclk``. The chip samples ``spi_mosi``
+SPI mode 0 (clock idle low). The master changes ``spi_mosi`` on falling
+edges of ``spi_sclk`` and samples ``spi_miso`` on rising edges. The chip samples ``spi_mosi``
 on rising edges and changes ``spi_miso`` just after each rising edge, so the
 master samples each bit on the rising edge after the one that launched it.
 A transaction starts with ``spi_cs_n`` falling and ends with it rising;

@@ -147,6 +147,30 @@ drives the eight banks (playout read in phase 4 on bank ``s mod 8``, else
 one write engine write). The ingress writes the packetizer buffer of the
 current pair and the packetizer reads the other one.
 
+Buffer layout
+-------------
+
+Byte ``j`` of a word is bits ``8j + 7`` to ``8j``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Slot ``s`` of frame ``f``
+     - DS1 framing bit of tributary ``t``, frame ``f``
+   * - playout bank
+     - bank ``s mod 8``, word ``2 (s div 8) + (f div 8) mod 2``, byte
+       ``f mod 8``
+     - bank ``t mod 8``, word ``504 + (t div 8) div 2``, bit
+       ``16 ((t div 8) mod 2) + f mod 16``
+   * - packetizer buffer ``(f div 2) mod 2``
+     - word ``252 (f mod 2) + s div 8``, byte ``s mod 8``
+     - word ``504 + 2 (f mod 2) + t div 64``, bit ``t mod 64``
+
+A packet's two frames ``T`` and ``T + 1`` of one slot share a playout word,
+so the write engine writes both bytes, or both framing bits, in one masked
+write.
+
 BIST and the zero pass
 ----------------------
 

@@ -1,0 +1,3 @@
+NUM_THREADS ?= 4
+
+include flow/flow.mk

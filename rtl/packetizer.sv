@@ -1,0 +1,547 @@
+module packetizer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        datapath_reset,
+  input  logic        line_ds1,
+  input  logic [2:0]  phase,
+  input  logic        pair_start,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] play_frame,
+  // verilator lint_on UNUSEDSIGNAL
+
+  output logic        bst_pz_req,
+  output logic        bst_pz_we,
+  output logic [7:0]  bst_pz_addr,
+  output logic [63:0] bst_pz_wdata,
+  output logic [63:0] bst_pz_wmask,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [63:0] bst_rdata,
+  // verilator lint_on UNUSEDSIGNAL
+
+  output logic        tpl_pz_req,
+  output logic        tpl_pz_we,
+  output logic [8:0]  tpl_pz_addr,
+  output logic [63:0] tpl_pz_wdata,
+  output logic [63:0] tpl_pz_wmask,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [63:0] tpl_rdata,
+  // verilator lint_on UNUSEDSIGNAL
+
+  output logic        cnt_pz_inc,
+  output logic [7:0]  cnt_pz_word,
+  output logic [1:0]  cnt_pz_field,
+
+  output logic        pz_read,
+  output logic        pz_buffer,
+  output logic [8:0]  pz_addr,
+  input  logic [63:0] pz_rdata,
+
+  output logic        tx_write,
+  output logic [7:0]  tx_data,
+  output logic        tx_sop,
+  output logic        tx_eop,
+  output logic        tx_err,
+  input  logic [8:0]  tx_free,
+  input  logic        tx_hold
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    TX_READ,
+    TX_WAIT,
+    RX_READ,
+    RX_WAIT,
+    SETUP,
+    SPACE,
+    EMIT,
+    UPDATE
+  } state_t;
+
+  state_t      state;
+  logic [6:0]  bundle;
+  logic        stop;
+  logic        pair_accept;
+  logic        bundle_done;
+  logic        frame_open;
+  logic        frame_last;
+
+  logic [31:1] timestamp;
+  logic [15:0] sequence_number;
+  logic [6:0]  tributary;
+  logic [31:0] mask;
+  logic [63:0] header_word0;
+  logic [63:0] header_word1;
+  logic        vlan;
+  logic [6:0]  payload_type;
+  logic [19:0] ecid;
+  logic [31:0] ssrc;
+
+  logic [4:0]  count_low;
+  logic [4:0]  count_high;
+  logic        whole_ds1;
+  logic [6:0]  payload_bytes;
+  logic [6:0]  header_bytes;
+  logic [6:0]  frame_total;
+  logic        frame_short;
+  logic [6:0]  frame_length;
+  logic [5:0]  length_field;
+  logic [6:0]  end_index;
+  logic [6:0]  index;
+
+  logic        pair_clk;
+  logic        first_clk;
+  logic        second_clk;
+  logic        third_clk;
+  logic        gather_clk;
+
+  logic        gather_step;
+  logic [32:0] gather_bits;
+  logic        gather_half;
+  logic [5:0]  gather_left;
+  logic        gather_reload;
+  logic [32:0] below;
+  logic [32:0] pick;
+  logic        element_valid;
+  logic        element_half;
+  logic [5:0]  element_k;
+  logic [5:0]  pick_k;
+  logic [11:0] k_step;
+  logic [11:0] slot_position;
+  logic        read_fbit;
+  logic [5:0]  read_select;
+  logic        delay1_valid;
+  logic        delay1_fbit;
+  logic [5:0]  delay1_select;
+  logic        delay2_valid;
+  logic        delay2_fbit;
+  logic [5:0]  delay2_select;
+  logic        read_valid;
+
+  logic [7:0]  header_byte;
+  logic [7:0]  payload_byte;
+  logic [7:0]  emit_byte;
+  logic [127:0] template_bytes;
+
+  // bundle loop
+  assign pair_accept = pair_start && !datapath_reset && (state != EMIT);
+  assign frame_last = (index == end_index);
+
+  assign bundle_done = ((state == TX_WAIT) && (phase == 3'd2) && !bst_rdata[63])
+                    || ((state == SETUP) && (payload_bytes == 7'd0))
+                    || ((state == UPDATE) && (phase == 3'd0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      bundle <= 7'd0;
+      stop <= 1'b0;
+    end else if (datapath_reset) begin
+      state <= IDLE;
+      stop <= 1'b0;
+    end else if (pair_accept) begin
+      state <= TX_READ;
+      bundle <= 7'd0;
+      stop <= 1'b0;
+    end else begin
+      // a pair that starts while a frame is sent ends the old pair after that frame
+      if (pair_start) begin
+        stop <= 1'b1;
+      end
+      if (bundle_done) begin
+        if (stop || (bundle == 7'd127)) begin
+          state <= IDLE;
+        end else begin
+          state <= TX_READ;
+          bundle <= bundle + 7'd1;
+        end
+      end else begin
+        case (state)
+          TX_READ: begin
+            if (phase == 3'd0) begin
+              state <= TX_WAIT;
+            end
+          end
+          TX_WAIT: begin
+            if (phase == 3'd2) begin
+              state <= RX_READ;
+            end
+          end
+          RX_READ: begin
+            if (phase == 3'd0) begin
+              state <= RX_WAIT;
+            end
+          end
+          RX_WAIT: begin
+            if (phase == 3'd0) begin
+              state <= SETUP;
+            end
+          end
+          SETUP: begin
+            state <= SPACE;
+          end
+          SPACE: begin
+            if (!tx_hold && (tx_free >= {2'b00, frame_length})) begin
+              state <= EMIT;
+            end
+          end
+          EMIT: begin
+            if (frame_last) begin
+              state <= UPDATE;
+            end
+          end
+          default: begin
+            state <= state;
+          end
+        endcase
+      end
+    end
+  end
+
+  // timestamp of the finished pair, the frame before the one now starting
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_accept),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    timestamp <= play_frame[31:1] - 31'd1;
+  end
+
+  assign pz_buffer = timestamp[1];
+
+  // bundle state and template wheels
+  assign bst_pz_req = !datapath_reset && (phase == 3'd0) && ((state == TX_READ) || (state == RX_READ) || (state == UPDATE));
+  assign bst_pz_we = (state == UPDATE);
+  assign bst_pz_addr = {bundle, (state != RX_READ)};
+  assign bst_pz_wdata = {48'd0, sequence_number};
+  assign bst_pz_wmask = {48'd0, 16'hFFFF};
+
+  // template words 0, 1 and 2 in phases 0, 2 and 4
+  assign tpl_pz_req = !datapath_reset && (((state == RX_READ) && (phase == 3'd0)) || ((state == RX_WAIT) && ((phase == 3'd2) || (phase == 3'd4))));
+  assign tpl_pz_we = 1'b0;
+  assign tpl_pz_addr = {bundle, phase[2:1]};
+  assign tpl_pz_wdata = 64'd0;
+  assign tpl_pz_wmask = 64'd0;
+
+  assign cnt_pz_inc = !datapath_reset && (state == UPDATE) && (phase == 3'd0);
+  assign cnt_pz_word = {bundle, 1'b1};
+  assign cnt_pz_field = 2'd1;
+
+  // transmit word
+  always_ff @(posedge clk) begin
+    if ((state == TX_WAIT) && (phase == 3'd2)) begin
+      sequence_number <= bst_rdata[15:0];
+    end else if ((state == EMIT) && frame_last && !datapath_reset) begin
+      sequence_number <= sequence_number + 16'd1;
+    end
+  end
+
+  // receive word and template word 0
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      ((state == RX_WAIT) && (phase == 3'd2)),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    tributary <= bst_rdata[62:56];
+    if (line_ds1) begin
+      mask <= {8'd0, bst_rdata[23:0]};
+    end else begin
+      mask <= bst_rdata[31:0];
+    end
+    header_word0 <= tpl_rdata;
+  end
+
+  // template word 1
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      ((state == RX_WAIT) && (phase == 3'd4)),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    header_word1 <= tpl_rdata;
+  end
+
+  // template word 2
+  clock_gate u_third_gate (
+    .clk         (clk),
+    .enable      ((state == RX_WAIT) && (phase == 3'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (third_clk)
+  );
+
+  always_ff @(posedge third_clk) begin
+    vlan <= tpl_rdata[63];
+    payload_type <= tpl_rdata[62:56];
+    ecid <= tpl_rdata[51:32];
+    ssrc <= tpl_rdata[31:0];
+  end
+
+  // payload size, counted in two halves
+  function automatic logic [4:0] count_ones(input logic [15:0] bits);
+    logic [1:0] pairs [8];
+    logic [2:0] quads [4];
+    logic [3:0] octets [2];
+    for (int i = 0; i < 8; i++) begin
+      pairs[i] = {1'b0, bits[2 * i]} + {1'b0, bits[2 * i + 1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
+    end
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if ((state == RX_WAIT) && (phase == 3'd3)) begin
+      count_low <= count_ones(mask[15:0]);
+      count_high <= count_ones(mask[31:16]);
+      whole_ds1 <= line_ds1 && (&mask[23:0]);
+    end
+    if ((state == RX_WAIT) && (phase == 3'd4)) begin
+      payload_bytes <= {({1'b0, count_low} + {1'b0, count_high} + {5'd0, whole_ds1}), 1'b0};
+    end
+  end
+
+  // frame size and the index of its last byte
+  assign header_bytes = vlan ? 7'd38 : 7'd34;
+  assign frame_total = header_bytes + payload_bytes;
+  assign frame_short = (frame_total < 7'd60);
+
+  always_ff @(posedge clk) begin
+    if (state == SETUP) begin
+      if (frame_short) begin
+        frame_length <= 7'd60;
+        length_field <= payload_bytes[5:0] + 6'd16;
+        end_index <= vlan ? 7'd59 : 7'd63;
+      end else begin
+        frame_length <= frame_total;
+        length_field <= 6'd0;
+        end_index <= payload_bytes + 7'd37;
+      end
+    end
+  end
+
+  // byte index in the layout with a vlan tag, so the payload always starts at 38
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index <= 7'd0;
+    end else if (state != EMIT) begin
+      index <= 7'd0;
+    end else if ((index == 7'd11) && !vlan) begin
+      index <= 7'd16;
+    end else begin
+      index <= index + 7'd1;
+    end
+  end
+
+  // gather order: slots of frame T and its framing bit, then the same for T + 1
+  assign gather_step = (state == EMIT) && (index >= 7'd34) && (gather_left != 6'd0);
+  assign gather_reload = (gather_left == 6'd1) && !gather_half;
+
+  always_comb begin
+    below = {gather_bits[31:0], 1'b0};
+    below = below | {below[31:0], 1'b0};
+    below = below | {below[30:0], 2'b0};
+    below = below | {below[28:0], 4'b0};
+    below = below | {below[24:0], 8'b0};
+    below = below | {below[16:0], 16'b0};
+    below = below | {below[0], 32'b0};
+  end
+
+  assign pick = gather_bits & ~below;
+
+  always_comb begin
+    pick_k = 6'd0;
+    for (int i = 0; i < 33; i++) begin
+      if (pick[i]) begin
+        pick_k = pick_k | i[5:0];
+      end
+    end
+  end
+
+  clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      ((state == SETUP) || gather_step),
+    .test_enable (scan_en),
+    .gated_clk   (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    if ((state == SETUP) || gather_reload) begin
+      gather_bits <= {whole_ds1, mask};
+    end else begin
+      gather_bits <= gather_bits & below;
+    end
+  end
+
+  // elements left in this frame of the pair, n + 1 for a whole-line DS1 bundle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gather_half <= 1'b0;
+      gather_left <= 6'd0;
+    end else if (state == SETUP) begin
+      gather_half <= 1'b0;
+      gather_left <= payload_bytes[6:1];
+    end else if (gather_step) begin
+      if (gather_reload) begin
+        gather_half <= 1'b1;
+        gather_left <= payload_bytes[6:1];
+      end else begin
+        gather_left <= gather_left - 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      element_valid <= 1'b0;
+    end else begin
+      element_valid <= gather_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    element_half <= gather_half;
+    element_k <= pick_k;
+  end
+
+  // buffer word: slot s = 63k + t (E1) or 84k + t (DS1), plus 2016 for frame T + 1
+  always_comb begin
+    if (line_ds1) begin
+      k_step = {1'b0, element_k[4:0], 6'd0} + {3'd0, element_k[4:0], 4'd0} + {5'd0, element_k[4:0], 2'd0};
+    end else begin
+      k_step = {1'b0, element_k[4:0], 6'd0} - {7'd0, element_k[4:0]};
+    end
+  end
+
+  assign slot_position = k_step + (element_half ? 12'd2016 : 12'd0) + {5'd0, tributary};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= element_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_fbit <= element_k[5];
+    if (element_k[5]) begin
+      pz_addr <= {6'b111111, 1'b0, element_half, tributary[6]};
+      read_select <= tributary[5:0];
+    end else begin
+      pz_addr <= slot_position[11:3];
+      read_select <= {3'd0, slot_position[2:0]};
+    end
+  end
+
+  assign pz_read = read_valid && !datapath_reset;
+
+  // follow the read through the macro and its output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay1_valid <= 1'b0;
+      delay2_valid <= 1'b0;
+    end else begin
+      delay1_valid <= read_valid;
+      delay2_valid <= delay1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay1_fbit <= read_fbit;
+    delay1_select <= read_select;
+    delay2_fbit <= delay1_fbit;
+    delay2_select <= delay1_select;
+  end
+
+  always_comb begin
+    if (delay2_fbit) begin
+      payload_byte = {pz_rdata[delay2_select], 7'd0};
+    end else begin
+      payload_byte = pz_rdata[{delay2_select[2:0], 3'd0} +: 8];
+    end
+  end
+
+  // header bytes
+  assign template_bytes = {header_word0, header_word1};
+
+  always_comb begin
+    case (index[5:0])
+      6'd16: header_byte = 8'h88;
+      6'd17: header_byte = 8'hD8;
+      6'd18: header_byte = ecid[19:12];
+      6'd19: header_byte = ecid[11:4];
+      6'd20: header_byte = {ecid[3:0], 4'h1};
+      6'd21: header_byte = 8'h02;
+      6'd22: header_byte = 8'h00;
+      6'd23: header_byte = {2'b00, length_field};
+      6'd24: header_byte = sequence_number[15:8];
+      6'd25: header_byte = sequence_number[7:0];
+      6'd26: header_byte = 8'h80;
+      6'd27: header_byte = {1'b0, payload_type};
+      6'd28: header_byte = sequence_number[15:8];
+      6'd29: header_byte = sequence_number[7:0];
+      6'd30: header_byte = timestamp[31:24];
+      6'd31: header_byte = timestamp[23:16];
+      6'd32: header_byte = timestamp[15:8];
+      6'd33: header_byte = {timestamp[7:1], 1'b0};
+      6'd34: header_byte = ssrc[31:24];
+      6'd35: header_byte = ssrc[23:16];
+      6'd36: header_byte = ssrc[15:8];
+      6'd37: header_byte = ssrc[7:0];
+      default: header_byte = template_bytes[{~index[3:0], 3'd0} +: 8];
+    endcase
+  end
+
+  always_comb begin
+    if (index < 7'd38) begin
+      emit_byte = header_byte;
+    end else if (delay2_valid) begin
+      emit_byte = payload_byte;
+    end else begin
+      emit_byte = 8'h00;
+    end
+  end
+
+  // fifo write, and the close of an open frame on soft reset
+  assign frame_open = (state == EMIT) && (index != 7'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_write <= 1'b0;
+      tx_sop <= 1'b0;
+      tx_eop <= 1'b0;
+      tx_err <= 1'b0;
+    end else if (datapath_reset) begin
+      tx_write <= frame_open;
+      tx_sop <= 1'b0;
+      tx_eop <= frame_open;
+      tx_err <= frame_open;
+    end else begin
+      tx_write <= (state == EMIT);
+      tx_sop <= (state == EMIT) && (index == 7'd0);
+      tx_eop <= (state == EMIT) && frame_last;
+      tx_err <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (datapath_reset) begin
+      tx_data <= 8'h00;
+    end else begin
+      tx_data <= emit_byte;
+    end
+  end
+
+endmodule

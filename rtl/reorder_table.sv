@@ -1,0 +1,220 @@
+module reorder_table #(
+  parameter int REORDER_WINDOW = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        datapath_reset,
+
+  input  logic [6:0]  parser_bundle,
+  input  logic [15:0] check_sequence,
+  input  logic [2:0]  check_pair,
+  input  logic [2:0]  play_pair,
+  output logic        check_duplicate,
+  output logic        check_out_of_window,
+  input  logic        accept,
+  input  logic        set_valid,
+
+  input  logic [6:0]  query_bundle,
+  output logic [7:0]  query_valid,
+  input  logic        retire,
+  input  logic [6:0]  retire_bundle,
+  input  logic [2:0]  retire_pair,
+
+  input  logic        bundle_clear,
+  input  logic [6:0]  bundle_clear_index,
+  input  logic        clear_all,
+  input  logic        reference_clear
+);
+
+  localparam int BUNDLES = 128;
+
+  logic        entry_live     [BUNDLES][REORDER_WINDOW];
+  logic [15:0] entry_sequence [BUNDLES][REORDER_WINDOW];
+  logic [2:0]  entry_pair     [BUNDLES][REORDER_WINDOW];
+  logic [7:0]  pair_valid     [BUNDLES];
+
+  logic        clear_every;
+  logic [2:0]  choice;
+
+  logic        row_live     [REORDER_WINDOW];
+  logic [15:0] row_sequence [REORDER_WINDOW];
+  logic [2:0]  row_pair     [REORDER_WINDOW];
+  logic [7:0]  row_valid;
+
+  logic        duplicate;
+  logic        out_of_window;
+  logic        free_found;
+  logic [2:0]  free_index;
+  logic [2:0]  nearest_index;
+  logic [2:0]  nearest_distance;
+  logic [2:0]  distance_to_play;
+  logic [15:0] sequence_distance;
+
+  assign clear_every = clear_all | reference_clear | datapath_reset;
+
+  // bundle rows
+  for (genvar b = 0; b < BUNDLES; b++) begin : gen_bundle
+    logic       clear_here;
+    logic       accept_here;
+    logic       set_here;
+    logic       retire_here;
+    logic       valid_enable;
+    logic       valid_clk;
+    logic [7:0] valid_bits;
+    logic [7:0] valid_next;
+
+    assign clear_here  = clear_every | (bundle_clear & (bundle_clear_index == 7'(b)));
+    assign accept_here = accept & (parser_bundle == 7'(b));
+    assign set_here    = set_valid & (parser_bundle == 7'(b));
+    assign retire_here = retire & (retire_bundle == 7'(b));
+
+    // valid bits, one per buffered pair
+    always_comb begin
+      for (int j = 0; j < 8; j++) begin
+        valid_next[j] = valid_bits[j] | (set_here & (check_pair == 3'(j)));
+        if (retire_here & (retire_pair == 3'(j))) begin
+          valid_next[j] = 1'b0;
+        end
+        if (clear_here) begin
+          valid_next[j] = 1'b0;
+        end
+      end
+    end
+
+    assign valid_enable = clear_here | set_here | retire_here;
+
+    clock_gate u_valid_gate (
+      .clk         (clk),
+      .enable      (valid_enable),
+      .test_enable (scan_en),
+      .gated_clk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_bits <= '0;
+      end else begin
+        valid_bits <= valid_next;
+      end
+    end
+
+    assign pair_valid[b] = valid_bits;
+
+    // entries
+    for (genvar e = 0; e < REORDER_WINDOW; e++) begin : gen_entry
+      logic        write_here;
+      logic        retire_match;
+      logic        entry_enable;
+      logic        entry_clk;
+      logic        live;
+      logic [15:0] sequence_number;
+      logic [2:0]  pair;
+
+      assign write_here   = accept_here & (choice == 3'(e));
+      assign retire_match = retire_here & (pair == retire_pair);
+      assign entry_enable = write_here | retire_match | clear_here;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_enable),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      // a retired or cleared entry also loads the broadcast fields, which are unused while it is free
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          live <= 1'b0;
+        end else begin
+          live <= write_here & ~clear_here;
+        end
+      end
+
+      always_ff @(posedge entry_clk) begin
+        sequence_number <= check_sequence;
+        pair            <= check_pair;
+      end
+
+      assign entry_live[b][e]     = live;
+      assign entry_sequence[b][e] = sequence_number;
+      assign entry_pair[b][e]     = pair;
+    end
+  end
+
+  // row of the parser's bundle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < REORDER_WINDOW; e++) begin
+        row_live[e] <= 1'b0;
+      end
+      row_valid   <= '0;
+      query_valid <= '0;
+    end else begin
+      for (int e = 0; e < REORDER_WINDOW; e++) begin
+        row_live[e] <= entry_live[parser_bundle][e];
+      end
+      row_valid   <= pair_valid[parser_bundle];
+      query_valid <= pair_valid[query_bundle];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < REORDER_WINDOW; e++) begin
+      row_sequence[e] <= entry_sequence[parser_bundle][e];
+      row_pair[e]     <= entry_pair[parser_bundle][e];
+    end
+  end
+
+  // sequence rules
+  always_comb begin
+    duplicate     = row_valid[check_pair];
+    out_of_window = 1'b0;
+    for (int e = 0; e < REORDER_WINDOW; e++) begin
+      sequence_distance = row_sequence[e] - check_sequence;
+      if (row_live[e] & ((row_sequence[e] == check_sequence) | (row_pair[e] == check_pair))) begin
+        duplicate = 1'b1;
+      end
+      if (row_live[e] & ~sequence_distance[15] & (sequence_distance >= 16'(REORDER_WINDOW))) begin
+        out_of_window = 1'b1;
+      end
+    end
+  end
+
+  // entry for the next accept
+  always_comb begin
+    free_found = 1'b0;
+    free_index = '0;
+    for (int e = REORDER_WINDOW - 1; e >= 0; e--) begin
+      if (!row_live[e]) begin
+        free_found = 1'b1;
+        free_index = 3'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    nearest_index    = '0;
+    nearest_distance = row_pair[0] - play_pair;
+    for (int e = 1; e < REORDER_WINDOW; e++) begin
+      distance_to_play = row_pair[e] - play_pair;
+      if (distance_to_play < nearest_distance) begin
+        nearest_index    = 3'(e);
+        nearest_distance = distance_to_play;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_duplicate     <= 1'b0;
+      check_out_of_window <= 1'b0;
+      choice              <= '0;
+    end else begin
+      check_duplicate     <= duplicate;
+      check_out_of_window <= out_of_window;
+      choice              <= free_found ? free_index : nearest_index;
+    end
+  end
+
+endmodule
