@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan of Natore-CES was worked through with concrete cases before design
+work began, and each fault below was shown by a case in which it fails. Cases
+R1 to R11 come from the first pass, and R12 to R17 from a second pass over the
+corrected plan. The specification carries every fix. Bench runs are named with
+the scenario that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two columns of 784.48 um banks are 1,569 um wide, against a north-east
+       quarter of 1,250 to 1,345 um. Moving macros south puts six macros and
+       three 100 um channels into 1,230 of the 1,250 um south-east quarter and
+       leaves no telecom strip.
+     - serious
+     - Bank block across the centre line with bundle state and map below it.
+       South-east column of four macros with channels of at most 80 um and a
+       telecom strip of at least 100 um. North supply pads over the banks.
+       Regions derived from the real core size.
+     - * first floorplan and placement run in runs/
+       * CI floorplan check (keep-out, pin sides, macro orientation,
+         utilization)
+   * - R2
+     - A falling-edge launch of ``spi_miso`` leaves 25 - 20 - 1.5 = 3.5 ns,
+       and the pad, tree, register and output pad need 3.9 to 5.5 ns at the
+       slow corner.
+     - serious
+     - ``spi_miso`` launched on the rising edge after the master's sample, the
+       first bit from held data when ``spi_cs_n`` falls (28.5 ns available).
+     - * sign-off timing, ``spi_miso`` setup and hold in ``func`` and
+         ``bist`` at both corners
+       * spi run, reads at 20 MHz with the master sampling on rising edges
+   * - R3
+     - The last bit is sampled at t0 and the core sees the request toggle 17
+       to 34 ns later. A master that raises ``spi_cs_n`` at t0 + 25 ns resets
+       the shifter and the toggle, and the write is lost.
+     - serious
+     - Holding register and toggle loaded on the last rising edge and reset
+       by ``rst_n`` alone. ``rst_n`` released only while ``spi_cs_n`` is high.
+     - * spi run, writes and reads with ``spi_cs_n`` raised right after the
+         last edge, each checked by read-back
+       * resets run, ``rst_n`` across an SPI transfer
+   * - R4
+     - ``pkt_rst_n`` clears the Gray write pointer from 01011 to 00000. The
+       core captures 01010 while its read pointer is 13 and reads 31 stale
+       entries with stored end-of-packet flags. A soft reset does the same to
+       the transmit FIFO.
+     - serious
+     - Each FIFO reset as a whole from either domain. The soft reset keeps the
+       pointers and closes an open packet with end and error. The transmit
+       FIFO takes whole packets only.
+     - resets run, ``pkt_rst_n``, soft reset and ``rst_n`` alone and together
+       in mid-packet at every cycle offset of a crossing, with no stale byte
+       and no frame left open except the transmit frame that ``pkt_rst_n``
+       itself cuts
+   * - R5
+     - No macro is cleared by ``rst_n``. About half of 128 random transmit
+       words read as enabled, random frames leave every 250 us, and the
+       four-state run sees X on ``pkt_tx_*``.
+     - serious
+     - Zero pass over all fourteen macros after ``rst_n``, with the datapath
+       in reset and SPI returning zeros until it ends.
+     - * four-state Icarus run (no control output unknown after reset)
+       * netlist bench runs from random start states
+       * resets run, no transmit frame and idle ``tb_out`` before configuration
+   * - R6
+     - The macro allows no access in the cycle before or after ``A_BIST_EN``
+       changes, and the playout reads every six cycles. A start over SPI hits
+       a live access in three of six phases, and functional reads return March
+       data to ``tb_out`` and transmit.
+     - serious
+     - BIST start puts the datapath in soft reset and drives functional
+       ``A_MEN`` low, and ``A_BIST_EN`` rises two cycles later. Exit mirrors
+       it around the zero pass. Both clock pins of every macro on one ungated
+       branch.
+     - * bist_traffic run, BIST started during traffic at each phase of the
+         wheel, ``tb_out`` idle and transmit idle during BIST, clean traffic
+         after reconfiguration
+       * bist run
+       * BIST simulation on the final netlist
+   * - R7
+     - A delay rewritten from 10 to 4 frames skips three pairs. Their entries
+       never retire, and a later lost packet plays 16-frame-old data as valid.
+       The same happens at the 32-bit wrap with an index modulo 6.
+     - moderate
+     - One valid bit per buffered pair (eight, indexed by pair modulo 8). A
+       write of the receive word clears the bundle's bits, and a load of the
+       reference time clears all of them.
+     - reorder run, delay rewrite and reference-time load in mid-traffic with
+       the gap playing all ones, reference time started near its wrap
+   * - R8
+     - The parser marks the entry at byte 34, and the write engine writes
+       timeslot k at byte 66 + k. A timeslot played in between sends 2 ms old
+       data as good, and a packet that ends in error plays as valid.
+     - serious
+     - Valid bit set when the last bank write of a packet that ended without
+       error is granted. A packet for the pair being played is late.
+     - * reorder run, packets arriving during the first frame of their own pair
+         and packets ending in error
+       * the write-engine model in the Protocol models chapter, whose
+         counterexamples become bench scenarios
+   * - R9
+     - 63 whole-line E1 bundles, all missing, end their pairs in 63
+       consecutive byte times. A read and a write for each make 126 counter
+       accesses, where the playout owned 63.
+     - moderate
+     - Playout owns a read phase and a write phase of the counters wheel, the
+       parser a second pair, and the packetizer and SPI share the third.
+     - missing run, 63 whole-line E1 bundles and then 84 whole-line DS1
+       bundles with the far end silent, every counter matching the model
+   * - R10
+     - A whole-line DS1 bundle of 24 timeslots carries 192 bits per frame. The
+       framing bit is never sent, and the far end loses frame alignment.
+     - serious
+     - The framing bit and seven zero bits travel as a 25th payload byte per
+       frame. Framing bits stored in words 504 to 511 of the banks and the
+       packetizer buffers.
+     - ds1 run, whole-line DS1 bundles with a changing framing pattern checked
+       end to end
+   * - R11
+     - With a window of 6, a delay of 13 frames puts every in-order packet
+       beyond the window, and the bundle plays all ones.
+     - moderate
+     - Valid bits cover all eight buffered pairs. ``REORDER_WINDOW`` limits
+       only how far out of order a packet may arrive.
+     - reorder run, a delay of 15 frames playing in-order packets, and
+       reordering beyond the window counted and dropped
+   * - R12
+     - ``pkt_rst_n`` falls just before a ``core_clk`` edge and clears the
+       core-side FIFO flops asynchronously. Some read-pointer and flag flops
+       miss recovery and keep their value while others clear, and the parser
+       reads stale entries in mid-frame.
+     - serious
+     - The core side of both FIFOs takes the reset through a synchronizer in
+       assertion and in release, and sees the other side's cleared pointer
+       only after its own reset.
+     - * resets run, ``pkt_rst_n`` alone in mid-traffic at every core-cycle
+         offset
+       * sign-off clock-domain crossing check
+   * - R13
+     - The far end restarts at sequence 1,000 after 5,000. With no rule to
+       resynchronize, every new packet is behind the window and dropped until
+       the far end passes 5,000 again, 4,000 packets or 1 s, and up to 32,768
+       packets (8.2 s) in the worst case.
+     - serious
+     - An entry ends when the playout leaves its pair, and with no live entry
+       any sequence number starts a new window. A restart then costs at most
+       the 2 ms that the banks hold.
+     - reorder run, far-end restart with a backward sequence jump
+   * - R14
+     - Pair p + 8 uses the bank words of pair p. A packet accepted eight pairs
+       ahead overwrites the pair being played, and the playout sends the newer
+       data in its place.
+     - serious
+     - Packets accepted for pairs p + 1 to p + 7 only. Eight or more ahead is
+       counted as out of window.
+     - reorder run, packets seven and eight pairs ahead of the playout pair
+   * - R15
+     - During a soft reset ``pkt_rx`` keeps writing the receive FIFO while
+       the parser is held. The FIFO fills in 0.32 us, and after the release
+       the parser starts inside a frame.
+     - serious
+     - The datapath reset is synchronized into ``pkt_rx_clk``. ``pkt_rx``
+       drops bytes until the first start of packet after the release, and the
+       parser drains the FIFO during the reset.
+     - resets run, soft reset in mid-packet and a frame starting in the first
+       cycle after the release
+   * - R16
+     - ``pkt_tx`` starts a frame when its first bytes arrive. A soft reset or
+       a wait for a template word stops the packetizer in mid-frame, the FIFO
+       runs dry, and ``pkt_tx_val`` falls inside the frame, which the transmit
+       bus does not allow. Checking free space alone does not prevent it.
+     - serious
+     - The transmit FIFO publishes its write pointer once per packet, at end
+       of packet, so ``pkt_tx`` starts a frame only when all of it is stored.
+     - * workload run, 128 bundles with every transmit frame checked for gaps
+       * resets run, soft reset in mid-frame closing the frame with end and
+         error
+   * - R17
+     - The plan listed 13 receive signals, so either ``pkt_rx_clk`` or
+       ``pkt_rx_val`` had no pad. With 14 on the north and 22 on the west
+       (six scan chains) the ring needs 95 pads against 94.
+     - serious
+     - Five scan chains (20 west signals), ``pkt_rx_clk`` and ``pkt_rx_val``
+       on the north, and a second IO ground on the west, so 71 signal and 23
+       supply pads.
+     - * CI floorplan check (pin sides)
+       * scan shift simulation through all five chains
+       * sign-off LVS
