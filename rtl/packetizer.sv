@@ -345,6 +345,7 @@ module packetizer (
   end
 
   // gather order: slots of frame T and its framing bit, then the same for T + 1
+  // it runs four cycles ahead of the byte it fills: element, address, macro, read register
   assign gather_step = (state == EMIT) && (index >= 7'd34) && (gather_left != 6'd0);
   assign gather_reload = (gather_left == 6'd1) && !gather_half;
 

@@ -181,7 +181,7 @@ module tdm_timing (
     end
   end
 
-  // tb_out takes byte time 0 at the edge that starts phase 1 with play_bt at 1
+  // ref_time follows tb_out, which takes byte time 0 at the start of phase 1 while play_bt is 1
   assign ref_time_load = (phase == 3'd0) && (play_bt == 12'd1);
 
   clock_gate u_ref_time_gate (

@@ -20,26 +20,26 @@ module tx_fifo (
   input  logic       pop
 );
 
-  logic [8:0] write_pointer;
-  logic       discard;
-  logic       accept;
-  logic [7:0] packets_written;
-  logic [7:0] packets_written_next;
-  logic [7:0] packets_gray;
-  logic [7:0] packets_gray_sync;
-  logic [8:0] read_pointer;
-  logic [8:0] read_next;
-  logic [8:0] read_gray;
-  logic [8:0] read_gray_sync;
-  logic [8:0] read_gray_seen;
-  logic [8:0] read_binary;
-  logic [8:0] space;
-  logic [7:0] packets_popped;
-  logic [7:0] packets_fetched;
-  logic       fetch;
+  logic [8:0]  write_pointer;
+  logic        discard;
+  logic        accept;
+  logic [7:0]  packets_written;
+  logic [7:0]  packets_written_next;
+  logic [7:0]  packets_gray;
+  logic [7:0]  packets_gray_sync;
+  logic [8:0]  read_pointer;
+  logic [8:0]  read_next;
+  logic [8:0]  read_gray;
+  logic [8:0]  read_gray_sync;
+  logic [8:0]  read_gray_seen;
+  logic [8:0]  read_binary;
+  logic [8:0]  space;
+  logic [7:0]  packets_popped;
+  logic [7:0]  packets_fetched;
+  logic        fetch;
   logic [15:0] read_row;
   logic [15:0] read_column;
-  logic [9:0] stored;
+  logic [9:0]  stored;
 
   // core side
   assign tx_hold = fifo_reset_core;
