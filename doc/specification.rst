@@ -312,8 +312,10 @@ buffer by the bundle's timeslot mask. It starts a frame only when the transmit
 FIFO has room for all of it.
 
 ``tx_fifo`` is an asynchronous FIFO of 256 entries from core to packet clock.
-It publishes its write pointer to the packet side once per packet, at end of
-packet, so ``pkt_tx`` starts a frame only when all of it is stored. ``pkt_tx``
+It passes a Gray count of finished packets to the packet side, so
+``pkt_tx`` starts a frame only when all of it is stored. A pointer that jumps
+by a whole packet would change many Gray bits at once, which a two-stage
+synchronizer cannot carry. ``pkt_tx``
 then sends one byte per cycle without a gap, with parity, and forwards the
 clock.
 
@@ -788,10 +790,11 @@ is inserted before detailed routing. Spare groups (``sg13g2_inv_1``,
 ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``, a scan flop, inputs
 tied) are placed after global placement on a grid of 150 um pitch, which puts
 every point within 150 um of a grid point in Manhattan distance (75 + 75 um).
-A grid point on a macro moves to the nearest free site. The grid gives
-0.75 ``S``\ :sup:`2` / 0.0225 mm\ :sup:`2`, 208 to 242 groups of five
-instances, more than the 2% of 30,000 instances (120 groups). The grid
-therefore sets the number of groups, and runs/ records it.
+A grid point on a macro moves to the nearest free site. At 150 um the grid
+gives 0.75 ``S``\ :sup:`2` / 0.0225 mm\ :sup:`2`, about 270 groups of five
+instances on the core of 2.85 mm that run 1 gives, against 2% of about 65,000
+instances after scan and the clock tree (260 groups). The pitch is therefore
+set from the final instance count, and runs/ records both figures.
 
 Sizing
 ------
@@ -800,9 +803,13 @@ The reorder table is the one large flip-flop array. Each of its 128 x
 ``REORDER_WINDOW`` entries holds a 16-bit sequence number, a 3-bit pair tag and
 a live bit, 20 flip-flops, beside 1,024 valid bits that do not depend on the
 window. A step of ``REORDER_WINDOW`` therefore adds 2,560 flip-flops and their
-selection logic, and at 6 the entries take 15,360. ``REORDER_WINDOW`` is 6 as
-planned and accepted from 4 to 8. The banks stay eight whatever its value, and
-the line rate does not depend on it. The first synthesis counts the cells at 6,
-runs/ records the count, and ``REORDER_WINDOW`` is then set within 4 to 8 to
-come nearest 30,000 cells. If no value reaches it, the planned size is
-corrected here.
+selection logic, and at 6 the entries take 15,360. ``REORDER_WINDOW`` was
+planned at 6 and is accepted from 4 to 8. The banks stay eight whatever its
+value, and the line rate does not depend on it.
+
+The first synthesis counted the cells at every legal window (runs/, run 1).
+Each entry of the window adds about 6,000 cells, and the rest of the chip is
+about 30,000 cells, so no legal value reaches the planned 30,000.
+``REORDER_WINDOW`` is therefore 4, the value nearest it, and the planned size
+is corrected to 55,000 cells (54,522 at the first synthesis, 1.245 mm\ :sup:`2`
+of standard cells).

@@ -1,5 +1,5 @@
 module natore_core #(
-  parameter int REORDER_WINDOW = 6
+  parameter int REORDER_WINDOW = 4
 ) (
   input  logic       core_clk,
   input  logic       rst_n,
