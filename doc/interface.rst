@@ -358,7 +358,7 @@ A received frame is dropped and counted, in this order of checks, when:
      - bundle ``errored``
    * - pair not ahead of the playout pair (late)
      - bundle ``late``
-   * - pair eight or more ahead of the playout pair
+   * - pair eight or more ahead of the playout pair (see below)
      - bundle ``out_of_window``
    * - sequence number equal to a live entry's, or a live entry holds the
        same pair, or the pair's valid bit is set (duplicate)
@@ -367,24 +367,38 @@ A received frame is dropped and counted, in this order of checks, when:
      - bundle ``out_of_window``
 
 Here the playout pair of a bundle is ``p = (R - delay) div 2``, taken when
-the check is made, and the packet's pair is ``P = timestamp div 2``. A packet
-is ahead when ``(P - p) mod 2^31`` lies in 1 to 7. An entry of the bundle's
-reorder table is live from the packet's acceptance until playout leaves its
-pair. With no live entry, any sequence number is accepted and starts a new
-window. Sequence distances are taken modulo 2^16 as signed numbers.
+the check is made, and the packet's pair is ``P = timestamp div 2``. Let
+``d`` be ``(P - p) mod 2^31`` read as a signed number. The packet is late
+when ``d`` is 0 or less, ahead when ``d`` lies in 1 to 7, and out of window
+when ``d`` is 8 or more. An entry of the bundle's reorder table is live from
+the packet's acceptance until playout leaves its pair. With no live entry,
+any sequence number is accepted and starts a new window. Sequence distances
+are taken modulo 2^16 as signed numbers. When all ``REORDER_WINDOW`` entries
+are live, an accepted packet takes the entry whose pair is nearest the
+playout pair, and that entry ends, so in-order packets are accepted at every
+delay up to 15 frames.
 
-An accepted packet is counted in ``received`` when it ends without error and
-its pair is still ahead of the playout pair at ``eop``. Only then is the
-pair's valid bit set, so a packet that ends in error, has a wrong length or
-becomes late while it arrives never plays. Its entry stays live, so a resent
-copy counts as a duplicate.
+A packet's acceptance is decided once, at its timestamp byte. An accepted
+packet is counted in ``received`` when it ends without error, has the right
+length and its pair is still ahead of the playout pair at ``eop``. Only then
+is the pair's valid bit set, so a packet that ends in error, has a wrong
+length or becomes late while it arrives never plays. Its entry stays live,
+so a resent copy counts as a duplicate.
 
 When playout leaves a pair (after the bundle's last timeslot of the pair's
 second frame), it counts the bundle's ``missing`` counter if the pair's valid
-bit is clear, clears the bit and ends the entry of that pair.
+bit is clear, clears the bit and ends the entry of that pair. Playout visits
+a bundle only through its map entries, so the map must list exactly the
+bundle's timeslots while the bundle is enabled. After changing the map
+entries of an enabled bundle, software writes the bundle's receive word
+again.
 
-Writing a bundle's receive word over SPI clears that bundle's valid bits
-and entries. Writing ``REF_TIME`` clears them for all bundles.
+Writing a bundle's receive word over SPI clears that bundle's valid bits and
+entries. A packet of that bundle whose receive word was read before the
+write is dropped without a count if it has not been accepted yet, and never
+sets its valid bit otherwise. Writing ``REF_TIME`` does the same for every
+bundle, in the cycle that the new reference time takes effect (the next
+frame start).
 
 SPI
 ---
