@@ -313,10 +313,15 @@ the plan leaves open, as the models require.
    later copy of the packet whose entry was given up is counted ``duplicate``
    if its pair is valid. Otherwise only the sequence checks judge it, and in
    in-order traffic they count it ``out_of_window``.
-#. A bundle leaves pair ``p`` when its playout pair ``(R - delay) div 2``
+#. The models leave pair ``p`` when the playout pair ``(R - delay) div 2``
    advances past ``p``, at the frame start, whether or not playout reads any
-   of its timeslots. The valid bit of ``p`` is cleared and its entry ended
-   then. The ``missing`` count stays with the bundle's last timeslot.
+   of the bundle's timeslots. The design does not: it leaves a pair at the
+   bundle's last timeslot, which needs no per-bundle delay at the frame
+   start, and the interface manual instead requires software to write a
+   bundle's receive word again after changing the map entries of an enabled
+   bundle (which clears its valid bits and entries). With that order the
+   failing case above cannot arise, but the models were not rerun with the
+   software rule in place of rule 2, so this rests on reasoning alone.
 #. ``clear_all`` takes effect in the cycle in which a written ``REF_TIME``
    becomes ``R``, not when ``REF_TIME`` is written.
 #. A packet is in flight from the cycle in which its bundle's receive word is

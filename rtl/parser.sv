@@ -1,6 +1,7 @@
 module parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        datapath_reset,
   input  logic        line_ds1,
 
@@ -85,11 +86,12 @@ module parser (
   logic        word_reading;
   logic        word_captured;
   logic        word_ready;
-  logic        rx_enable;
-  logic [6:0]  rx_tributary;
-  logic [3:0]  rx_delay;
-  logic [19:0] rx_ecid;
-  logic [31:0] rx_mask;
+  logic        word_clk;
+  logic        bundle_enable;
+  logic [6:0]  bundle_tributary;
+  logic [3:0]  bundle_delay;
+  logic [19:0] bundle_ecid;
+  logic [31:0] bundle_mask;
   logic [31:0] mask_effective;
   logic        whole_line;
   logic [5:0]  mask_count;
@@ -253,6 +255,7 @@ module parser (
       abort_seen      <= rx_eop & rx_abort;
       payload_count   <= '0;
     end else begin
+      // after a VLAN type the position steps back to 10, so the tag is skipped and every later field keeps its offset
       if (header_take) begin
         position <= vlan_now ? 6'd10 : position + 6'd1;
         if (vlan_now) begin
@@ -284,7 +287,7 @@ module parser (
     end
   end
 
-  // header fields; with a VLAN tag the position steps back by four after the first type field
+  // header fields
   always_ff @(posedge clk) begin
     if (header_take) begin
       case (position)
@@ -305,7 +308,7 @@ module parser (
     end
   end
 
-  // receive word of the bundle, read in phase 4 and held in phase 0
+  // receive word, read in phase 4 and held in phase 0
   assign bst_pa_req   = word_wanted & (phase == 3'd4) & ~datapath_reset;
   assign bst_pa_we    = 1'b0;
   assign bst_pa_addr  = {ecid[6:0], 1'b0};
@@ -339,19 +342,24 @@ module parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_reading & (phase == 3'd0)) begin
-      rx_enable    <= bst_rdata[63];
-      rx_tributary <= bst_rdata[62:56];
-      rx_delay     <= bst_rdata[55:52];
-      rx_ecid      <= bst_rdata[51:32];
-      rx_mask      <= bst_rdata[31:0];
-    end
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_reading & (phase == 3'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    bundle_enable    <= bst_rdata[63];
+    bundle_tributary <= bst_rdata[62:56];
+    bundle_delay     <= bst_rdata[55:52];
+    bundle_ecid      <= bst_rdata[51:32];
+    bundle_mask      <= bst_rdata[31:0];
   end
 
   // DS1 has timeslots 0 to 23 only
-  assign mask_effective = {rx_mask[31:24] & {8{~line_ds1}}, rx_mask[23:0]};
-  assign whole_line     = line_ds1 & (&rx_mask[23:0]);
+  assign mask_effective = {bundle_mask[31:24] & {8{~line_ds1}}, bundle_mask[23:0]};
+  assign whole_line     = line_ds1 & (&bundle_mask[23:0]);
 
   always_comb begin
     mask_count = '0;
@@ -361,7 +369,7 @@ module parser (
   end
 
   always_ff @(posedge clk) begin
-    ecid_match  <= rx_enable & (rx_ecid == ecid);
+    ecid_match  <= bundle_enable & (bundle_ecid == ecid);
     frame_bytes <= mask_count + 6'(whole_line);
   end
 
@@ -369,7 +377,7 @@ module parser (
 
   // pair distance to the playout point, refreshed every cycle
   always_ff @(posedge clk) begin
-    play_pair     <= 31'((ref_time - 32'(rx_delay)) >> 1);
+    play_pair     <= 31'((ref_time - 32'(bundle_delay)) >> 1);
     pair_distance <= timestamp_pair - play_pair;
     pair_late     <= (pair_distance == '0) | pair_distance[30];
     pair_far      <= ~pair_distance[30] & (pair_distance[29:3] != '0);
@@ -551,7 +559,7 @@ module parser (
   assign table_sequence    = sequence_number;
   assign table_pair        = timestamp_pair[2:0];
   assign table_play_pair   = play_pair[2:0];
-  assign write_tributary   = rx_tributary;
+  assign write_tributary   = bundle_tributary;
   assign write_mask        = mask_effective;
   assign write_frame_bytes = frame_bytes;
   assign write_pair        = timestamp_pair[2:0];

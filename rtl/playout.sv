@@ -84,20 +84,20 @@ module playout (
   assign active      = (play_is_slot | (play_is_fbit & line_ds1)) & ~datapath_reset;
   assign lookup_slot = play_is_fbit ? {4'b0000, play_trib} : play_slot;
 
-  // timeslot of the slot: s div 63 from s = 64a + b = 63a + (a + b), s div 84 by reciprocal
+  // timeslot number, with s div 63 taken as a + (a + b >= 63) for s = 64a + b and s div 84 as a reciprocal product
   assign e1_sum       = 7'(play_slot[10:6]) + 7'(play_slot[5:0]);
   assign e1_timeslot  = play_slot[10:6] + 5'(e1_sum >= 7'd63);
   assign ds1_timeslot = 5'((19'(play_slot[10:2]) * 19'd781) >> 14);
   assign timeslot     = line_ds1 ? ds1_timeslot : e1_timeslot;
 
-  // phase 0: map read
+  // map read in phase 0
   assign map_pl_req   = active & (phase == 3'd0);
   assign map_pl_we    = 1'b0;
   assign map_pl_addr  = lookup_slot[10:3];
   assign map_pl_wdata = '0;
   assign map_pl_wmask = '0;
 
-  // phase 2: bundle state read
+  // bundle state read in phase 2
   assign map_entry    = map_rdata[{lookup_slot[2:0], 3'b000} +: 8];
   assign bst_pl_req   = active & map_entry[7] & (phase == 3'd2);
   assign bst_pl_we    = 1'b0;
@@ -105,7 +105,7 @@ module playout (
   assign bst_pl_wdata = '0;
   assign bst_pl_wmask = '0;
 
-  // phase 4: bank read
+  // bank read in phase 4
   assign frame_low  = play_frame[3:0] - bst_rdata[55:52];
   assign mask       = line_ds1 ? {8'h00, bst_rdata[23:0]} : bst_rdata[31:0];
   assign whole_line = line_ds1 & (&bst_rdata[23:0]);
@@ -186,7 +186,7 @@ module playout (
     end
   end
 
-  // phase 0 of the next byte time: byte select, loaded at the start of phase 1
+  // byte select in phase 0 of the next byte time
   always_comb begin
     out_byte = 8'hFF;
     if (plays_q & valid_q) begin

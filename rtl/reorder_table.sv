@@ -49,6 +49,7 @@ module reorder_table #(
   logic [2:0]  nearest_index;
   logic [2:0]  nearest_distance;
   logic [2:0]  distance_to_play;
+  logic [7:0]  distance_present;
   logic [15:0] sequence_distance;
 
   assign clear_every = clear_all | reference_clear | datapath_reset;
@@ -193,14 +194,23 @@ module reorder_table #(
     end
   end
 
+  // live entries hold distinct pairs, so the smallest distance is found without a compare chain
   always_comb begin
-    nearest_index    = '0;
-    nearest_distance = row_pair[0] - play_pair;
-    for (int e = 1; e < REORDER_WINDOW; e++) begin
-      distance_to_play = row_pair[e] - play_pair;
-      if (distance_to_play < nearest_distance) begin
-        nearest_index    = 3'(e);
-        nearest_distance = distance_to_play;
+    distance_present = '0;
+    for (int e = 0; e < REORDER_WINDOW; e++) begin
+      distance_to_play                   = row_pair[e] - play_pair;
+      distance_present[distance_to_play] = 1'b1;
+    end
+    nearest_distance = '0;
+    for (int d = 7; d >= 0; d--) begin
+      if (distance_present[d]) begin
+        nearest_distance = 3'(d);
+      end
+    end
+    nearest_index = '0;
+    for (int e = REORDER_WINDOW - 1; e >= 0; e--) begin
+      if (row_pair[e] - play_pair == nearest_distance) begin
+        nearest_index = 3'(e);
       end
     end
   end
