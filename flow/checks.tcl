@@ -1,0 +1,98 @@
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set log [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^\[WARNING STA-.*$} $log]
+  if {[llength $warnings]} {
+    utl::error FLW 1 "$sdc: [llength $warnings] constraints name nothing or were not applied"
+  }
+}
+
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -loops -generated_clocks
+  set log [utl::teeStringEnd]
+
+  # a forwarded clock ends at its own output port
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_property $source is_port]} {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+  }
+
+  set misses {}
+  set listing 0
+  foreach line [split $log \n] {
+    if {[regexp {^Warning: There (are|is) \d+ (\S.*)\.$} $line -> verb what]} {
+      set listing [expr {$what in {"unconstrained endpoints" "unconstrained endpoint"}}]
+      if {!$listing} {
+        lappend misses $line
+      }
+      continue
+    }
+    if {$listing && [regexp {^\s+(\S+)$} $line -> endpoint] && $endpoint ni $clock_ports} {
+      lappend misses "unconstrained endpoint $endpoint"
+    }
+  }
+  if {[llength $misses]} {
+    utl::error FLW 2 "check_setup: [join $misses {; }]"
+  }
+}
+
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 3 "[llength $open] supply pins are not connected, first [lindex $open 0]"
+  }
+}
+
+# the keep-out is the one placement blockage of the floorplan
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set blockages [$block getBlockages]
+  if {[llength $blockages] != 1} {
+    utl::error FLW 6 "expected the keep-out as the only placement blockage, found [llength $blockages]"
+  }
+  set keepout [[lindex $blockages 0] getBBox]
+
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {![$macro isPlaced]} {
+      lappend faults "[$macro getName] is not placed"
+      continue
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax]
+        || [$box yMax] > [$core yMax]} {
+      lappend faults "[$macro getName] leaves the core"
+    }
+    foreach other [concat $macros [list $keepout]] {
+      set other_box [expr {$other eq $keepout ? $keepout : [$other getBBox]}]
+      if {$other ne $macro
+          && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "[$macro getName] overlaps [expr {$other eq $keepout ? {the keep-out} : [$other getName]}]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    utl::error FLW 4 "illegal macro placement: [join $faults {; }]"
+  }
+}

@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+set build $::env(BUILD_DIR)
+
+read_db $build/3_pdn.odb
+foreach lib [concat $cell_lib(slow) $pad_lib(slow) $sram_libs(slow)] {
+  read_liberty $lib
+}
+read_constraints $::env(SDC_FILE)
+check_constraints
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
+set_dont_use $synth(dont_use)
+
+# global placement, without the timing drive if that stops
+set placement_options [list -routability_driven -density $place(density) -pad_left 1 -pad_right 1]
+if {[catch {global_placement -timing_driven {*}$placement_options} message]} {
+  utl::warn FLW 40 "timing-driven global placement stopped ($message), placing without it"
+  global_placement {*}$placement_options
+}
+
+# electrical repair and legal placement; synthesis leaves one tie cell for the whole design
+repair_tie_fanout [lindex $synth(tie_high) 0]/[lindex $synth(tie_high) 1]
+repair_tie_fanout [lindex $synth(tie_low) 0]/[lindex $synth(tie_low) 1]
+
+# the repair leaves nets under case analysis alone, so scan_en and test_mode are freed for it
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+check_macros
+
+# placed timing at the slow corner, with ideal clocks. tb_clk and pkt_tx_clk get no latency from an ideal
+# master, so their port paths lack the clocks' own pad delay until the tree is built.
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
+  > $build/4_place_timing.rpt
+report_checks -path_delay min -group_path_count 5 >> $build/4_place_timing.rpt
+report_tns >> $build/4_place_timing.rpt
+report_wns >> $build/4_place_timing.rpt
+report_worst_slack -max >> $build/4_place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/4_place_timing.rpt
+report_checks -path_delay max -group_path_count 1 -format end
+report_design_area
+utl::report "setup wns [format %.3f [sta::worst_slack -max]] ns, tns [format %.2f [sta::total_negative_slack -max]] ns"
+
+write_db $build/4_place.odb
+write_def $build/4_place.def
