@@ -65,6 +65,7 @@
     "top": "natore_tb",
     "files": [
       "model/natore_model.sv",
+      "tb/natore_stimulus.sv",
       "tb/natore_tb.sv"
     ],
     "inc": [],
@@ -72,7 +73,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=loopback",
+      "+test=ds1",
+      "+test=resets",
+      "+test=spi",
+      "+test=playout",
+      "+test=bist_phase",
+      "+test=silent"
     ]
   },
   "spec": "doc/specification.rst",

@@ -481,7 +481,9 @@ Addresses count 64-bit words.
      - header templates, word ``4b + i``
      - read, write
 
-Other addresses read zero and ignore writes. Reserved bits read zero.
+Other addresses read zero and ignore writes. Reserved bits of the registers
+read zero. A memory word stores and returns all 64 bits, including bits that
+no unit uses.
 
 Registers
 ^^^^^^^^^

@@ -473,6 +473,7 @@ module natore_core #(
   parser u_parser (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .datapath_reset      (datapath_reset),
     .line_ds1            (line_ds1),
     .rx_valid            (rx_valid),

@@ -66,7 +66,9 @@ module packetizer (
   logic        frame_open;
   logic        frame_last;
 
+  logic [31:1] pair_frame;
   logic [31:1] timestamp;
+  logic        timestamp_borrow;
   logic [15:0] sequence_number;
   logic [6:0]  tributary;
   logic [31:0] mask;
@@ -207,10 +209,16 @@ module packetizer (
   );
 
   always_ff @(posedge pair_clk) begin
-    timestamp <= play_frame[31:1] - 31'd1;
+    pair_frame <= play_frame[31:1];
   end
 
-  assign pz_buffer = timestamp[1];
+  // the decrement takes two cycles, long before the header reaches the timestamp
+  always_ff @(posedge clk) begin
+    {timestamp_borrow, timestamp[16:1]} <= {1'b0, pair_frame[16:1]} - 17'd1;
+    timestamp[31:17] <= pair_frame[31:17] - {14'd0, timestamp_borrow};
+  end
+
+  assign pz_buffer = ~pair_frame[1];
 
   // bundle state and template wheels
   assign bst_pz_req = !datapath_reset && (phase == 3'd0) && ((state == TX_READ) || (state == RX_READ) || (state == UPDATE));
