@@ -19,23 +19,28 @@ module fifo_storage #(
 
   logic [WIDTH-1:0] entry [DEPTH];
 
-  // one clock gate per entry, since each loads once per pass of the pointer
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic             entry_clk;
-    logic [WIDTH-1:0] value;
+  // one clock gate per row; an entry of the row loads only when its column is written
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic row_clk;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (write && (write_address == i[ROW_BITS+COLUMN_BITS-1:0])),
+      .enable      (write && (write_address[ROW_BITS+COLUMN_BITS-1:COLUMN_BITS] == r[ROW_BITS-1:0])),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (row_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      value <= write_data;
-    end
+    for (genvar c = 0; c < COLUMNS; c++) begin : g_entry
+      logic [WIDTH-1:0] value;
 
-    assign entry[i] = value;
+      always_ff @(posedge row_clk) begin
+        if (write_address[COLUMN_BITS-1:0] == c[COLUMN_BITS-1:0]) begin
+          value <= write_data;
+        end
+      end
+
+      assign entry[r * COLUMNS + c] = value;
+    end
   end
 
   // read through one-hot row and column selects kept by the reader

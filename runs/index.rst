@@ -1,0 +1,42 @@
+Runs
+====
+
+One line per run that reached a stage. Slack is the slow corner in mode func
+with 5% derates and 3% uncertainty; before the clock tree, clocks are ideal.
+Area is standard-cell area without pads and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (mm2)
+   * - 1 (sizing)
+     - 9ea4b4e
+     - synthesis, windows 4 to 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 54,522 to 78,762
+     - 1.245 to 1.892
+   * - 2
+     - 52437ff
+     - detailed placement
+     - -3.28
+     - -64.5
+     - not run
+     - not run
+     - not run
+     - 54,442
+     - 1.244
+
+Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst.
