@@ -196,3 +196,16 @@ the scenario that covers the case.
      - * CI floorplan check (pin sides)
        * scan shift simulation through all five chains
        * sign-off LVS
+   * - R18
+     - A clock gate on every entry of the reorder table, the FIFOs and the
+       write engine's frame buffer gave 978 gated clocks. The sign-off
+       simulator spends time on each gated clock in every evaluation, so the
+       bench ran at 26 us of simulated time per second, against 654 us/s
+       with the gates bypassed, and a single run of 7 ms took over four
+       minutes.
+     - moderate
+     - One gate per eight bundles of the reorder table, one per row of each
+       FIFO and one for the frame buffer, with the entry selected by its own
+       enable: 56 gates in all, and 255 us/s measured at 82. The table's
+       entries gain a hold multiplexer each, about 11,000 cells.
+     - bench run times; placed area of the next run

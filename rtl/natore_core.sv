@@ -544,7 +544,6 @@ module natore_core #(
     .retire_pair         (retire_pair),
     .bundle_clear        (bundle_clear),
     .bundle_clear_index  (bundle_clear_index),
-    .clear_all           (clear_all),
     .reference_clear     (reference_clear)
   );
 

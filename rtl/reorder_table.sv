@@ -23,7 +23,6 @@ module reorder_table #(
 
   input  logic        bundle_clear,
   input  logic [6:0]  bundle_clear_index,
-  input  logic        clear_all,
   input  logic        reference_clear
 );
 
@@ -50,9 +49,23 @@ module reorder_table #(
   logic [2:0]  nearest_distance;
   logic [2:0]  distance_to_play;
   logic [7:0]  distance_present;
-  logic [15:0] sequence_distance;
+  logic [REORDER_WINDOW-1:0] same;
+  logic [REORDER_WINDOW-1:0] behind;
 
-  assign clear_every = clear_all | reference_clear | datapath_reset;
+  assign clear_every = reference_clear | datapath_reset;
+
+  logic [BUNDLES-1:0]   bundle_enable;
+  logic [BUNDLES/8-1:0] group_clk;
+
+  // one clock gate per eight bundles; a gate per entry made the sign-off simulator 25 times slower
+  for (genvar g = 0; g < BUNDLES / 8; g++) begin : gen_group
+    clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (|bundle_enable[8*g+7:8*g]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk[g])
+    );
+  end
 
   // bundle rows
   for (genvar b = 0; b < BUNDLES; b++) begin : gen_bundle
@@ -61,7 +74,7 @@ module reorder_table #(
     logic       set_here;
     logic       retire_here;
     logic       valid_enable;
-    logic       valid_clk;
+    logic [REORDER_WINDOW-1:0] entry_enables;
     logic [7:0] valid_bits;
     logic [7:0] valid_next;
 
@@ -85,29 +98,22 @@ module reorder_table #(
 
     assign valid_enable = clear_here | set_here | retire_here;
 
-    clock_gate u_valid_gate (
-      .clk         (clk),
-      .enable      (valid_enable),
-      .test_enable (scan_en),
-      .gated_clk   (valid_clk)
-    );
-
-    always_ff @(posedge valid_clk or negedge rst_n) begin
+    always_ff @(posedge group_clk[b/8] or negedge rst_n) begin
       if (!rst_n) begin
         valid_bits <= '0;
-      end else begin
+      end else if (valid_enable) begin
         valid_bits <= valid_next;
       end
     end
 
     assign pair_valid[b] = valid_bits;
+    assign bundle_enable[b] = valid_enable | (|entry_enables);
 
     // entries
     for (genvar e = 0; e < REORDER_WINDOW; e++) begin : gen_entry
       logic        write_here;
       logic        retire_match;
       logic        entry_enable;
-      logic        entry_clk;
       logic        live;
       logic [15:0] sequence_number;
       logic [2:0]  pair;
@@ -115,26 +121,21 @@ module reorder_table #(
       assign write_here   = accept_here & (choice == 3'(e));
       assign retire_match = retire_here & (pair == retire_pair);
       assign entry_enable = write_here | retire_match | clear_here;
+      assign entry_enables[e] = entry_enable;
 
-      clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (entry_enable),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      // a retired or cleared entry also loads the broadcast fields, which are unused while it is free
-      always_ff @(posedge entry_clk or negedge rst_n) begin
+      always_ff @(posedge group_clk[b/8] or negedge rst_n) begin
         if (!rst_n) begin
           live <= 1'b0;
-        end else begin
+        end else if (entry_enable) begin
           live <= write_here & ~clear_here;
         end
       end
 
-      always_ff @(posedge entry_clk) begin
-        sequence_number <= check_sequence;
-        pair            <= check_pair;
+      always_ff @(posedge group_clk[b/8]) begin
+        if (write_here) begin
+          sequence_number <= check_sequence;
+          pair            <= check_pair;
+        end
       end
 
       assign entry_live[b][e]     = live;
@@ -168,19 +169,16 @@ module reorder_table #(
   end
 
   // sequence rules
-  always_comb begin
-    duplicate     = row_valid[check_pair];
-    out_of_window = 1'b0;
-    for (int e = 0; e < REORDER_WINDOW; e++) begin
-      sequence_distance = row_sequence[e] - check_sequence;
-      if (row_live[e] & ((row_sequence[e] == check_sequence) | (row_pair[e] == check_pair))) begin
-        duplicate = 1'b1;
-      end
-      if (row_live[e] & ~sequence_distance[15] & (sequence_distance >= 16'(REORDER_WINDOW))) begin
-        out_of_window = 1'b1;
-      end
-    end
+  for (genvar e = 0; e < REORDER_WINDOW; e++) begin : gen_check
+    logic [15:0] sequence_distance;
+
+    assign sequence_distance = row_sequence[e] - check_sequence;
+    assign same[e]           = row_live[e] & ((row_sequence[e] == check_sequence) | (row_pair[e] == check_pair));
+    assign behind[e]         = row_live[e] & ~sequence_distance[15] & (sequence_distance >= 16'(REORDER_WINDOW));
   end
+
+  assign duplicate     = row_valid[check_pair] | (|same);
+  assign out_of_window = |behind;
 
   // entry for the next accept
   always_comb begin

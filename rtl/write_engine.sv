@@ -38,6 +38,7 @@ module write_engine (
   logic [7:0]  first_byte;
 
   logic        pending;
+  logic        buffer_clk;
   logic        write_framing;
   logic [15:0] write_pair_data;
 
@@ -46,20 +47,21 @@ module write_engine (
   assign take_second   = take & second_frame;
   assign busy          = pending;
 
-  // first frame buffer
+  // first frame buffer, one clock gate for all 32 bytes
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (take & ~second_frame),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
   for (genvar i = 0; i < 32; i++) begin : gen_buffer
-    logic       byte_clk;
     logic [7:0] stored_byte;
 
-    clock_gate u_byte_gate (
-      .clk         (clk),
-      .enable      (take & ~second_frame & (stored == 6'(i))),
-      .test_enable (scan_en),
-      .gated_clk   (byte_clk)
-    );
-
-    always_ff @(posedge byte_clk) begin
-      stored_byte <= payload_data;
+    always_ff @(posedge buffer_clk) begin
+      if (stored == 6'(i)) begin
+        stored_byte <= payload_data;
+      end
     end
 
     assign frame_buffer[i] = stored_byte;
@@ -88,7 +90,7 @@ module write_engine (
           second_frame <= 1'b1;
         end
       end else begin
-        read_index           <= read_index + 5'd1;
+        read_index          <= read_index + 5'd1;
         remaining[timeslot] <= 1'b0;
       end
     end
