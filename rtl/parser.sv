@@ -118,7 +118,8 @@ module parser (
   logic [31:0] ref_previous;
   logic        ref_changed;
   logic        ref_pending;
-  logic [1:0]  ref_delay;
+  logic [2:0]  ref_age;
+  logic [2:0]  ref_delay;
 
   logic        take;
   logic        in_frame;
@@ -194,8 +195,10 @@ module parser (
     end else begin
       case (state)
         IDLE, FINISH: begin
-          if (frame_begin) begin
-            state <= rx_eop ? FINISH : HEADER;
+          if (frame_begin & rx_eop) begin
+            state <= FINISH;
+          end else if (frame_begin) begin
+            state <= HEADER;
           end else if (finish_now) begin
             state <= IDLE;
           end
@@ -375,22 +378,23 @@ module parser (
 
   assign payload_bytes = {frame_bytes, 1'b0};
 
-  // pair distance to the playout point, refreshed every cycle
+  // pair distance to the playout point, refreshed every cycle from the local copy of the reference time
   always_ff @(posedge clk) begin
-    play_pair     <= 31'((ref_time - 32'(bundle_delay)) >> 1);
+    play_pair     <= 31'((ref_previous - 32'(bundle_delay)) >> 1);
     pair_distance <= timestamp_pair - play_pair;
     pair_late     <= (pair_distance == '0) | pair_distance[30];
     pair_far      <= ~pair_distance[30] & (pair_distance[29:3] != '0);
   end
 
   // acceptance
-  assign clear_now        = clear_all | reference_clear | (bundle_clear & (bundle_clear_index == ecid[6:0]));
+  assign clear_now        = reference_clear | (bundle_clear & (bundle_clear_index == ecid[6:0]));
   assign length_early_bad = (length != 6'd0) & ({1'b0, length} != payload_bytes + 7'd16);
   assign deciding         = (state == HEADER) | (state == PAYLOAD) | (state == FINISH);
   assign both_ready       = deciding & word_ready & timestamp_known & ~decided;
   assign decide           = both_ready & (settle == 2'd2);
   assign accept_allowed   = ~((state == FINISH) & (error_seen | abort_seen | ~header_done));
-  assign accept_now       = ecid_match & ~length_early_bad & ~pair_late & ~pair_far & ~table_duplicate & ~table_out_of_window & accept_allowed;
+  assign accept_now       = ecid_match & ~length_early_bad & ~pair_late & ~pair_far & ~table_duplicate & ~table_out_of_window
+                          & ~cleared & ~clear_now & accept_allowed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -433,10 +437,10 @@ module parser (
       end
 
       write_start  <= decide & accept_now;
-      table_accept <= decide & accept_now & ~cleared & ~clear_now;
+      table_accept <= decide & accept_now;
 
-      // a clear after the receive word was asked for leaves this packet unmarked
-      if ((word_wanted | word_reading | word_captured) & clear_now) begin
+      // a clear from the read of the receive word on drops the packet, or after acceptance keeps it unmarked
+      if ((bst_pa_req | word_reading | word_captured) & clear_now) begin
         cleared <= 1'b1;
       end
     end
@@ -462,6 +466,9 @@ module parser (
       outcome_aborted = 1'b1;
       outcome_drop    = 1'b0;
       outcome_count   = 1'b0;
+    end else if (cleared & ~accepted) begin
+      outcome_drop  = 1'b0;
+      outcome_count = 1'b0;
     end else if (error_seen) begin
       outcome_errored = 1'b1;
       outcome_count   = word_ready & ecid_match;
@@ -534,24 +541,31 @@ module parser (
     end
   end
 
-  // a REF_TIME write clears the table again once the new reference time is in use
+  // REF_TIME write
+  // The value is taken at the next pipeline frame start and reaches ref_time seven cycles later, so a change of
+  // ref_time within seven cycles of the write is still the old count. The clear follows once the new value has
+  // passed through the pair distance, which also removes entries judged against the old value.
   assign ref_changed = ref_time != ref_previous;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_previous    <= '0;
       ref_pending     <= 1'b0;
+      ref_age         <= '0;
       ref_delay       <= '0;
       reference_clear <= 1'b0;
     end else begin
       ref_previous <= ref_time;
       if (clear_all) begin
         ref_pending <= 1'b1;
-      end else if (ref_changed) begin
+        ref_age     <= '0;
+      end else if (ref_pending & ref_changed & (ref_age == 3'd7)) begin
         ref_pending <= 1'b0;
+      end else if (ref_age != 3'd7) begin
+        ref_age <= ref_age + 3'd1;
       end
-      ref_delay       <= {ref_delay[0], ref_pending & ref_changed & ~clear_all};
-      reference_clear <= ref_delay[1];
+      ref_delay       <= {ref_delay[1:0], ref_pending & ref_changed & (ref_age == 3'd7) & ~clear_all};
+      reference_clear <= ref_delay[2];
     end
   end
 
