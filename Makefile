@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 NUM_THREADS ?= 4
+BENCH_JOBS ?= 9
 SIGNOFF_CONFIG := signoff/natore.toml
 
 include flow/flow.mk
@@ -21,7 +22,7 @@ lock:
 	signoff lock
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench --out build/signoff/bench
 
 early: $(BUILD_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $(BUILD_DIR)/4_place.odb --out build/signoff/early
