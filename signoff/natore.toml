@@ -1,6 +1,7 @@
 include = "signoff/natore.limits.toml"
 design = "design.json"
-patience = 4
+# bench runs time out after ten minutes, so a hung run cannot hold CI
+patience = 1
 
 [files]
 synth = "build/natore/1_synth.v"
@@ -31,6 +32,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next; they load only a scan input"
+
+[[timing.macro_pin]]
+name = ["u_core.*.u_macro/A_DOUT*"]
+reason = "the memories' Liberty states the A_DOUT capacitance limit as 6.4e-14 pF, its own tables' 0.064 pF in the wrong unit; the SDC holds the pins to 0.064 pF"
+
+[[timing.macro_pin]]
+name = ["g_pkt_tx_data*.u_pad/pad", "g_tb_data*.u_pad_out/pad", "g_scan*.u_pad_scan_out/pad", "u_pad_irq_n/pad",
+  "u_pad_pkt_tx_*/pad", "u_pad_spi_miso/pad", "u_pad_tb_clk/pad", "u_pad_tb_out_*/pad"]
+reason = "output pads drive the board's 10 pF trace, beyond their Liberty limits of 0.7 to 2.6 pF and 1.2 ns but inside their tables"
 
 # the pad ring's cells, at the core supply of each corner
 [[corner]]
