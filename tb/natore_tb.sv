@@ -1,0 +1,1686 @@
+`timescale 1ns/1ps
+
+module natore_tb;
+
+  import natore_model_pkg::*;
+  import natore_stimulus_pkg::*;
+
+  logic       core_clk = 0;
+  logic       rst_n = 0;
+  logic       pkt_rst_n = 0;
+
+  logic       pkt_rx_clk = 0;
+  logic [7:0] pkt_rx_data = 0;
+  logic       pkt_rx_prty = 1;
+  logic       pkt_rx_sop = 0;
+  logic       pkt_rx_eop = 0;
+  logic       pkt_rx_err = 0;
+  logic       pkt_rx_val = 0;
+
+  wire        pkt_tx_clk;
+  wire  [7:0] pkt_tx_data;
+  wire        pkt_tx_prty;
+  wire        pkt_tx_sop;
+  wire        pkt_tx_eop;
+  wire        pkt_tx_err;
+  wire        pkt_tx_val;
+
+  wire        tb_clk;
+  logic [7:0] tb_in_data = 0;
+  logic       tb_in_c1j1 = 0;
+  logic       tb_in_spe = 0;
+  logic       tb_in_par = 1;
+  wire  [7:0] tb_out_data;
+  wire        tb_out_c1j1;
+  wire        tb_out_spe;
+  wire        tb_out_par;
+
+  logic       spi_sclk = 0;
+  logic       spi_cs_n = 1;
+  logic       spi_mosi = 0;
+  wire        spi_miso;
+  wire        irq_n;
+
+  logic       test_mode = 0;
+  logic       scan_en = 0;
+  logic [4:0] scan_in = 0;
+  wire  [4:0] scan_out;
+
+  natore_chip dut (.*);
+
+  // run settings
+
+  string      test_name = "workload";
+  int         seed = 1;
+  realtime    core_period = 8.5734;
+  realtime    packet_period = 10.0;
+  realtime    spi_half = 25.0;
+  realtime    watchdog_ns = 30.0e6;
+  natore_model model = new(8.5734, 0);
+  rng         bench_rng = new(64'd1);
+  bit [63:0]  pattern_seed = 0;
+
+  int         bench_errors = 0;
+  int         bench_errors_shown = 0;
+  longint     core_cycles = 0;
+
+  function automatic void bench_error(string message);
+    bench_errors++;
+    if (bench_errors_shown < 40) begin
+      bench_errors_shown++;
+      $display("[%0.1f ns] ERROR: %s", $realtime, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    int total = bench_errors + model.error_count;
+    $display("FIGURE cycles %0d", core_cycles);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors (%0d bench, %0d model)", total, bench_errors, model.error_count);
+    end
+    $finish;
+  endtask
+
+  always @(posedge core_clk) begin
+    core_cycles++;
+    reset_cycles = rst_n ? 0 : reset_cycles + 1;
+    if (reset_cycles > 2 && tb_out_data !== 8'hFF) bench_error($sformatf("tb_out_data is %02h during rst_n", tb_out_data));
+    if (bench_errors + model.error_count > 300) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
+  end
+
+  // clocks
+
+  bit started = 0;
+
+  initial begin
+    wait (started);
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
+
+  initial begin
+    wait (started);
+    #(3.1 + (seed % 7) * 0.9);
+    forever #(packet_period / 2) pkt_rx_clk = ~pkt_rx_clk;
+  end
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    bench_error($sformatf("watchdog: test %s did not finish within %0.1f ms", test_name, watchdog_ns / 1.0e6));
+    finish_run();
+  end
+
+  // resets
+
+  task automatic set_resets(bit chip, bit packet);
+    if (!chip) tb_locked = 0;
+    rst_n = chip;
+    pkt_rst_n = packet;
+    model.pin_reset($realtime, chip, packet);
+  endtask
+
+  // telecom bus: sample tb_out at each rising tb_clk edge, drive tb_in for the new bus cycle
+
+  byte_queue_t tx_bytes;
+  bit      tx_in_frame = 0;
+  bit      tx_after_eop = 0;
+  int      tx_frames_started = 0;
+  int      tx_frames_matched = 0;
+  int      tx_reset_age = 0;
+  int      loop_mode = 0;
+  realtime loop_delay = 0;
+  longint  tb_data_checked = 0;
+  longint  bundle_data_checked[BUNDLES];
+  longint  tb_framing_checked = 0;
+  int      reset_cycles = 0;
+
+  bit      tb_locked = 0;
+  bit      bench_ds1 = 0;
+  realtime tb_last_rise = 0;
+  longint  tb_bytes_checked = 0;
+  bit      tb_parity_fault[longint];
+  bit      tb_c1j1_fault[longint];
+  int      pair_tx_marks[$];
+  realtime pair_time_marks[$];
+
+  function automatic bit [63:0] mix64(bit [63:0] value);
+    bit [63:0] x = value;
+    x ^= x >> 31;
+    x *= 64'hBF58476D1CE4E5B9;
+    x ^= x >> 29;
+    x *= 64'h94D049BB133111EB;
+    x ^= x >> 32;
+    return x;
+  endfunction
+
+  function automatic bit [7:0] tb_pattern(bit [31:0] frame, int byte_time);
+    bit [63:0] x = mix64(pattern_seed ^ {frame, 32'(byte_time)});
+    int tributary = framing_tributary(byte_time);
+    if (bench_ds1 && tributary >= 0 && tributary < 84) return {x[11], 7'b0};
+    return x[7:0];
+  endfunction
+
+  function automatic longint fault_key(bit [31:0] frame, int byte_time);
+    return (longint'(frame) << 12) | longint'(byte_time);
+  endfunction
+
+  task automatic check_tb_out();
+    int byte_time = model.byte_time;
+    byte_queue_t allowed;
+    bit match = 0;
+    if (tb_out_c1j1 !== (byte_time == 0))
+      bench_error($sformatf("tb_out_c1j1 is %b in byte time %0d", tb_out_c1j1, byte_time));
+    if (tb_out_spe !== (byte_time % 270 >= 9))
+      bench_error($sformatf("tb_out_spe is %b in byte time %0d", tb_out_spe, byte_time));
+    if (tb_out_par !== odd_parity(tb_out_data))
+      bench_error($sformatf("tb_out_par is %b for data %02h", tb_out_par, tb_out_data));
+    allowed = model.playout_expect();
+    if (allowed.size() == 0) return;
+    foreach (allowed[i]) if (tb_out_data === allowed[i]) match = 1;
+    tb_bytes_checked++;
+    if (allowed.size() == 1 && allowed[0] != 8'hFF) begin
+      tb_data_checked++;
+      if (model.byte_bundle() >= 0) bundle_data_checked[model.byte_bundle()]++;
+      if (slot_of_byte_time(byte_time) < 0) tb_framing_checked++;
+    end
+    if (!match) begin
+      int slot = slot_of_byte_time(byte_time);
+      bench_error($sformatf("tb_out frame %08h byte time %0d (slot %0d): %02h, expected %02h%s", model.frame,
+                            byte_time, slot, tb_out_data, allowed[allowed.size() - 1],
+                            allowed.size() > 1 ? " or ff" : ""));
+    end
+  endtask
+
+  always @(posedge tb_clk) begin
+    realtime now;
+    now = $realtime;
+    if (!rst_n) begin
+      tb_locked = 0;
+    end else if (!tb_locked) begin
+      if (tb_out_c1j1 === 1'b1) begin
+        tb_locked = 1;
+        model.lock(tb_last_rise);
+      end else if (tb_out_data !== 8'hFF) begin
+        bench_error($sformatf("tb_out_data is %02h earlier frame alignment, expected idle ff", tb_out_data));
+      end
+    end else begin
+      check_tb_out();
+      model.playout_done();
+    end
+    if (tb_locked) begin
+      model.advance(now);
+      if (model.byte_time == 0 && model.frame_known && !model.frame[0]) begin
+        pair_tx_marks.push_back(tx_frames_started);
+        pair_time_marks.push_back(now);
+      end
+    end
+    tb_last_rise = now;
+    fork
+      begin
+        automatic bit [31:0] noise = bench_rng.next();
+        automatic bit [7:0] data;
+        automatic bit c1j1;
+        automatic bit parity;
+        automatic int byte_time;
+        automatic bit [31:0] frame;
+        #2.0;
+        tb_in_data = noise[7:0];
+        tb_in_c1j1 = noise[8];
+        tb_in_spe = noise[9];
+        tb_in_par = noise[10];
+        #22.0;
+        if (tb_locked) begin
+          byte_time = model.byte_time;
+          frame = model.frame;
+          data = tb_pattern(frame, byte_time);
+          c1j1 = byte_time == 0;
+          parity = odd_parity(data);
+          if (model.frame_known && tb_parity_fault.exists(fault_key(frame, byte_time))) parity = ~parity;
+          if (model.frame_known && tb_c1j1_fault.exists(fault_key(frame, byte_time))) c1j1 = ~c1j1;
+          tb_in_data = data;
+          tb_in_c1j1 = c1j1;
+          tb_in_spe = byte_time % 270 >= 9;
+          tb_in_par = parity;
+          model.tb_in_byte($realtime, data, parity, c1j1);
+        end else begin
+          tb_in_data = 8'h00;
+          tb_in_c1j1 = 0;
+          tb_in_spe = 0;
+          tb_in_par = 1;
+        end
+      end
+    join_none
+  end
+
+  // telecom outputs change one core cycle after tb_clk rises, so they are stable at the next rise
+
+  realtime tb_rise_time = -1.0e9;
+  realtime tb_fall_time = -1.0e9;
+  int      tb_edges_seen = 0;
+
+  always @(posedge tb_clk) begin
+    if (rst_n && tb_locked && tb_edges_seen > 2 && ($realtime - tb_fall_time < 3 * core_period - 0.5
+                                                   || $realtime - tb_fall_time > 3 * core_period + 0.5))
+      bench_error($sformatf("tb_clk low for %0.2f ns, expected three core cycles", $realtime - tb_fall_time));
+    tb_rise_time = $realtime;
+    tb_edges_seen = rst_n ? tb_edges_seen + 1 : 0;
+  end
+
+  always @(negedge tb_clk) begin
+    if (rst_n && tb_locked && tb_edges_seen > 2 && ($realtime - tb_rise_time < 3 * core_period - 0.5
+                                                   || $realtime - tb_rise_time > 3 * core_period + 0.5))
+      bench_error($sformatf("tb_clk high for %0.2f ns, expected three core cycles", $realtime - tb_rise_time));
+    tb_fall_time = $realtime;
+  end
+
+  always @(tb_out_data or tb_out_c1j1 or tb_out_spe or tb_out_par) begin
+    realtime since;
+    since = $realtime - tb_rise_time;
+    if (rst_n && tb_locked && tb_edges_seen > 2 && (since < core_period - 0.5 || since > core_period + 0.5))
+      bench_error($sformatf("tb_out changed %0.2f ns after the rising edge of tb_clk, expected one core cycle", since));
+  end
+
+  // packet receive: inputs change 1.0 to 4.5 ns after the edge, with noise earlier that
+
+  rx_item  rx_queue[$];
+  rx_item  rx_current = null;
+  int      rx_index = 0;
+  int      rx_wait = 0;
+  bit      rx_gap_taken = 0;
+  bit [7:0] rx_data_now = 0;
+  bit      rx_sop_now = 0;
+  bit      rx_eop_now = 0;
+  bit      rx_err_now = 0;
+  bit      rx_val_now = 0;
+  bit      rx_prty_now = 1;
+  longint  rx_bytes_sent = 0;
+  int      rx_frames_sent = 0;
+
+  realtime rx_edge_time = 0;
+
+  function automatic void rx_push(rx_item item);
+    int at = rx_queue.size();
+    while (at > 0 && rx_queue[at - 1].due > item.due) at--;
+    rx_queue.insert(at, item);
+  endfunction
+
+  function automatic bit rx_idle();
+    if (rx_current != null) return 0;
+    return rx_queue.size() == 0;
+  endfunction
+
+  function automatic void rx_step(realtime now);
+    bit [31:0] noise = bench_rng.next();
+    rx_val_now = 0;
+    rx_data_now = noise[7:0];
+    rx_sop_now = noise[8];
+    rx_eop_now = noise[9];
+    rx_err_now = noise[10];
+    rx_prty_now = noise[11];
+    if (rx_current == null) begin
+      if (rx_queue.size() == 0 || rx_queue[0].due > now) return;
+      rx_current = rx_queue.pop_front();
+      rx_index = 0;
+      rx_wait = rx_current.idle_before;
+      rx_gap_taken = 0;
+    end
+    if (rx_wait > 0) begin
+      rx_wait--;
+      return;
+    end
+    if (!rx_gap_taken && rx_current.gap.exists(rx_index)) begin
+      rx_gap_taken = 1;
+      rx_wait = rx_current.gap[rx_index] - 1;
+      return;
+    end
+    rx_gap_taken = 0;
+    rx_val_now = 1;
+    rx_data_now = rx_current.data[rx_index];
+    rx_sop_now = rx_index == 0;
+    rx_eop_now = rx_index == rx_current.data.size() - 1 && !rx_current.no_eop;
+    rx_err_now = rx_eop_now ? rx_current.error_flag : noise[10];
+    rx_prty_now = odd_parity(rx_data_now) ^ rx_current.bad_parity.exists(rx_index);
+    if (rx_index == 0) rx_current.first_time = now + packet_period;
+    rx_current.last_time = now + packet_period;
+    rx_bytes_sent++;
+    rx_index++;
+    if (rx_index == rx_current.data.size()) begin
+      rx_frames_sent++;
+      rx_current = null;
+    end
+  endfunction
+
+  always @(posedge pkt_rx_clk) begin
+    realtime now;
+    realtime settle;
+    now = $realtime;
+    rx_edge_time = now;
+    if (rx_val_now)
+      model.rx_byte(now, rx_data_now, rx_sop_now, rx_eop_now, rx_err_now, rx_prty_now == odd_parity(rx_data_now));
+    rx_step(now);
+    settle = 1.5 + 1.5 * bench_rng.below(3);
+    fork
+      begin
+        automatic bit [31:0] noise = bench_rng.next();
+        automatic realtime wait_more = settle - 1.0;
+        #1.0;
+        pkt_rx_data = noise[7:0];
+        pkt_rx_prty = noise[8];
+        pkt_rx_sop = noise[9];
+        pkt_rx_eop = noise[10];
+        pkt_rx_err = noise[11];
+        pkt_rx_val = noise[12];
+        #(wait_more);
+        pkt_rx_data = rx_data_now;
+        pkt_rx_prty = rx_prty_now;
+        pkt_rx_sop = rx_sop_now;
+        pkt_rx_eop = rx_eop_now;
+        pkt_rx_err = rx_err_now;
+        pkt_rx_val = rx_val_now;
+      end
+    join_none
+  end
+
+  // packet transmit: sampled half a cycle after the forwarded clock rises
+
+  always @(negedge pkt_tx_clk) begin
+    realtime now;
+    now = $realtime;
+    if (!rst_n || !pkt_rst_n) begin
+      tx_in_frame = 0;
+      tx_after_eop = 0;
+      if (pkt_tx_val === 1'b1 && tx_reset_age > 1) bench_error("pkt_tx_val is 1 while the packet side is in reset");
+      tx_reset_age++;
+    end else begin
+      tx_reset_age = 0;
+      if (pkt_tx_val === 1'b1) begin
+        if (pkt_tx_prty !== odd_parity(pkt_tx_data))
+          bench_error($sformatf("pkt_tx_prty is %b for data %02h", pkt_tx_prty, pkt_tx_data));
+        if (pkt_tx_sop === 1'b1) begin
+          if (tx_in_frame) bench_error("pkt_tx_sop inside a transmit frame");
+          if (tx_after_eop) bench_error("transmit frame starts in the cycle right after the previous eop");
+          tx_in_frame = 1;
+          tx_bytes.delete();
+          tx_frames_started++;
+        end
+        if (!tx_in_frame) begin
+          bench_error($sformatf("transmit byte %02h outside a frame", pkt_tx_data));
+        end else begin
+          tx_bytes.push_back(pkt_tx_data);
+          if (pkt_tx_eop === 1'b1) begin
+            tx_in_frame = 0;
+            if (model.tx_frame(now, tx_bytes, pkt_tx_err === 1'b1)) tx_frames_matched++;
+            if (pkt_tx_err !== 1'b1) loopback(tx_bytes, now);
+          end
+        end
+        tx_after_eop = pkt_tx_eop === 1'b1;
+      end else begin
+        if (tx_in_frame) begin
+          bench_error($sformatf("pkt_tx_val fell inside a transmit frame after %0d bytes", tx_bytes.size()));
+          tx_in_frame = 0;
+        end
+        tx_after_eop = 0;
+      end
+    end
+  end
+
+  // packet transmit outputs change only just after the forwarded clock rises
+
+  realtime tx_rise_time = -1.0e9;
+
+  always @(posedge pkt_tx_clk) tx_rise_time = $realtime;
+
+  always @(pkt_tx_data or pkt_tx_prty or pkt_tx_sop or pkt_tx_eop or pkt_tx_err or pkt_tx_val) begin
+    realtime since;
+    since = $realtime - tx_rise_time;
+    if (rst_n && pkt_rst_n && $realtime > 100.0 && since >= 4.99 && since < packet_period - 0.01)
+      bench_error($sformatf("packet transmit output changed %0.2f ns after pkt_tx_clk rose", since));
+  end
+
+  // SPI master, mode 0, sampling spi_miso just earlier each rising edge
+
+  realtime sclk_rise_time = -1.0e9;
+  realtime cs_edge_time = -1.0e9;
+
+  always @(posedge spi_sclk) sclk_rise_time = $realtime;
+  always @(posedge spi_cs_n or negedge spi_cs_n) cs_edge_time = $realtime;
+
+  always @(spi_miso) begin
+    if (rst_n && $realtime - sclk_rise_time > 20.0 && $realtime - cs_edge_time > 20.0)
+      bench_error($sformatf("spi_miso changed %0.2f ns after the last rising spi_sclk edge (%0.2f ns after spi_cs_n)",
+                            $realtime - sclk_rise_time, $realtime - cs_edge_time));
+  end
+
+  realtime spi_last_landing = 0;
+
+  task automatic spi_write(int address, bit [63:0] words[$], bit early_release = 0, int short_bits = 0,
+                           bit [7:0] command = 8'h02);
+    bit frame_bits[$];
+    bit [15:0] address_bits = address[15:0];
+    for (int i = 7; i >= 0; i--) frame_bits.push_back(command[i]);
+    for (int i = 15; i >= 0; i--) frame_bits.push_back(address_bits[i]);
+    foreach (words[w]) for (int i = 63; i >= 0; i--) frame_bits.push_back(words[w][i]);
+    repeat (short_bits) void'(frame_bits.pop_back());
+    spi_cs_n = 0;
+    spi_mosi = frame_bits[0];
+    #(spi_half);
+    for (int n = 0; n < frame_bits.size(); n++) begin
+      if (spi_miso !== 1'b0) bench_error("spi_miso is not 0 during a write");
+      spi_sclk = 1;
+      if (n >= 24 && (n - 24) % 64 == 63) begin
+        spi_last_landing = $realtime;
+        if (command == 8'h02) model.spi_write($realtime, address + (n - 24) / 64, words[(n - 24) / 64]);
+      end
+      if (n == frame_bits.size() - 1 && early_release) begin
+        #2.0;
+        spi_cs_n = 1;
+        #(spi_half - 2.0);
+        spi_sclk = 0;
+      end else begin
+        #(spi_half);
+        spi_sclk = 0;
+        if (n + 1 < frame_bits.size()) spi_mosi = frame_bits[n + 1];
+        #(spi_half);
+      end
+    end
+    spi_cs_n = 1;
+    #(4 * spi_half);
+  endtask
+
+  task automatic spi_read(int address, int count, output bit [63:0] words[$], input bit check = 1);
+    bit [15:0] address_bits = address[15:0];
+    bit frame_bits[$];
+    bit [63:0] word = 0;
+    realtime launch = 0;
+    int total = 40 + 64 * count;
+    words.delete();
+    for (int i = 7; i >= 0; i--) frame_bits.push_back(i < 2);
+    for (int i = 15; i >= 0; i--) frame_bits.push_back(address_bits[i]);
+    while (frame_bits.size() < total) frame_bits.push_back(1'b0);
+    spi_cs_n = 0;
+    spi_mosi = frame_bits[0];
+    #(spi_half);
+    for (int n = 0; n < total; n++) begin
+      bit sample = spi_miso;
+      if (n < 40 && sample !== 1'b0) bench_error("spi_miso is not 0 earlier the read data");
+      if (n >= 40) word = {word[62:0], sample};
+      spi_sclk = 1;
+      if (n >= 39 && (n - 39) % 64 == 0) launch = $realtime;
+      if (n >= 40 && (n - 40) % 64 == 63) begin
+        words.push_back(word);
+        if (check) void'(model.read_check(address + (n - 40) / 64, word, launch, launch + 100.0));
+      end
+      #(spi_half);
+      spi_sclk = 0;
+      if (n + 1 < total) spi_mosi = frame_bits[n + 1];
+      #(spi_half);
+    end
+    spi_cs_n = 1;
+    #(4 * spi_half);
+  endtask
+
+  task automatic write_word(int address, bit [63:0] value, bit early_release = 0);
+    bit [63:0] words[$];
+    words.push_back(value);
+    spi_write(address, words, early_release);
+  endtask
+
+  task automatic read_word(int address, output bit [63:0] value, input bit check = 1);
+    bit [63:0] words[$];
+    spi_read(address, 1, words, check);
+    value = words[0];
+  endtask
+
+  // a one-word write lands at the last rising edge, 4375 ns after the transaction starts
+  task automatic write_word_landing_at(int address, bit [63:0] value, realtime landing);
+    realtime start = landing - (spi_half + 87 * 2 * spi_half);
+    if (start > $realtime) #(start - $realtime);
+    else bench_error("bench: write scheduled too late");
+    write_word(address, value);
+  endtask
+
+  // land a one-word write in column 12 of a row, where no slot plays for 33 byte times
+  task automatic write_word_in_gap(int address, bit [63:0] value, int row = -1);
+    int target;
+    int distance;
+    realtime landing;
+    @(posedge tb_clk);
+    #1;
+    target = (row >= 0 ? row : model.byte_time / 270) * 270 + 12;
+    distance = (target - model.byte_time + BYTE_TIMES) % BYTE_TIMES;
+    while (distance < 100) begin
+      if (row >= 0) begin
+        distance += BYTE_TIMES;
+      end else begin
+        target = (target + 270) % BYTE_TIMES;
+        distance = (target - model.byte_time + BYTE_TIMES) % BYTE_TIMES;
+      end
+    end
+    landing = model.cycle_start + distance * model.bus_period + 20.0;
+    write_word_landing_at(address, value, landing);
+  endtask
+
+  task automatic wait_bus_cycles(int count);
+    repeat (count) @(posedge tb_clk);
+    #1;
+  endtask
+
+  task automatic wait_byte_time(int target);
+    do @(posedge tb_clk); while (!tb_locked || model.byte_time != target);
+    #1;
+  endtask
+
+  task automatic wait_pair_start();
+    do @(posedge tb_clk); while (!tb_locked || model.byte_time != 0 || model.frame[0]);
+    #1;
+  endtask
+
+  task automatic wait_frames(int count);
+    repeat (count) wait_byte_time(0);
+  endtask
+
+  task automatic wait_until_frame(bit [31:0] frame);
+    while (int'(frame - model.frame) > 0) wait_byte_time(0);
+  endtask
+
+  task automatic wait_rx_idle();
+    while (!rx_idle()) @(posedge pkt_rx_clk);
+    repeat (4) @(posedge pkt_rx_clk);
+  endtask
+
+  task automatic wait_status(bit [63:0] mask, bit [63:0] value, realtime limit);
+    bit [63:0] status;
+    realtime start = $realtime;
+    do begin
+      read_word(ADDR_STATUS, status);
+      if ($realtime - start > limit) begin
+        bench_error($sformatf("STATUS stays %016h, waiting for %016h under mask %016h", status, value, mask));
+        return;
+      end
+    end while ((status & mask) != value);
+  endtask
+
+  // reset, zero pass and reference time
+
+  task automatic chip_reset(realtime low_time, bit with_packet);
+    set_resets(0, with_packet ? 1'b0 : pkt_rst_n);
+    #(low_time);
+    set_resets(1, 1);
+  endtask
+
+  task automatic bring_up(bit [31:0] reference);
+    bit [63:0] value;
+    wait (tb_locked);
+    #1;
+    wait_status(64'h1, 64'h1, 20000.0);
+    write_word_in_gap(ADDR_REF_TIME, reference);
+    wait_byte_time(0);
+    read_word(ADDR_REF_TIME, value);
+  endtask
+
+  // bundle plans, memory images and configuration
+
+  typedef struct {
+    bit        used;
+    int        tributary;
+    bit [31:0] mask;
+    int        delay;
+    bit [19:0] ecid;
+    bit        receive;
+    bit        transmit;
+    bit        vlan;
+    bit [15:0] sequence_number;
+  } bundle_plan_t;
+
+  bundle_plan_t plan[BUNDLES];
+  bit [63:0]    map_image[256];
+
+  function automatic void plan_bundle(int bundle, int tributary, bit [31:0] mask, int delay,
+                                      bit receive, bit transmit, bit vlan);
+    bit [31:0] noise = bench_rng.next();
+    plan[bundle].used = 1;
+    plan[bundle].tributary = tributary;
+    plan[bundle].mask = mask;
+    plan[bundle].delay = delay;
+    plan[bundle].ecid = {noise[12:0], 7'(bundle)};
+    plan[bundle].receive = receive;
+    plan[bundle].transmit = transmit;
+    plan[bundle].vlan = vlan;
+    plan[bundle].sequence_number = noise[31:16];
+  endfunction
+
+  function automatic void clear_plans();
+    foreach (plan[i]) begin
+      plan[i].used = 0;
+      plan[i].tributary = 0;
+      plan[i].mask = 0;
+      plan[i].delay = 0;
+      plan[i].ecid = 0;
+      plan[i].receive = 0;
+      plan[i].transmit = 0;
+      plan[i].vlan = 0;
+      plan[i].sequence_number = 0;
+    end
+  endfunction
+
+  function automatic bit [63:0] template_word(int bundle, int index);
+    bit [63:0] noise = mix64(pattern_seed ^ (64'(bundle) * 4 + index) ^ 64'h5555);
+    case (index)
+      0: return {8'h02, 8'h4E, 16'h4154, 8'(bundle), 8'h10, noise[15:0]};
+      1: return {noise[63:32], 16'h8100, noise[15:0]};
+      2: return {plan[bundle].vlan, 7'(96 + bundle % 32), 4'b0, plan[bundle].ecid, noise[31:0]};
+      default: return noise;
+    endcase
+  endfunction
+
+  function automatic bit [63:0] receive_word(int bundle);
+    return {plan[bundle].receive, 7'(plan[bundle].tributary), 4'(plan[bundle].delay), plan[bundle].ecid, plan[bundle].mask};
+  endfunction
+
+  function automatic bit [63:0] transmit_word(int bundle);
+    return {plan[bundle].transmit, 47'b0, plan[bundle].sequence_number};
+  endfunction
+
+  task automatic write_templates(int first, int last);
+    bit [63:0] words[$];
+    for (int bundle = first; bundle <= last; bundle++)
+      for (int i = 0; i < 4; i++) words.push_back(template_word(bundle, i));
+    spi_write(ADDR_TEMPLATES + 4 * first, words);
+  endtask
+
+  task automatic write_map();
+    bit [63:0] image[256];
+    bit [63:0] words[$];
+    int first = -1;
+    int last = -1;
+    foreach (image[i]) image[i] = 0;
+    foreach (plan[bundle]) begin
+      if (!plan[bundle].used || !plan[bundle].receive) continue;
+      for (int timeslot = 0; timeslot < timeslots(bench_ds1); timeslot++) begin
+        int slot;
+        if (!plan[bundle].mask[timeslot]) continue;
+        slot = slot_of(bench_ds1, plan[bundle].tributary, timeslot);
+        image[slot / 8][8 * (slot % 8) +: 8] = {1'b1, 7'(bundle)};
+      end
+    end
+    foreach (image[i]) begin
+      if (image[i] != map_image[i]) begin
+        if (first < 0) first = i;
+        last = i;
+      end
+    end
+    if (first < 0) return;
+    for (int i = first; i <= last; i++) words.push_back(image[i]);
+    spi_write(ADDR_SLOT_MAP + first, words);
+    map_image = image;
+  endtask
+
+  task automatic write_bundles(int first, int last);
+    bit [63:0] words[$];
+    for (int bundle = first; bundle <= last; bundle++) begin
+      words.push_back(receive_word(bundle));
+      words.push_back(transmit_word(bundle));
+    end
+    spi_write(ADDR_BUNDLE_STATE + 2 * first, words);
+  endtask
+
+  task automatic configure(int first, int last);
+    write_map();
+    write_templates(first, last);
+    write_bundles(first, last);
+  endtask
+
+  task automatic read_counters(int first, int last, output bit [63:0] words[$]);
+    spi_read(ADDR_COUNTERS + 2 * first, 2 * (last - first + 1), words);
+  endtask
+
+  // receive frames built by the far end
+
+  function automatic byte_queue_t random_payload(int bundle);
+    byte_queue_t payload;
+    int count = payload_bytes(bench_ds1, plan[bundle].mask);
+    for (int i = 0; i < count; i++) payload.push_back(8'(bench_rng.next()));
+    if (bench_ds1 && whole_ds1(plan[bundle].mask)) begin
+      payload[24] = {payload[24][7], 7'b0};
+      payload[49] = {payload[49][7], 7'b0};
+    end
+    return payload;
+  endfunction
+
+  function automatic byte_queue_t bundle_frame(int bundle, bit [15:0] sequence_number, bit [31:0] timestamp,
+                                               byte_queue_t payload);
+    return mef8_frame(template_word(bundle, 0), template_word(bundle, 1), template_word(bundle, 2),
+                      sequence_number, timestamp, payload);
+  endfunction
+
+  function automatic bit [30:0] playout_pair(int bundle);
+    bit [31:0] played = model.frame - plan[bundle].delay;
+    return played[31:1];
+  endfunction
+
+  function automatic rx_item make_item(byte_queue_t frame, realtime due);
+    rx_item item = new(frame, due);
+    return item;
+  endfunction
+
+  function automatic rx_item far_frame(int bundle, bit [15:0] sequence_number, bit [30:0] pair, realtime due);
+    return make_item(bundle_frame(bundle, sequence_number, {pair, 1'b0}, random_payload(bundle)), due);
+  endfunction
+
+  function automatic void add_gaps(rx_item item, int percent);
+    if (!bench_rng.chance(percent)) return;
+    repeat (1 + bench_rng.below(3)) begin
+      int at = 1 + bench_rng.below(item.data.size() - 1);
+      item.gap[at] = bench_rng.chance(80) ? 1 : 1 + bench_rng.below(4);
+    end
+  endfunction
+
+  // loopback of transmit frames into the receive bus
+
+  int loop_count[BUNDLES];
+  rx_item held_back[int];
+  bit     loop_drop[BUNDLES];
+
+  function automatic int ecid_bundle(byte_queue_t frame);
+    int header = (frame[12] == 8'h81 && frame[13] == 8'h00) ? 38 : 34;
+    return int'({frame[header - 19][2:0], frame[header - 18][7:4]});
+  endfunction
+
+  int impair_counts[string];
+
+  function automatic void impair(string what);
+    if (impair_counts.exists(what)) impair_counts[what]++;
+    else impair_counts[what] = 1;
+  endfunction
+
+  function automatic void loopback(byte_queue_t frame, realtime now);
+    rx_item item;
+    int bundle;
+    if (loop_mode == 0) return;
+    bundle = ecid_bundle(frame);
+    if (loop_drop[bundle]) return;
+    loop_count[bundle]++;
+    item = new(frame, now + loop_delay);
+    if (loop_mode == 1) begin
+      add_gaps(item, 20);
+      rx_push(item);
+      return;
+    end
+    // impaired loopback; the first pairs of a bundle go through untouched
+    add_gaps(item, 35);
+    if (loop_count[bundle] < 3) begin
+      rx_push(item);
+    end else if (held_back.exists(bundle)) begin
+      impair("reorder");
+      rx_push(item);
+      held_back[bundle].due = now + loop_delay;
+      rx_push(held_back[bundle]);
+      held_back.delete(bundle);
+    end else begin
+      int choice = bench_rng.below(100);
+      if (choice < 8) begin
+        impair("drop");
+      end else if (choice < 16) begin
+        impair("duplicate");
+        rx_push(item);
+        rx_push(make_item(frame, now + loop_delay));
+      end else if (choice < 26) begin
+        held_back[bundle] = item;
+      end else if (choice < 31) begin
+        impair("late");
+        item.due = now + 800000.0;
+        rx_push(item);
+      end else if (choice < 36) begin
+        rx_item resend = new(frame, now + loop_delay + 2000.0);
+        impair("errored then resent");
+        item.error_flag = 1;
+        rx_push(item);
+        rx_push(resend);
+      end else if (choice < 41) begin
+        impair("parity");
+        item.bad_parity[bench_rng.below(frame.size())] = 1;
+        rx_push(item);
+      end else begin
+        rx_push(item);
+      end
+    end
+  endfunction
+
+  // checks shared by several runs
+
+  task automatic check_irq_pin();
+    int expected = model.irq_expect($realtime);
+    if (expected == 0 && irq_n !== 1'b0) bench_error("irq_n is high with an unmasked interrupt pending");
+    if (expected == 1 && irq_n !== 1'b1) bench_error("irq_n is low with no unmasked interrupt pending");
+  endtask
+
+  function automatic void require_count(string what, longint count, longint least);
+    if (count < least) bench_error($sformatf("bench: the stimulus produced %0d %s, needs at least %0d", count, what, least));
+  endfunction
+
+  function automatic longint total_count(int which, int first, int last);
+    longint sum = 0;
+    for (int bundle = first; bundle <= last; bundle++) sum += model.bundle_count(bundle, which);
+    return sum;
+  endfunction
+
+  task automatic report_counts(int first, int last);
+    $display("bundles %0d..%0d: received %0d, late %0d, duplicate %0d, out of window %0d, missing %0d, transmitted %0d, errored %0d",
+             first, last, total_count(RECEIVED, first, last), total_count(LATE, first, last),
+             total_count(DUPLICATE, first, last), total_count(OUT_OF_WINDOW, first, last),
+             total_count(MISSING, first, last), total_count(TRANSMITTED, first, last), total_count(ERRORED, first, last));
+    $display("global: tb_parity %0d, tb_c1j1 %0d, rx_parity %0d, rx_aborted %0d, rx_errored %0d, rx_other %0d, rx_ecid %0d",
+             model.global_count(TB_PARITY), model.global_count(TB_C1J1), model.global_count(RX_PARITY),
+             model.global_count(RX_ABORTED), model.global_count(RX_ERRORED), model.global_count(RX_OTHER),
+             model.global_count(RX_ECID));
+    $display("checked %0d tb_out bytes and %0d transmit frames", tb_bytes_checked, tx_frames_matched);
+  endtask
+
+  // hold the datapath, so no count moves while the counters are read
+  task automatic freeze_and_read(int first, int last, output bit [63:0] words[$]);
+    bit [63:0] global_words[$];
+    wait_rx_idle();
+    write_word_in_gap(ADDR_CONTROL, {62'b0, bench_ds1, 1'b1}, 1);
+    wait_bus_cycles(40);
+    read_counters(first, last, words);
+    spi_read(ADDR_GLOBAL_COUNTERS, 2, global_words);
+  endtask
+
+  task automatic configure_held(int first, int last);
+    wait_rx_idle();
+    write_word_in_gap(ADDR_CONTROL, {62'b0, bench_ds1, 1'b1}, 1);
+    configure(first, last);
+    write_word_in_gap(ADDR_CONTROL, {62'b0, bench_ds1, 1'b0}, 1);
+  endtask
+
+  // test=workload: all 128 bundles, full receive bus, throughput figures
+
+  task automatic test_workload();
+    bit [63:0] words[$];
+    bit [63:0] global_words[$];
+    int frame_length[BUNDLES];
+    bit [30:0] first_pair[BUNDLES];
+    bit [15:0] first_sequence[BUNDLES];
+    rx_item first_item;
+    rx_item last_item;
+    int rounds = 0;
+    longint window_bytes = 0;
+    longint taken = 0;
+    real cycles;
+    realtime released;
+    realtime frozen;
+    bit [31:0] final_frame = 0;
+    bit final_known = 0;
+    int pairs_counted = 0;
+    int frames_counted = 0;
+
+    chip_reset(200.0, 1);
+    bring_up(32'h0010_0000 + 2 * seed);
+    write_word(ADDR_CONTROL, 64'h1);
+
+    // two bundles on every tributary and a third on tributaries 0 and 1, splitting the 32 timeslots
+    for (int tributary = 0; tributary < 63; tributary++) begin
+      int members[$];
+      int cuts[$];
+      int lower = 0;
+      members.push_back(tributary);
+      members.push_back(tributary + 63);
+      if (tributary < 2) members.push_back(126 + tributary);
+      while (cuts.size() < members.size() - 1) begin
+        int cut = 1 + bench_rng.below(31);
+        bit seen = 0;
+        foreach (cuts[i]) if (cuts[i] == cut) seen = 1;
+        if (!seen) cuts.push_back(cut);
+      end
+      cuts.sort();
+      foreach (members[i]) begin
+        int upper = i < cuts.size() ? cuts[i] : 32;
+        bit [63:0] mask = ((64'd1 << upper) - 1) & ~((64'd1 << lower) - 1);
+        plan_bundle(members[i], tributary, mask[31:0], 2 + bench_rng.below(14), 1, 1, bench_rng.chance(25));
+        lower = upper;
+      end
+    end
+    configure(0, BUNDLES - 1);
+    write_word_in_gap(ADDR_CONTROL, 64'h0);
+    released = $realtime;
+
+    // rounds of one frame per bundle for pairs 2 and more ahead of the playout, back to back
+    wait_pair_start();
+    wait_bus_cycles(300);
+    foreach (plan[bundle]) begin
+      first_pair[bundle] = playout_pair(bundle) + 2;
+      first_sequence[bundle] = 16'(bench_rng.next());
+    end
+    while (rounds < 7 && window_bytes < 50600) begin
+      for (int bundle = 0; bundle < BUNDLES; bundle++) begin
+        rx_item item = far_frame(bundle, first_sequence[bundle] + 16'(rounds), first_pair[bundle] + 31'(rounds), $realtime);
+        frame_length[bundle] = item.data.size();
+        window_bytes += item.data.size();
+        if (first_item == null) first_item = item;
+        last_item = item;
+        rx_push(item);
+      end
+      rounds++;
+    end
+    wait_rx_idle();
+    cycles = (last_item.last_time - first_item.first_time) / packet_period + 1.0;
+    if (longint'(cycles) != window_bytes)
+      bench_error($sformatf("bench: %0d bytes took %0.1f cycles, the receive bus was not full", window_bytes, cycles));
+    $display("full receive bus: %0d rounds, %0d bytes in %0.1f us", rounds, window_bytes, cycles * packet_period / 1000.0);
+
+    // let every pair play out
+    foreach (plan[bundle]) begin
+      bit [31:0] done = {first_pair[bundle] + 31'(rounds - 1), 1'b0} + 32'(plan[bundle].delay) + 2;
+      if (!final_known || int'(done - final_frame) > 0) final_frame = done;
+      final_known = 1;
+    end
+    wait_until_frame(final_frame);
+    frozen = $realtime;
+    freeze_and_read(0, BUNDLES - 1, words);
+    spi_read(ADDR_GLOBAL_COUNTERS, 2, global_words);
+
+    foreach (plan[bundle]) begin
+      int received = words[2 * bundle][15:0];
+      if (received != rounds || words[2 * bundle][63:16] != 0)
+        bench_error($sformatf("bundle %0d: counters %016h after %0d frames", bundle, words[2 * bundle], rounds));
+      taken += (received < rounds ? received : rounds) * frame_length[bundle];
+    end
+    if (global_words[0][63:32] != 0 || global_words[1][47:0] != 0)
+      bench_error($sformatf("receive frames were dropped: %016h %016h", global_words[0], global_words[1]));
+    $display("FIGURE rx_bytes_per_cycle %0.4f", real'(taken) / cycles);
+
+    for (int i = 0; i + 1 < pair_time_marks.size(); i++) begin
+      if (pair_time_marks[i] < released || pair_time_marks[i + 1] > frozen) continue;
+      pairs_counted++;
+      frames_counted += pair_tx_marks[i + 1] - pair_tx_marks[i];
+    end
+    if (pairs_counted == 0) bench_error("bench: no whole frame pair of transmit traffic");
+    else $display("FIGURE tx_packets_per_frame_pair %0.2f", real'(frames_counted) / pairs_counted);
+    report_counts(0, BUNDLES - 1);
+    require_count("received frames", total_count(RECEIVED, 0, BUNDLES - 1), 128 * 6);
+  endtask
+
+  // a few loopback bundles, used by several runs
+
+  task automatic small_plan(int count);
+    for (int bundle = 0; bundle < count; bundle++) begin
+      bit [31:0] mask;
+      case (bundle % 4)
+        0: mask = 32'hFFFF_FFFF;
+        1: mask = 32'h0000_0010 | (32'h1 << (4 + bench_rng.below(28)));
+        2: mask = bench_rng.next() | 32'h8000_0000;
+        default: mask = 32'h00FF_0F00;
+      endcase
+      plan_bundle(bundle, (9 * bundle + 4) % 63, mask, 4 + bundle % 5, 1, 1, bundle % 3 == 1);
+    end
+  endtask
+
+  // test=bist: March test over SPI on all fourteen memories, in traffic
+
+  task automatic fill_unused_memory(int used);
+    bit [63:0] words[$];
+    bit [63:0] image[256];
+    words.delete();
+    for (int i = 4 * used; i < 512; i++) words.push_back({bench_rng.next(), bench_rng.next()});
+    spi_write(ADDR_TEMPLATES + 4 * used, words);
+    words.delete();
+    for (int i = 2 * used; i < 256; i++) words.push_back({bench_rng.next(), bench_rng.next()});
+    spi_write(ADDR_COUNTERS + 2 * used, words);
+    words.delete();
+    for (int i = 2 * used; i < 256; i++) words.push_back({1'b0, 31'(bench_rng.next()), bench_rng.next()});
+    spi_write(ADDR_BUNDLE_STATE + 2 * used, words);
+    words.delete();
+    foreach (image[i]) begin
+      image[i] = map_image[i] != 0 ? map_image[i] : {bench_rng.next(), bench_rng.next()} & 64'h7F7F_7F7F_7F7F_7F7F;
+      words.push_back(image[i]);
+    end
+    spi_write(ADDR_SLOT_MAP, words);
+    map_image = image;
+  endtask
+
+  task automatic test_bist();
+    bit [63:0] words[$];
+    bit [63:0] value;
+    longint played_before;
+    chip_reset(200.0, 1);
+    bring_up(32'h0300_0000);
+    write_word(ADDR_IRQ_MASK, 64'h1);
+    small_plan(4);
+    configure_held(0, 3);
+    loop_mode = 1;
+    loop_delay = 60000.0;
+    wait_frames(5);
+    fill_unused_memory(4);
+    wait_frames(2);
+
+    write_word_in_gap(ADDR_CONTROL, 64'h4, 1);
+    $display("FIGURE bist_start_ns %0.0f", spi_last_landing);
+    rx_push(far_frame(0, 16'h1234, playout_pair(0) + 2, $realtime));
+    read_word(ADDR_STATUS, value);
+    read_word(ADDR_BUNDLE_STATE, value);
+    write_word(ADDR_TEMPLATES + 8, 64'hDEAD_BEEF_0000_0001);
+    read_word(ADDR_TEMPLATES + 8, value);
+    wait_status(64'h6, 64'h4, 80000.0);
+    $display("FIGURE bist_end_ns %0.0f", $realtime);
+    read_word(ADDR_BIST_RESULT, value);
+    read_word(ADDR_IRQ_STATUS, value);
+    #1500;
+    check_irq_pin();
+
+    // every word behind an SPI window is zero again
+    spi_read(ADDR_BUNDLE_STATE, 256, words);
+    spi_read(ADDR_SLOT_MAP, 256, words);
+    spi_read(ADDR_COUNTERS, 256, words);
+    spi_read(ADDR_TEMPLATES, 512, words);
+    write_word(ADDR_IRQ_STATUS, 64'h7);
+    #1500;
+    check_irq_pin();
+
+    foreach (map_image[i]) map_image[i] = 0;
+    played_before = tb_data_checked;
+    configure_held(0, 3);
+    wait_frames(7);
+    if (tb_data_checked - played_before < 200) bench_error("no data played after the BIST");
+    freeze_and_read(0, 3, words);
+    report_counts(0, 3);
+  endtask
+
+  // test=loopback: E1 loopback with impairments, every counter against the model
+
+  task automatic test_loopback();
+    bit [63:0] words[$];
+    bit [63:0] value;
+    bit [30:0] pair;
+    bit [15:0] sequence_number = 16'h7000;
+    bit [15:0] other_sequence = 16'h0100;
+    realtime now;
+    byte_queue_t frame;
+    rx_item item;
+
+    chip_reset(200.0, 1);
+    bring_up(32'h0600_0000 + 2 * seed);
+    write_word(ADDR_IRQ_MASK, 64'h7);
+    for (int bundle = 0; bundle < 16; bundle++) begin
+      bit [31:0] mask;
+      case (bundle % 4)
+        0: mask = 32'hFFFF_FFFF;
+        1: mask = 32'h1 << bench_rng.below(32);
+        default: mask = bench_rng.next() & bench_rng.next() | 32'h0001_0000;
+      endcase
+      plan_bundle(bundle, 4 * bundle + 2, mask, 8, 1, 1, bundle % 3 == 0);
+    end
+    plan_bundle(16, 60, 32'h0000_00FF, 8, 1, 0, 0);
+    plan_bundle(17, 61, 32'hFFFF_FFFF, 8, 1, 0, 1);
+    plan_bundle(100, 62, 32'h0000_0001, 8, 0, 0, 0);
+    configure_held(0, 17);
+    loop_mode = 2;
+    loop_delay = 60000.0;
+
+    // telecom input faults a few frames ahead
+    wait_byte_time(100);
+    tb_parity_fault[fault_key(model.frame + 3, 500)] = 1;
+    tb_parity_fault[fault_key(model.frame + 3, 1700)] = 1;
+    tb_parity_fault[fault_key(model.frame + 5, 30)] = 1;
+    tb_c1j1_fault[fault_key(model.frame + 4, 7)] = 1;
+    tb_c1j1_fault[fault_key(model.frame + 6, 0)] = 1;
+    wait_frames(6);
+
+    // far-end frames of every receive outcome, in the middle of an odd frame
+    do wait_byte_time(1300); while (!model.frame[0]);
+    now = $realtime;
+    pair = playout_pair(16);
+    item = far_frame(16, sequence_number, pair + 2, now);
+    item.no_eop = 1;
+    repeat (item.data.size() - 20) void'(item.data.pop_back());
+    rx_push(item);
+    impair("aborted");
+    rx_push(far_frame(16, sequence_number, pair + 2, now));
+    frame = bundle_frame(16, sequence_number + 1, {pair + 3, 1'b0}, random_payload(16));
+    frame[14] = frame[14] ^ 8'h80;
+    rx_push(make_item(frame, now));
+    impair("wrong ecid");
+    frame = mef8_frame(template_word(100, 0), template_word(100, 1), template_word(100, 2), 16'h0, {pair + 2, 1'b0},
+                       random_payload(100));
+    rx_push(make_item(frame, now));
+    impair("disabled bundle");
+    frame = bundle_frame(16, sequence_number + 1, {pair + 3, 1'b0}, random_payload(16));
+    frame[12] = 8'h08;
+    frame[13] = 8'h00;
+    rx_push(make_item(frame, now));
+    frame = bundle_frame(16, sequence_number + 1, {pair + 3, 1'b0}, random_payload(16));
+    frame[22] = 8'h40;
+    rx_push(make_item(frame, now));
+    frame = bundle_frame(16, sequence_number + 1, {pair + 3, 1'b1}, random_payload(16));
+    rx_push(make_item(frame, now));
+    frame = bundle_frame(16, sequence_number + 1, {pair + 3, 1'b0}, random_payload(16));
+    repeat (frame.size() - 25) void'(frame.pop_back());
+    rx_push(make_item(frame, now));
+    impair("other");
+    frame = bundle_frame(16, sequence_number + 30, {pair + 6, 1'b0}, random_payload(16));
+    frame[19] = 8'h22;
+    rx_push(make_item(frame, now));
+    frame = bundle_frame(17, other_sequence, {pair + 3, 1'b0}, random_payload(17));
+    frame.push_back(8'h00);
+    frame.push_back(8'h00);
+    rx_push(make_item(frame, now));
+    impair("wrong length");
+    frame = bundle_frame(16, sequence_number + 1, {pair + 3, 1'b0}, random_payload(16));
+    repeat (frame.size() - 10) void'(frame.pop_back());
+    item = new(frame, now);
+    item.error_flag = 1;
+    rx_push(item);
+    item = far_frame(16, sequence_number + 1, pair + 3, now);
+    item.error_flag = 1;
+    rx_push(item);
+    rx_push(far_frame(16, sequence_number + 1, pair + 3, now));
+    impair("errored then resent");
+    rx_push(far_frame(16, sequence_number + 20, pair + 9, now));
+    rx_push(far_frame(16, sequence_number - 11, pair + 4, now));
+    rx_push(far_frame(16, sequence_number + 21, pair, now));
+    rx_push(far_frame(16, sequence_number, pair + 5, now));
+    rx_push(far_frame(16, sequence_number + 3, pair + 5, now));
+    rx_push(far_frame(16, sequence_number + 2, pair + 4, now));
+    item = far_frame(17, other_sequence + 1, pair + 2, now);
+    item.bad_parity[40] = 1;
+    item.gap[3] = 1;
+    item.gap[50] = 2;
+    rx_push(item);
+    impair("far-end set");
+
+    wait_frames(12);
+    loop_mode = 0;
+    wait_frames(10);
+    wait_rx_idle();
+
+    // interrupts: pending alarms, cleared, then a single telecom parity error
+    read_word(ADDR_IRQ_STATUS, value);
+    check_irq_pin();
+    write_word(ADDR_IRQ_STATUS, 64'h7);
+    #1500;
+    read_word(ADDR_IRQ_STATUS, value);
+    check_irq_pin();
+    wait_byte_time(50);
+    tb_parity_fault[fault_key(model.frame + 1, 900)] = 1;
+    wait_frames(2);
+    read_word(ADDR_IRQ_STATUS, value);
+    check_irq_pin();
+    write_word(ADDR_IRQ_MASK, 64'h5);
+    #1500;
+    check_irq_pin();
+
+    freeze_and_read(0, 17, words);
+    read_counters(100, 100, words);
+    report_counts(0, 17);
+    foreach (impair_counts[what]) $display("impairment %s: %0d", what, impair_counts[what]);
+    require_count("reordered frames", impair_counts.exists("reorder") ? impair_counts["reorder"] : 0, 2);
+    require_count("dropped frames", impair_counts.exists("drop") ? impair_counts["drop"] : 0, 2);
+    require_count("late frames", total_count(LATE, 0, 17), 3);
+    require_count("duplicates", total_count(DUPLICATE, 0, 17), 3);
+    require_count("out-of-window frames", total_count(OUT_OF_WINDOW, 0, 17), 2);
+    require_count("missing pairs", total_count(MISSING, 0, 17), 3);
+    require_count("errored frames", total_count(ERRORED, 0, 17), 3);
+    require_count("rx_parity counts", model.global_count(RX_PARITY), 1);
+    require_count("rx_aborted counts", model.global_count(RX_ABORTED), 1);
+    require_count("rx_other counts", model.global_count(RX_OTHER), 4);
+    require_count("rx_ecid counts", model.global_count(RX_ECID), 2);
+    require_count("rx_errored counts", model.global_count(RX_ERRORED), 3);
+    require_count("tb_parity counts", model.global_count(TB_PARITY), 3);
+    require_count("tb_c1j1 counts", model.global_count(TB_C1J1), 2);
+  endtask
+
+  // test=ds1: DS1 line with whole-line bundles and their framing bits
+
+  task automatic test_ds1();
+    bit [63:0] words[$];
+    bit [15:0] sequence_number = 16'h0400;
+    chip_reset(200.0, 1);
+    bring_up(32'h0700_0000);
+    bench_ds1 = 1;
+    write_word(ADDR_CONTROL, 64'h3);
+    plan_bundle(0, 5, 32'h00FF_FFFF, 5, 1, 1, 0);
+    plan_bundle(1, 83, 32'h00FF_FFFF, 4, 1, 1, 1);
+    plan_bundle(2, 10, 32'h00F0_0F00, 6, 1, 1, 0);
+    plan_bundle(3, 0, 32'h0080_0001, 7, 1, 1, 1);
+    plan_bundle(4, 40, 32'h00FF_FFFF, 6, 1, 0, 0);
+    configure_held(0, 4);
+    loop_mode = 1;
+    loop_delay = 60000.0;
+
+    // far-end frames whose framing bytes carry stray low bits; only bit 7 may reach tb_out
+    for (int i = 0; i < 5; i++) begin
+      byte_queue_t payload;
+      wait_pair_start();
+      wait_byte_time(900);
+      payload = random_payload(4);
+      payload[24] = i[0] ? 8'hFF : 8'h7F;
+      payload[49] = i[0] ? 8'h3C : 8'hC3;
+      rx_push(make_item(bundle_frame(4, sequence_number + 16'(i), {playout_pair(4) + 2, 1'b0}, payload), $realtime));
+    end
+    wait_frames(6);
+    freeze_and_read(0, 4, words);
+    report_counts(0, 4);
+    $display("checked %0d framing bytes with data", tb_framing_checked);
+    require_count("framing bytes played", tb_framing_checked, 20);
+  endtask
+
+  // test=resets: rst_n, pkt_rst_n and soft reset, alone and together, in traffic
+
+  bit [15:0] filler_sequence = 16'h2000;
+  bit [15:0] probe_sequence = 16'h5000;
+
+  task automatic reset_setup();
+    small_plan(6);
+    for (int bundle = 0; bundle < 6; bundle++) plan[bundle].mask |= 32'h0000_0100;
+    plan_bundle(6, 50, 32'h0000_0F00, 6, 1, 0, 0);
+    plan_bundle(7, 51, 32'hFFFF_FFFF, 6, 1, 0, 0);
+    configure_held(0, 7);
+    loop_mode = 1;
+    loop_delay = 60000.0;
+  endtask
+
+  // a long frame of bundle 7 whose bytes are taken at the rising edges from first_edge on
+  function automatic rx_item filler_frame(realtime first_edge, int length);
+    rx_item item = far_frame(7, filler_sequence, playout_pair(7) + 3, first_edge - packet_period - 5.0);
+    filler_sequence += 16'd1;
+    item.no_eop = 1;
+    while (item.data.size() > length) void'(item.data.pop_back());
+    return item;
+  endfunction
+
+  task automatic packet_reset_event(int index);
+    realtime first_edge;
+    realtime assert_at;
+    realtime release_at;
+    int length;
+    wait_pair_start();
+    wait_bus_cycles(20 + 9 * index);
+    @(posedge pkt_rx_clk);
+    first_edge = rx_edge_time + 3 * packet_period;
+    assert_at = first_edge + 40 * packet_period + 1.7 * index;
+    release_at = assert_at + 200.0;
+    length = int'((release_at - first_edge) / packet_period) + 1;
+    rx_push(filler_frame(first_edge, length));
+    rx_push(far_frame(6, probe_sequence, playout_pair(6) + 2, first_edge - packet_period - 5.0));
+    rx_push(far_frame(6, probe_sequence + 1, playout_pair(6) + 3, release_at + 3000.0));
+    probe_sequence += 16'd2;
+    #(assert_at - $realtime);
+    set_resets(1, 0);
+    #200.0;
+    set_resets(1, 1);
+    wait_frames(2);
+  endtask
+
+  task automatic soft_reset_event(int index, bit with_packet);
+    realtime landing;
+    realtime first_edge;
+    bit [63:0] value;
+    wait_pair_start();
+    landing = model.cycle_start + 40 * model.bus_period + index * core_period / 3.0 + 0.3;
+    first_edge = rx_edge_time + packet_period * $ceil((landing - 500.0 - rx_edge_time) / packet_period);
+    rx_push(filler_frame(first_edge, 98));
+    write_word_landing_at(ADDR_CONTROL, 64'h1, landing);
+    if (with_packet) begin
+      #(3000.0 + 2.3 * index);
+      set_resets(1, 0);
+      #200.0;
+      set_resets(1, 1);
+      rx_push(far_frame(6, probe_sequence, playout_pair(6) + 2, $realtime));
+      probe_sequence += 16'd1;
+    end
+    wait_bus_cycles(400);
+    wait_rx_idle();
+    write_word_in_gap(ADDR_CONTROL, 64'h0, 1);
+    rx_push(far_frame(6, probe_sequence, playout_pair(6) + 2, spi_last_landing - 5.0));
+    rx_push(far_frame(6, probe_sequence + 1, playout_pair(6) + 3, spi_last_landing + 3000.0));
+    probe_sequence += 16'd2;
+    read_word(ADDR_CONTROL, value);
+    wait_frames(3);
+  endtask
+
+  task automatic chip_reset_event(int kind);
+    realtime first_edge;
+    bit [63:0] value;
+    wait_pair_start();
+    wait_bus_cycles(30 + 11 * kind);
+    if (kind == 2) begin
+      wait_rx_idle();
+      write_word_in_gap(ADDR_CONTROL, 64'h1, 1);
+      wait_bus_cycles(20);
+    end
+    @(posedge pkt_rx_clk);
+    first_edge = rx_edge_time + 3 * packet_period;
+    rx_push(filler_frame(first_edge, 98));
+    #(first_edge + 30 * packet_period + 3.3 * kind - $realtime);
+    rx_queue.delete();
+    held_back.delete();
+    if (kind == 3) begin
+      set_resets(0, 1);
+      write_word(ADDR_IRQ_MASK, 64'h7);
+      set_resets(1, 1);
+    end else begin
+      set_resets(0, kind == 0);
+      #200.0;
+      set_resets(1, 1);
+    end
+    #1.0;
+    read_word(ADDR_ID, value);
+    bring_up(32'h0200_0000 + 1000 * kind);
+    read_word(ADDR_IRQ_MASK, value);
+    foreach (map_image[i]) map_image[i] = 0;
+    configure_held(0, 7);
+    wait_frames(3);
+  endtask
+
+  task automatic test_resets();
+    bit [63:0] words[$];
+    chip_reset(200.0, 1);
+    bring_up(32'h0200_0000);
+    reset_setup();
+    wait_frames(4);
+    for (int i = 0; i < 6; i++) packet_reset_event(i);
+    for (int i = 0; i < 3; i++) soft_reset_event(i, 0);
+    for (int i = 0; i < 2; i++) soft_reset_event(3 + i, 1);
+    for (int kind = 0; kind < 4; kind++) chip_reset_event(kind);
+    wait_frames(6);
+    freeze_and_read(0, 7, words);
+    report_counts(0, 7);
+    require_count("played data bytes", tb_data_checked, 1000);
+  endtask
+
+  // test=spi: every register, each memory window, bursts, early due, cut and unknown transactions
+
+  task automatic test_spi();
+    bit [63:0] words[$];
+    bit [63:0] value;
+    int unmapped[8] = '{'h0009, 'h000F, 'h0FFF, 'h1300, 'h13FF, 'h1600, 'h8000, 'hFFFF};
+    int windows[4] = '{ADDR_BUNDLE_STATE, ADDR_SLOT_MAP, ADDR_COUNTERS, ADDR_TEMPLATES};
+    int sizes[4] = '{256, 256, 256, 512};
+
+    // a write during rst_n is ignored, and reads return zero during the zero pass
+    set_resets(0, 0);
+    #500.0;
+    write_word(ADDR_IRQ_MASK, 64'h7);
+    set_resets(1, 1);
+    #1.0;
+    read_word(ADDR_ID, value);
+    bring_up(32'h0800_0000);
+    read_word(ADDR_ID, value);
+    read_word(ADDR_IRQ_MASK, value);
+    spi_read(ADDR_ID, 9, words);
+
+    // interrupt pin
+    write_word(ADDR_IRQ_MASK, 64'hFFFF_FFFF_FFFF_FFFF);
+    read_word(ADDR_IRQ_MASK, value);
+    write_word(ADDR_IRQ_MASK, 64'h2);
+    write_word(ADDR_IRQ_STATUS, 64'h7);
+    #1500;
+    check_irq_pin();
+    tb_parity_fault[fault_key(model.frame + 1, 777)] = 1;
+    wait_frames(2);
+    #1500;
+    check_irq_pin();
+    read_word(ADDR_IRQ_STATUS, value);
+    write_word(ADDR_IRQ_MASK, 64'h5);
+    #1500;
+    check_irq_pin();
+    write_word(ADDR_IRQ_MASK, 64'h2);
+    #1500;
+    check_irq_pin();
+    write_word(ADDR_IRQ_STATUS, 64'h2);
+    #1500;
+    check_irq_pin();
+    read_word(ADDR_IRQ_STATUS, value);
+
+    // registers
+    write_word(ADDR_CONTROL, 64'hFFFF_FFFF_FFFF_FFFB);
+    read_word(ADDR_CONTROL, value);
+    write_word(ADDR_CONTROL, 64'h1);
+    read_word(ADDR_CONTROL, value);
+    write_word(ADDR_GLOBAL_COUNTERS, {bench_rng.next(), bench_rng.next()});
+    write_word(ADDR_GLOBAL_COUNTERS_2, {bench_rng.next(), bench_rng.next()});
+    spi_read(ADDR_GLOBAL_COUNTERS, 2, words);
+    read_word(ADDR_STATUS, value);
+    read_word(ADDR_BIST_RESULT, value);
+    write_word(ADDR_ID, 64'h0);
+    write_word(ADDR_STATUS, 64'hF);
+    write_word(ADDR_BIST_RESULT, 64'hFFFF);
+    spi_read(ADDR_ID, 9, words);
+    write_word_in_gap(ADDR_REF_TIME, 32'h1234_5678);
+    wait_byte_time(10);
+    read_word(ADDR_REF_TIME, value);
+    foreach (unmapped[i]) begin
+      write_word(unmapped[i], {bench_rng.next(), bench_rng.next()});
+      read_word(unmapped[i], value);
+    end
+
+    // memory windows: random bursts, their ends, and bursts across their edges
+    foreach (windows[w]) begin
+      int offset = bench_rng.below(sizes[w] - 24);
+      words.delete();
+      repeat (24) words.push_back({bench_rng.next(), bench_rng.next()});
+      spi_write(windows[w] + offset, words);
+      spi_read(windows[w] + offset, 24, words);
+      write_word(windows[w], {bench_rng.next(), bench_rng.next()});
+      write_word(windows[w] + sizes[w] - 1, {bench_rng.next(), bench_rng.next()});
+      read_word(windows[w], value);
+      read_word(windows[w] + sizes[w] - 1, value);
+    end
+    words.delete();
+    repeat (4) words.push_back({bench_rng.next(), bench_rng.next()});
+    spi_write(ADDR_BUNDLE_STATE + 254, words);
+    spi_write(ADDR_COUNTERS + 254, words);
+    spi_write(ADDR_TEMPLATES + 510, words);
+    spi_read(ADDR_BUNDLE_STATE + 254, 4, words);
+    spi_read(ADDR_COUNTERS + 254, 4, words);
+    spi_read(ADDR_TEMPLATES + 510, 4, words);
+    spi_read(ADDR_TEMPLATES, 64, words);
+
+    // spi_cs_n raised right after the last rising edge still writes
+    write_word(ADDR_TEMPLATES + 100, 64'hA5A5_0000_1111_2222, 1);
+    read_word(ADDR_TEMPLATES + 100, value);
+    write_word(ADDR_SLOT_MAP + 17, 64'h0123_4567_89AB_CDEF, 1);
+    read_word(ADDR_SLOT_MAP + 17, value);
+
+    // a word with fewer than 64 bits is not written, an unknown command writes nothing
+    words.delete();
+    words.push_back(64'h1111_2222_3333_4444);
+    words.push_back(64'h5555_6666_7777_8888);
+    spi_write(ADDR_TEMPLATES + 200, words, 0, 30);
+    spi_read(ADDR_TEMPLATES + 200, 2, words);
+    words.delete();
+    words.push_back(64'hFFFF_0000_FFFF_0000);
+    spi_write(ADDR_TEMPLATES + 300, words, 0, 0, 8'h07);
+    spi_write(ADDR_IRQ_MASK, words, 0, 0, 8'h82);
+    read_word(ADDR_TEMPLATES + 300, value);
+    read_word(ADDR_IRQ_MASK, value);
+
+    // leave no bundle enabled behind the held datapath
+    words.delete();
+    repeat (256) words.push_back(64'h0);
+    spi_write(ADDR_BUNDLE_STATE, words);
+    write_word_in_gap(ADDR_CONTROL, 64'h0, 1);
+    wait_frames(2);
+    spi_read(ADDR_ID, 9, words);
+  endtask
+
+  // test=playout: reference time wrap, delay 15, window edges, restart, rewrite of delay and reference time
+
+  task automatic test_playout();
+    bit [63:0] words[$];
+    bit [30:0] pair;
+    bit [15:0] sequence_number = 16'h0300;
+    longint earlier[BUNDLES];
+    chip_reset(200.0, 1);
+    bring_up(32'hFFFF_FFF8);
+    plan_bundle(0, 0, 32'h0000_FFFF, 15, 1, 1, 0);
+    plan_bundle(1, 1, 32'hFFFF_FFFF, 6, 1, 1, 1);
+    plan_bundle(2, 2, 32'h0000_F0F0, 4, 1, 0, 0);
+    plan_bundle(3, 3, 32'h0000_0003, 8, 1, 0, 0);
+    configure_held(0, 3);
+    loop_mode = 1;
+    loop_delay = 60000.0;
+
+    // the far end of bundle 3 runs with high sequence_number numbers; sequence_number 0 is out of window while they live
+    for (int i = 0; i < 3; i++) begin
+      wait_pair_start();
+      wait_byte_time(1600);
+      rx_push(far_frame(3, 16'd1000 + 16'(i), playout_pair(3) + 2, $realtime));
+    end
+    wait_byte_time(1900);
+    rx_push(far_frame(3, 16'd0, playout_pair(3) + 3, $realtime));
+
+    // window edges, a packet in the first frame of its own pair, and one ending in error
+    wait_pair_start();
+    wait_byte_time(600);
+    pair = playout_pair(2);
+    rx_push(far_frame(2, sequence_number, pair + 7, $realtime));
+    rx_push(far_frame(2, sequence_number + 1, pair + 8, $realtime));
+    rx_push(far_frame(2, sequence_number + 2, pair, $realtime));
+    rx_push(far_frame(2, sequence_number + 3, pair + 1, $realtime));
+    begin
+      rx_item item = far_frame(2, sequence_number + 4, pair + 2, $realtime);
+      item.error_flag = 1;
+      rx_push(item);
+      rx_push(far_frame(2, sequence_number + 4, pair + 2, $realtime));
+    end
+    if (model.frame[31:4] != 28'h0000_000) bench_error("bench: the reference time did not wrap");
+
+    // delay of bundle 1 rewritten in traffic: the gap plays all ones
+    plan[1].delay = 10;
+    write_word_in_gap(ADDR_BUNDLE_STATE + 2, receive_word(1), 1);
+    earlier = bundle_data_checked;
+
+    // the far end of bundle 3 restarts at sequence_number 0 after its entries expired
+    wait_frames(8);
+    for (int i = 0; i < 3; i++) begin
+      wait_pair_start();
+      wait_byte_time(1600);
+      rx_push(far_frame(3, 16'(i), playout_pair(3) + 2, $realtime));
+    end
+    wait_frames(6);
+    if (bundle_data_checked[1] == earlier[1]) bench_error("bundle 1 played no data after its delay was rewritten");
+    if (bundle_data_checked[2] == 0) bench_error("bundle 2 played no data");
+
+    // reference time loaded in traffic
+    write_word_in_gap(ADDR_REF_TIME, {model.frame[31:1] + 31'd5000, 1'b0}, 1);
+    earlier = bundle_data_checked;
+    wait_frames(18);
+    if (bundle_data_checked[0] == earlier[0]) bench_error("bundle 0 (delay 15) played no data after the reference time load");
+    if (bundle_data_checked[1] == earlier[1]) bench_error("bundle 1 played no data after the reference time load");
+    freeze_and_read(0, 3, words);
+    report_counts(0, 3);
+    require_count("bundle 2 out-of-window frames", model.bundle_count(2, OUT_OF_WINDOW), 1);
+    require_count("bundle 2 late frames", model.bundle_count(2, LATE), 1);
+    require_count("bundle 2 duplicates", model.bundle_count(2, DUPLICATE), 1);
+    require_count("bundle 3 out-of-window frames", model.bundle_count(3, OUT_OF_WINDOW), 1);
+    require_count("bundle 3 received frames", model.bundle_count(3, RECEIVED), 6);
+  endtask
+
+  // test=bist_phase: BIST started in traffic at each cycle of the six-cycle wheel
+
+  task automatic test_bist_phase();
+    bit [63:0] words[$];
+    bit [63:0] value;
+    chip_reset(200.0, 1);
+    bring_up(32'h0400_0000);
+    plan_bundle(0, 7, 32'h0F0F_0F0F, 4, 1, 1, 0);
+    plan_bundle(1, 30, 32'h8000_0001, 5, 1, 1, 1);
+    configure_held(0, 1);
+    loop_mode = 1;
+    loop_delay = 60000.0;
+    wait_frames(5);
+    for (int phase = 0; phase < 6; phase++) begin
+      longint earlier;
+      realtime landing;
+      wait_byte_time(190);
+      landing = model.cycle_start + 100 * model.bus_period + phase * core_period + 1.0;
+      write_word_landing_at(ADDR_CONTROL, 64'h4, landing);
+      wait_status(64'h6, 64'h4, 80000.0);
+      read_word(ADDR_IRQ_STATUS, value);
+      write_word(ADDR_IRQ_STATUS, 64'h1);
+      foreach (map_image[i]) map_image[i] = 0;
+      earlier = tb_data_checked;
+      configure_held(0, 1);
+      wait_frames(6);
+      if (tb_data_checked - earlier < 50) bench_error($sformatf("no data played after the BIST started in wheel cycle %0d", phase));
+    end
+    freeze_and_read(0, 1, words);
+    report_counts(0, 1);
+  endtask
+
+  // test=silent: whole-line bundles on every tributary with the far end silent; a sparse transmit bundle
+
+  task automatic test_silent();
+    bit [63:0] words[$];
+    chip_reset(200.0, 1);
+    bring_up(32'h0500_0000);
+    write_word(ADDR_CONTROL, 64'h1);
+    for (int tributary = 0; tributary < 63; tributary++)
+      plan_bundle(tributary, tributary, 32'hFFFF_FFFF, 2 + tributary % 14, 1, tributary % 8 == 0, 0);
+    plan_bundle(100, 5, 32'h8000_0001, 4, 0, 1, 1);
+    configure(0, 62);
+    write_templates(100, 100);
+    write_bundles(100, 100);
+    write_word_in_gap(ADDR_CONTROL, 64'h0);
+    wait_frames(9);
+    freeze_and_read(0, 62, words);
+    read_counters(100, 100, words);
+    report_counts(0, 62);
+    require_count("missing pairs", total_count(MISSING, 0, 62), 63 * 3);
+    require_count("sparse frames", model.bundle_count(100, TRANSMITTED), 3);
+
+    bench_ds1 = 1;
+    write_word(ADDR_CONTROL, 64'h3);
+    clear_plans();
+    for (int tributary = 0; tributary < 84; tributary++)
+      plan_bundle(tributary, tributary, 32'h00FF_FFFF, 2 + tributary % 14, 1, tributary % 12 == 0, 0);
+    plan_bundle(100, 5, 32'h0080_0001, 4, 0, 1, 1);
+    configure(0, 83);
+    write_templates(100, 100);
+    write_bundles(100, 100);
+    write_word_in_gap(ADDR_CONTROL, 64'h2);
+    wait_frames(9);
+    freeze_and_read(0, 83, words);
+    read_counters(100, 100, words);
+    report_counts(0, 83);
+    require_count("missing pairs", total_count(MISSING, 0, 83), 84 * 3);
+  endtask
+
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    bench_rng = new(64'(seed) * 64'h2545F4914F6CDD1D + 64'd7);
+    pattern_seed = {bench_rng.next(), bench_rng.next()};
+    model = new(core_period, 0);
+    started = 1;
+    clear_plans();
+    foreach (map_image[i]) map_image[i] = 0;
+    foreach (bundle_data_checked[i]) bundle_data_checked[i] = 0;
+    foreach (loop_count[i]) begin
+      loop_count[i] = 0;
+      loop_drop[i] = 0;
+    end
+    set_resets(0, 0);
+    case (test_name)
+      "workload": test_workload();
+      "bist": test_bist();
+      "loopback": test_loopback();
+      "ds1": test_ds1();
+      "resets": test_resets();
+      "spi": test_spi();
+      "playout": test_playout();
+      "bist_phase": test_bist_phase();
+      "silent": test_silent();
+      default: bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
