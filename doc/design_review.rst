@@ -206,6 +206,7 @@ the scenario that covers the case.
      - moderate
      - One gate per eight bundles of the reorder table, one per row of each
        FIFO and one for the frame buffer, with the entry selected by its own
-       enable: 56 gates in all, and 255 us/s measured at 82. The table's
-       entries gain a hold multiplexer each, about 11,000 cells.
+       enable: 56 gates in all, and 255 us/s measured at 82. Every flip-flop
+       of the table and the FIFOs gains a hold multiplexer: synthesis grew
+       from 54,442 to 79,754 cells and from 1.244 to 1.427 mm2.
      - bench run times; placed area of the next run

@@ -792,8 +792,8 @@ tied) are placed after global placement on a grid of 150 um pitch, which puts
 every point within 150 um of a grid point in Manhattan distance (75 + 75 um).
 A grid point on a macro moves to the nearest free site. At 150 um the grid
 gives 0.75 ``S``\ :sup:`2` / 0.0225 mm\ :sup:`2`, about 270 groups of five
-instances on the core of 2.85 mm that run 1 gives, against 2% of about 65,000
-instances after scan and the clock tree (260 groups). The pitch is therefore
+instances on a core of 2.85 mm, against 2% of about 95,000 instances after
+scan, the clock tree and repair (380 groups of five). The pitch is therefore
 set from the final instance count, and runs/ records both figures.
 
 Sizing
@@ -810,6 +810,13 @@ value, and the line rate does not depend on it.
 The first synthesis counted the cells at every legal window (runs/, run 1).
 Each entry of the window adds about 6,000 cells, and the rest of the chip is
 about 30,000 cells, so no legal value reaches the planned 30,000.
-``REORDER_WINDOW`` is therefore 4, the value nearest it, and the planned size
-is corrected to 55,000 cells (54,522 at the first synthesis, 1.245 mm\ :sup:`2`
-of standard cells).
+``REORDER_WINDOW`` is therefore 4, the value nearest it (54,522 cells and
+1.245 mm\ :sup:`2` of standard cells at the first synthesis).
+
+The table and the FIFOs were first gated entry by entry, 978 clock gates in
+all. The sign-off simulator spends time on every gated clock in each
+evaluation, and the bench ran 25 times slower than with the gates bypassed.
+The table is therefore gated per eight bundles and the FIFOs per row, with a
+hold multiplexer on every flip-flop (design review R18). The planned size is
+corrected to 80,000 cells (79,754 and 1.427 mm\ :sup:`2` at synthesis), and
+the die grows with it by the floorplan rule.
