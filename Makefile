@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/natore.toml
 
 include flow/flow.mk
 include model/murphi/model.mk
+include scripts/checks.mk
 
 .PHONY: help lock bench early check
 

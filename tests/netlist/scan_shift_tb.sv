@@ -1,0 +1,129 @@
+`timescale 1ns / 1ps
+
+module scan_shift_tb;
+
+  localparam realtime PERIOD = 50.0;
+  localparam int PATTERN = 512;
+
+  logic       test_clk = 0;
+  logic [4:0] scan_in = '0;
+  wire  [4:0] scan_out;
+
+  wire        pkt_tx_clk;
+  wire  [7:0] pkt_tx_data;
+  wire        pkt_tx_prty;
+  wire        pkt_tx_sop;
+  wire        pkt_tx_eop;
+  wire        pkt_tx_err;
+  wire        pkt_tx_val;
+  wire        tb_clk;
+  wire  [7:0] tb_out_data;
+  wire        tb_out_c1j1;
+  wire        tb_out_spe;
+  wire        tb_out_par;
+  wire        spi_miso;
+  wire        irq_n;
+
+  // every clock pin from the tester, in phase
+  natore_chip dut (
+    .core_clk    (test_clk),
+    .rst_n       (1'b1),
+    .pkt_rst_n   (1'b1),
+    .pkt_rx_clk  (test_clk),
+    .pkt_rx_data (8'h00),
+    .pkt_rx_prty (1'b0),
+    .pkt_rx_sop  (1'b0),
+    .pkt_rx_eop  (1'b0),
+    .pkt_rx_err  (1'b0),
+    .pkt_rx_val  (1'b0),
+    .pkt_tx_clk  (pkt_tx_clk),
+    .pkt_tx_data (pkt_tx_data),
+    .pkt_tx_prty (pkt_tx_prty),
+    .pkt_tx_sop  (pkt_tx_sop),
+    .pkt_tx_eop  (pkt_tx_eop),
+    .pkt_tx_err  (pkt_tx_err),
+    .pkt_tx_val  (pkt_tx_val),
+    .tb_clk      (tb_clk),
+    .tb_in_data  (8'h00),
+    .tb_in_c1j1  (1'b0),
+    .tb_in_spe   (1'b0),
+    .tb_in_par   (1'b0),
+    .tb_out_data (tb_out_data),
+    .tb_out_c1j1 (tb_out_c1j1),
+    .tb_out_spe  (tb_out_spe),
+    .tb_out_par  (tb_out_par),
+    .spi_sclk    (test_clk),
+    .spi_cs_n    (1'b1),
+    .spi_mosi    (1'b0),
+    .spi_miso    (spi_miso),
+    .irq_n       (irq_n),
+    .test_mode   (1'b1),
+    .scan_en     (1'b1),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  int length [5];
+  bit inverted [5];
+  bit [PATTERN-1:0] sent [5];
+  int errors [5];
+
+  initial begin
+    int longest;
+    int seed;
+    int wrong;
+
+    longest = 0;
+    for (int chain = 0; chain < 5; chain++) begin
+      int value;
+      if (!$value$plusargs($sformatf("chain%0d_length=%%d", chain), value)) begin
+        $display("FAIL  scan_shift:chain%0d: no length given", chain);
+        $finish;
+      end
+      length[chain] = value;
+      longest = (value > longest) ? value : longest;
+      if (!$value$plusargs($sformatf("chain%0d_inverted=%%d", chain), value)) begin
+        value = 0;
+      end
+      inverted[chain] = value[0];
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+
+    // strobe, then drive, 10 ns before each rising edge. The bit driven in cycle k must reach scan_out
+    // after exactly length rising edges, at the strobe of cycle k + length.
+    for (int cycle = 0; cycle < longest + PATTERN; cycle++) begin
+      #(PERIOD / 2.0) test_clk = 0;
+      #(PERIOD * 0.3) ;
+      for (int chain = 0; chain < 5; chain++) begin
+        int index;
+        index = cycle - length[chain];
+        if (index >= 0 && index < PATTERN && scan_out[chain] !== (sent[chain][index] ^ inverted[chain])) begin
+          if (errors[chain] < 5) begin
+            $display("chain %0d: bit %0d came out as %b after %0d cycles", chain, index, scan_out[chain], length[chain]);
+          end
+          errors[chain]++;
+        end
+      end
+      for (int chain = 0; chain < 5; chain++) begin
+        scan_in[chain] = 1'($urandom);
+        if (cycle < PATTERN) begin
+          sent[chain][cycle] = scan_in[chain];
+        end
+      end
+      #(PERIOD * 0.2) test_clk = 1;
+    end
+
+    wrong = 0;
+    for (int chain = 0; chain < 5; chain++) begin
+      $display("%s  scan_shift:chain%0d: %0d of %0d bits wrong after %0d cycles",
+        errors[chain] ? "FAIL" : "PASS", chain, errors[chain], PATTERN, length[chain]);
+      wrong += errors[chain];
+    end
+    $display("SCAN %s", wrong ? "FAIL" : "PASS");
+    $finish;
+  end
+
+endmodule
