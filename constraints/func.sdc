@@ -56,8 +56,8 @@ set_output_delay -clock tb_clk -min 0.0 [get_ports tb_out_*]
 # paths start there and have five core cycles to the next rising tb_clk. The testbench checks this phase
 # at the pins.
 set_multicycle_path 5 -setup -start -from [get_clocks core_clk] -to [get_ports tb_out_*]
-# hold against the rising edge before
-set_multicycle_path 4 -hold -start -from [get_clocks core_clk] -to [get_ports tb_out_*]
+# hold against the rising edge before, one core cycle ahead of the launch
+set_multicycle_path 5 -hold -start -from [get_clocks core_clk] -to [get_ports tb_out_*]
 
 # tb_in is sampled on the core edge four cycles after the edge that raises tb_clk. The testbench checks
 # this phase at the pins.
@@ -78,6 +78,22 @@ set_input_delay {*}$outside -max 20.0 [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*] scan_en test_mode}]
 set_output_delay {*}$outside -max 20.0 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
+
+# scan_in reaches only the scan inputs of the first flops, which scan_en deselects outside shift, so the
+# tester's 20 ns have no core cycle to fit in. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in[*]]
+# test_mode holds the latches at the chain ends in reset outside test, so scan_out stays 0, but the timer
+# does not carry that constant through a latch. Hold stays checked.
+set_false_path -setup -to [get_ports scan_out[*]]
+
+# lockup latches pass scan data from one clock domain to the next, into a scan input that scan_en
+# deselects outside shift. They are bounded like the other crossings, and exist once scan is inserted.
+set lockups [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1" *]
+if {[llength $lockups]} {
+  set_max_delay 8.5734 -ignore_clock_latency -from $lockups
+  # no hold between unrelated clocks
+  set_false_path -hold -from $lockups
+}
 
 # irq_n is a level that the processor reads asynchronously, so it is bounded instead of timed to a clock
 set_max_delay 20.0 -from [get_clocks core_clk] -to [get_ports irq_n]

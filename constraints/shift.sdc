@@ -45,11 +45,14 @@ set tx_outputs [get_ports {pkt_tx_data[*] pkt_tx_prty pkt_tx_sop pkt_tx_eop pkt_
 set_output_delay -clock pkt_tx_clk -max 20.0 $tx_outputs
 set_output_delay -clock pkt_tx_clk -min 0.0 $tx_outputs
 
-# telecom pins
-set_input_delay -clock tb_clk -max 20.0 [get_ports tb_in_*]
-set_input_delay -clock tb_clk -min 0.0 [get_ports tb_in_*]
-set_output_delay -clock tb_clk -max 20.0 [get_ports tb_out_*]
-set_output_delay -clock tb_clk -min 0.0 [get_ports tb_out_*]
+# telecom pins. The tester drives and strobes them in its own shift period, like the scan pins, so they
+# count from core_clk. tb_clk toggles once in six shift cycles, and its pad edges would otherwise set a
+# hold window on tb_out that no tester uses.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 20.0 [get_ports tb_in_*]
+set_input_delay {*}$outside -min 0.0 [get_ports tb_in_*]
+set_output_delay {*}$outside -max 20.0 [get_ports tb_out_*]
+set_output_delay {*}$outside -min 0.0 [get_ports tb_out_*]
 
 # spi pins
 set outside [at_mean_arrival spi_sclk]

@@ -31,13 +31,30 @@ SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/settings.tcl $(SRAM_LIBS)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/settings.tcl \
   flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/pad_feeds.tcl flow/settings.tcl flow/checks.tcl
-PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
+SCAN_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/scan.tcl flow/settings.tcl flow/checks.tcl
+PLACE_INPUTS := $(BUILD_DIR)/3_1_scan.odb flow/place.tcl flow/scan_chains.tcl flow/spares.tcl flow/settings.tcl \
+  flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
+CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILES) \
+  $(SRAM_LIBS)
+GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/global_route.tcl flow/decap.tcl flow/corners.tcl flow/settings.tcl \
+  flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
+ROUTE_INPUTS := $(BUILD_DIR)/6_grt.odb flow/route.tcl flow/settings.tcl flow/checks.tcl
+ECO_INPUTS := $(BUILD_DIR)/7_route.odb flow/eco.tcl flow/extract.tcl flow/decap.tcl flow/corners.tcl flow/settings.tcl \
+  flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
+FINAL_INPUTS := $(BUILD_DIR)/8_eco.odb flow/final.tcl flow/settings.tcl flow/checks.tcl
 
-.PHONY: synth floorplan pdn place clean check-floorplan check-floorplan-cases FORCE
+.PHONY: synth floorplan pdn scan place cts grt route eco final gds handoff clean check-floorplan check-floorplan-cases FORCE
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
+scan: $(BUILD_DIR)/3_1_scan.odb
 place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.png
+cts: $(BUILD_DIR)/5_cts.odb
+grt: $(BUILD_DIR)/6_grt.odb
+route: $(BUILD_DIR)/7_route.odb
+eco: $(BUILD_DIR)/8_eco.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 
 # a stage reruns only when the checksum of its inputs changes. The .sum file is rewritten only then, so its
 # date moves with the content and not with the inputs' dates.
@@ -72,7 +89,14 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.sum
 	$(TIMED) $(OPENROAD) flow/pdn.tcl > $(LOG) 2>&1 || $(FAILED)
 	@grep -E 'PSM-0040' $(LOG)
 
-$(BUILD_DIR)/4_place.sum: $(BUILD_DIR)/3_pdn.odb $(SRAM_LIBS) FORCE
+$(BUILD_DIR)/3_1_scan.sum: $(BUILD_DIR)/3_pdn.odb FORCE
+	$(call input_sum,$(SCAN_INPUTS),)
+
+$(BUILD_DIR)/3_1_scan.odb: $(BUILD_DIR)/3_1_scan.sum
+	$(TIMED) $(OPENROAD) flow/scan.tcl > $(LOG) 2>&1 || $(FAILED)
+	@grep -E '^scan flops' $(LOG)
+
+$(BUILD_DIR)/4_place.sum: $(BUILD_DIR)/3_1_scan.odb $(SRAM_LIBS) FORCE
 	$(call input_sum,$(PLACE_INPUTS),SDC_FILE=$(SDC_FILE))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.sum
@@ -82,6 +106,75 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.sum
 $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/picture.py
 	$(KLAYOUT) -r flow/picture.py -rd def_file=$(BUILD_DIR)/4_place.def -rd lefs="$(LEFS)" -rd png=$@ -rd size=1200 \
 	  > $(LOG) 2>&1 || $(FAILED)
+
+$(BUILD_DIR)/5_cts.sum: $(BUILD_DIR)/4_place.odb $(SRAM_LIBS) FORCE
+	$(call input_sum,$(CTS_INPUTS),SDC_FILE=$(SDC_FILE))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.sum
+	$(TIMED) $(OPENROAD) flow/cts.tcl > $(LOG) 2>&1 || $(FAILED)
+	@grep -E '^(before|after) repair' $(LOG)
+
+$(BUILD_DIR)/6_grt.sum: $(BUILD_DIR)/5_cts.odb $(SRAM_LIBS) FORCE
+	$(call input_sum,$(GRT_INPUTS),SDC_FILE=$(SDC_FILE))
+
+$(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/6_grt.sum
+	$(TIMED) $(OPENROAD) flow/global_route.tcl > $(LOG) 2>&1 || $(FAILED)
+	@grep -E '^(global route|after repair|decap)|GRT-0096' $(LOG)
+
+$(BUILD_DIR)/7_route.sum: $(BUILD_DIR)/6_grt.odb FORCE
+	$(call input_sum,$(ROUTE_INPUTS),)
+
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.sum
+	$(TIMED) $(OPENROAD) flow/route.tcl > $(LOG) 2>&1 || $(FAILED)
+	@grep -E '^detailed route|ANT-0002' $(LOG)
+
+$(BUILD_DIR)/8_eco.sum: $(BUILD_DIR)/7_route.odb $(SRAM_LIBS) FORCE
+	$(call input_sum,$(ECO_INPUTS),SDC_FILE=$(SDC_FILE))
+
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.sum
+	$(TIMED) $(OPENROAD) flow/eco.tcl > $(LOG) 2>&1 || $(FAILED)
+	@grep -E '^(routed|after eco|eco):' $(LOG)
+
+$(BUILD_DIR)/final.sum: $(BUILD_DIR)/8_eco.odb FORCE
+	$(call input_sum,$(FINAL_INPUTS),)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sum
+	$(TIMED) $(OPENROAD) flow/final.tcl > $(LOG) 2>&1 || $(FAILED)
+	@cat $(BUILD_DIR)/final_figures.rpt
+
+# GDS: the kit's cells under the routed DEF, the kit's seal ring, the kit's metal fill, then Activ and GatPoly
+# fill by the kit's rules on a light copy of the chip
+PDK_ROOT ?= /opt/pdk
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+GDS_FILES := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds \
+  $(addsuffix .gds,$(SRAM_MASTERS)))
+DIE_UM = $$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $(BUILD_DIR)/final.def)
+
+$(BUILD_DIR)/9_stream.gds: $(BUILD_DIR)/final.odb flow/stream.py
+	$(TIMED) $(KLAYOUT) -r flow/stream.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(LEFS)" -rd def_file=$(BUILD_DIR)/final.def -rd top=natore_chip -rd gds_files="$(GDS_FILES)" \
+	  -rd out=$@ > $(LOG) 2>&1 || $(FAILED)
+
+$(BUILD_DIR)/9_sealed.gds: $(BUILD_DIR)/9_stream.gds
+	$(TIMED) $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd input=$< \
+	  -rd output=$@ > $(LOG) 2>&1 || $(FAILED)
+
+$(BUILD_DIR)/9_metal_fill.gds: $(BUILD_DIR)/9_sealed.gds
+	$(TIMED) $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< > $(LOG) 2>&1 || $(FAILED)
+
+$(BUILD_DIR)/9_light_fill.gds: $(BUILD_DIR)/9_sealed.gds flow/fill.py
+	$(KLAYOUT) -r flow/fill.py -rd step=light -rd input=$< -rd output=$(BUILD_DIR)/9_light.gds > $(LOG) 2>&1 || $(FAILED)
+	$(TIMED) $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_metal -rd no_topmetal \
+	  $(BUILD_DIR)/9_light.gds >> $(LOG) 2>&1 || $(FAILED)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/9_metal_fill.gds $(BUILD_DIR)/9_light_fill.gds flow/fill.py
+	$(KLAYOUT) -r flow/fill.py -rd step=merge -rd input=$< -rd fill=$(BUILD_DIR)/9_light_fill.gds -rd output=$@ \
+	  > $(LOG) 2>&1 || $(FAILED)
+	@grep -E '^fill' $(LOG)
+
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/9_stream.gds flow/layout_picture.py
+	$(KLAYOUT) -r flow/layout_picture.py -rd gds=$< -rd png=$@ -rd size=1200 > $(LOG) 2>&1 || $(FAILED)
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -105,3 +198,33 @@ check-floorplan-cases: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/cases/macro_in_
 	  > $(BUILD_DIR)/logs/case_routing_above_metal5.log 2>&1
 	grep -q '^FAIL  settings:layers' $(BUILD_DIR)/logs/case_routing_above_metal5.log
 	@echo "the floorplan check fails on both cases"
+
+# hand-off views of the final layout
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF = HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) $(OPENROAD) flow/handoff.tcl
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/natore_chip,.gds .lef .v _slow.lib _fast.lib _func.sdc _shift.sdc _bist.sdc)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/natore_chip.gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/natore_chip_slow.spef: $(BUILD_DIR)/final.odb flow/extract.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	EXTRACT_DB=$(BUILD_DIR)/final.odb EXTRACT_SPEF=$(HANDOFF_DIR)/natore_chip $(OPENROAD) flow/extract.tcl \
+	  > $(LOG) 2>&1 || $(FAILED)
+	mv $(HANDOFF_DIR)/natore_chip_nominal.spef $(HANDOFF_DIR)/natore_chip_typ.spef
+
+$(HANDOFF_DIR)/natore_chip.lef: $(BUILD_DIR)/final.odb flow/handoff.tcl
+	@mkdir -p $(@D)
+	$(call HANDOFF,views) > $(LOG) 2>&1 || $(FAILED)
+	@grep -E 'spare groups' $(LOG)
+
+$(HANDOFF_DIR)/natore_chip.v: $(HANDOFF_DIR)/natore_chip.lef
+
+$(HANDOFF_DIR)/natore_chip_%.lib: $(HANDOFF_DIR)/natore_chip_slow.spef flow/handoff.tcl $(SDC_FILES)
+	$(call HANDOFF,model,$*) > $(LOG) 2>&1 || $(FAILED)
+
+$(HANDOFF_DIR)/natore_chip_%.sdc: $(HANDOFF_DIR)/natore_chip_slow.spef flow/handoff.tcl $(SDC_FILES)
+	$(call HANDOFF,sdc,,$*) > $(LOG) 2>&1 || $(FAILED)

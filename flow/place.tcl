@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 set build $::env(BUILD_DIR)
 
-read_db $build/3_pdn.odb
+read_db $build/3_1_scan.odb
 foreach lib [concat $cell_lib(slow) $pad_lib(slow) $sram_libs(slow)] {
   read_liberty $lib
 }
@@ -10,6 +10,11 @@ read_constraints $::env(SDC_FILE)
 check_constraints
 
 source $platform_dir/setRC.tcl
+
+# the generated clocks start at clock_buffer cells, which repair would otherwise remove
+foreach name $cts(clock_buffers) {
+  [[ord::get_db_block] findInst $name] setDoNotTouch 1
+}
 set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
 set_dont_use $synth(dont_use)
 
@@ -31,6 +36,12 @@ estimate_parasitics -placement
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+
+# scan chains and spare groups on the global placement. The chains come after the repair, so that the
+# placed database holds them as stitched for the floorplan check, and the long nets to the scan pads are
+# repaired after the tree.
+source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 global_connect
 detailed_placement
 optimize_mirroring

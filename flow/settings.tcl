@@ -66,3 +66,56 @@ set pdn(top_strap_offset) 13.6
 set place(density) 0.60
 set place(slew_margin) 20
 set place(cap_margin) 20
+
+# scan
+set scan(flops) {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
+set scan(lockup) sg13g2_dllrq_1
+set scan(end_latch) sg13g2_dlhrq_1
+set scan(tie_high) {sg13g2_tiehi L_HI}
+set scan(chains) 5
+set scan(band) 25.0
+
+# spare groups
+set spare(cells) {inverter sg13g2_inv_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1 mux sg13g2_mux2_1 flop sg13g2_sdfrbpq_1}
+set spare(tie_low) {sg13g2_tielo L_LO}
+set spare(pitch) 130.0
+
+# clock tree
+set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts(root_buffer) sg13g2_buf_16
+set cts(cluster_size) 8
+set cts(cluster_diameter) 60
+set cts(buffer_distance) 200
+set cts(hold_buffers) {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set cts(setup_margin) 0.1
+set cts(hold_margin) 0.05
+set cts(clock_buffers) {u_core.u_tdm_timing.u_tb_clk_buf.u_buf u_core.u_pkt_tx.u_clk_fwd.u_buf}
+set cts(clock_outputs) {pkt_tx_* tb_out_*}
+set cts(forwarded_data) {pkt_tx_data* pkt_tx_prty pkt_tx_sop pkt_tx_eop pkt_tx_err pkt_tx_val}
+set cts(forwarded_delay) {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+set cts(shift_inputs) {pkt_rx_data* pkt_rx_prty pkt_rx_sop pkt_rx_eop pkt_rx_err pkt_rx_val}
+set cts(shift_input_delay) sg13g2_dlygate4sd1_1
+set cts(asynchronous_ports) {core_clk pkt_rx_clk spi_sclk pkt_tx_clk tb_clk rst_n pkt_rst_n}
+set cts(port_offset) 0.25
+set cts(skew_buffer) sg13g2_buf_2
+
+# parasitics: signoff's extraction scales capacitance by these at the slow and fast corners
+set rc(scale) {slow 1.12 fast 0.88}
+set rc(rules) $platform_dir/IHP_rcx_patterns.rules
+
+# global routing
+set grt(adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set grt(congestion_iterations) 100
+set grt(antenna_cell) sg13g2_antennanp
+set grt(antenna_iterations) 5
+
+# decap in the free row sites, ahead of detailed routing
+set decap(cells) {sg13g2_decap_8 sg13g2_decap_4}
+set decap(share) 0.75
+
+# detailed routing
+set drt(end_iteration) 64
+set drt(antenna_rounds) 3
+
+# fill
+set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

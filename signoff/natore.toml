@@ -59,3 +59,37 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# clock-domain crossings of the specification: Gray pointers and toggles through two-stage synchronizers,
+# the words they qualify, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_fifo.write_gray", "u_core.u_rx_fifo.read_gray", "u_core.u_tx_fifo.packets_gray",
+  "u_core.u_tx_fifo.read_gray", "u_core.u_spi_slave.spi_req_toggle", "u_core.u_registers.spi_rsp_toggle",
+  "u_core.u_registers.datapath_reset_q"]
+reason = "FIFO pointers in Gray code, the SPI request and response toggles and the datapath reset, each into a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_fifo.u_storage.g_row[*].g_entry[*].value", "u_core.u_tx_fifo.u_storage.g_row[*].g_entry[*].value"]
+reason = "FIFO entries, read only below the write pointer that has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.spi_req_write", "u_core.u_spi_slave.spi_req_addr", "u_core.u_spi_slave.spi_req_wdata",
+  "u_core.u_registers.spi_rsp_rdata"]
+reason = "SPI request and response words, held until their toggle has crossed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "pkt_rst_n"]
+to = ["u_core.u_reset_control.u_core_reset.meta_q", "u_core.u_reset_control.u_core_reset.sync_q",
+  "u_core.u_reset_control.u_packet_reset.meta_q", "u_core.u_reset_control.u_packet_reset.sync_q",
+  "u_core.u_reset_control.u_fifo_reset_sync.meta_q"]
+reason = "the chip and packet resets assert asynchronously and are released through reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+reason = "rst_n resets the SPI logic directly; the specification releases it only while spi_cs_n is high and spi_sclk is idle, and the release is timed as recovery against spi_sclk"

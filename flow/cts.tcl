@@ -1,0 +1,171 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set build $::env(BUILD_DIR)
+
+read_db $build/4_place.odb
+load_corners {slow fast}
+read_constraints $::env(SDC_FILE)
+check_constraints
+set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
+set_dont_use $synth(dont_use)
+
+# the tree builder moves the clock buffers' inputs, so they are free while it runs
+foreach name $cts(clock_buffers) {
+  [[ord::get_db_block] findInst $name] setDoNotTouch 0
+}
+
+# trees for core_clk, pkt_rx_clk and spi_sclk. Liberty's fanout limit of 8 holds on clock nets too, so
+# the leaf clusters stay at 8 sinks. The trees get no non-default rule, since timing repair on a tree with
+# one stops in the database (ODB-0445). Dummy loads are left out because the builder finds no layout for
+# them with two corners loaded (CTS-0118).
+clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+  -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
+  -sink_clustering_max_diameter $cts(cluster_diameter) -distance_between_buffers $cts(buffer_distance) \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+detailed_placement
+
+foreach name $cts(clock_buffers) {
+  [[ord::get_db_block] findInst $name] setDoNotTouch 1
+}
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# registers on port paths near their clock's mean arrival at the slow corner: an early one gets buffers
+# in front of its clock pin
+estimate_parasitics -placement
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set means {}
+dict for {clock pins} $latencies {
+  set values {}
+  dict for {pin corners} $pins {
+    lappend values [dict get $corners slow]
+  }
+  dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set port_registers {}
+foreach port [get_ports *] {
+  if {[get_full_name $port] in $cts(asynchronous_ports)} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+}
+dict for {clock pins} $latencies {
+  dict for {pin corners} $pins {
+    set name [get_full_name [$pin instance]]
+    set early [expr {[dict get $means $clock] - [dict get $corners slow]}]
+    if {![dict exists $port_registers $name] || $early < $cts(port_offset) * 1e-9} {
+      continue
+    }
+    # a buffer stage adds about 0.15 ns at the slow corner
+    for {set step 0} {$step < round($early * 1e9 / 0.15)} {incr step} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      insert_buffer -buffer_cell $cts(skew_buffer) -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+        -location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] \
+        -buffer_name [string map {[ _ ] {} . _} $name]_skew_$step
+    }
+    utl::report [format "port register %s %.3f ns early, %d clock buffers" $name [expr {$early * 1e9}] $step]
+  }
+}
+
+# pkt_tx data and pkt_tx_clk leave through like pads, where a falling edge is faster than the clock's
+# rising one, so each data output gets a fixed delay ahead of its pad. With two corners loaded the
+# generated clocks' latency mixes them, so the amount is judged with one corner loaded, and repair leaves
+# the nets into the clocked output pads alone.
+proc pad_input {port} {
+  return [get_pins -of_objects [get_cells -of_objects [get_nets [get_full_name $port]]] -filter "lib_pin_name == c2p"]
+}
+foreach port [get_ports $cts(forwarded_data)] {
+  set pin [pad_input $port]
+  set step 0
+  foreach cell $cts(forwarded_delay) {
+    set driver [sta::sta_to_db_inst [[get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] \
+      instance]]
+    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+      -location [lmap value [$driver getLocation] { ord::dbu_to_microns $value }] \
+      -buffer_name [string map {[ _ ] {}} [get_full_name $port]]_delay_$step
+    incr step
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *_delay_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# in shift the packet inputs may change at the clock's mean arrival (no 1 ns minimum as in operation),
+# which the flow's repair in the operating mode never sees, so each gets a short delay behind its pad
+foreach port [get_ports $cts(shift_inputs)] {
+  set pin [get_pins -of_objects [get_cells -of_objects [get_nets [get_full_name $port]]] -filter "lib_pin_name == p2c"]
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set load [sta::sta_to_db_inst [[lindex $loads 0] instance]]
+  insert_buffer -buffer_cell $cts(shift_input_delay) -net [get_full_name $net] -load_pins $loads \
+    -location [lmap value [$load getLocation] { ord::dbu_to_microns $value }] \
+    -buffer_name [string map {[ _ ] {}} [get_full_name $port]]_hold
+}
+
+foreach port [get_ports $cts(clock_outputs)] {
+  set net [sta::sta_to_db_net [get_nets -of_objects [pad_input $port]]]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match *_delay_* [$driver getName]]} {
+      [[lindex [lmap input [$driver getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }] 0] \
+        getNet] setDoNotTouch 1
+    }
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew > $build/5_cts_skew.rpt
+report_clock_latency -include_internal_latency > $build/5_cts_latency.rpt
+
+# electrical repair, with the scan enable and test mode free as in placement
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+estimate_parasitics -placement
+
+# setup is repaired at the slow corner and hold at the fast one, both loaded, so that a hold buffer is
+# never bought with a setup miss. The delay cells that synthesis leaves alone serve as hold buffers.
+foreach line [corner_figures {slow fast}] {
+  utl::report "before repair: $line"
+}
+repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
+unset_dont_use $cts(hold_buffers)
+repair_timing -hold -hold_margin $cts(hold_margin)
+set_dont_use $cts(hold_buffers)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+check_macros
+
+# reports
+estimate_parasitics -placement
+foreach line [corner_figures {slow fast}] {
+  utl::report "after repair: $line"
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
+  -scenes slow > $build/5_cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -scenes fast >> $build/5_cts_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/5_cts_timing.rpt
+report_design_area
+
+write_db $build/5_cts.odb

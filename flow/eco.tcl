@@ -1,0 +1,100 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set build $::env(BUILD_DIR)
+set flow_dir [file dirname [info script]]
+
+read_db $build/7_route.odb
+set block [ord::get_db_block]
+load_corners {slow fast}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
+foreach {layer adjustment} $grt(adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $synth(dont_use)
+
+# extracted parasitics of a database, each corner's from its own copy
+proc read_extracted {db name} {
+  global build env flow_dir
+  set env(EXTRACT_DB) $db
+  set env(EXTRACT_SPEF) $build/$name
+  exec openroad -exit -no_init -threads $env(NUM_THREADS) $flow_dir/extract.tcl \
+    > $build/logs/$name.extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/${name}_$corner.spef
+  }
+}
+read_extracted $build/7_route.odb 7_route
+
+set figures [corner_figures {slow fast}]
+foreach line $figures {
+  utl::report "routed: $line"
+}
+set setup_miss [expr {[sta::worst_slack -corner slow -max] < 0}]
+set hold_miss [expr {[sta::worst_slack -corner fast -min] < 0}]
+
+# a round of incremental repair on the routed database, only where a path fails
+if {$setup_miss || $hold_miss} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+  repair_timing -setup -setup_margin $cts(setup_margin)
+  unset_dont_use $cts(hold_buffers)
+  repair_timing -hold -hold_margin $cts(hold_margin)
+  set_dont_use $cts(hold_buffers)
+  detailed_placement
+
+  # the wires of every net on a new, resized or moved cell are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::report "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $build/8_eco_congestion.rpt
+  source $flow_dir/decap.tcl
+  detailed_route -bottom_routing_layer $routing(min_layer) -top_routing_layer $routing(max_layer) \
+    -droute_end_iter $drt(end_iteration) -output_drc $build/8_eco_drc.rpt -verbose 1
+  check_antennas -report_file $build/8_eco_antennas.rpt
+  check_placement -verbose
+  global_connect
+  check_supplies
+  write_db $build/8_eco.odb
+  read_extracted $build/8_eco.odb 8_eco
+  foreach line [corner_figures {slow fast}] {
+    utl::report "after eco: $line"
+  }
+} else {
+  utl::report "eco: nothing to repair"
+}
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
+  -scenes slow > $build/8_eco_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -scenes fast >> $build/8_eco_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/8_eco_timing.rpt
+
+if {!$setup_miss && !$hold_miss} {
+  file copy -force $build/7_route.odb $build/8_eco.odb
+}

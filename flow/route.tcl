@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+set build $::env(BUILD_DIR)
+
+read_db $build/6_grt.odb
+if {![grt::have_routes]} {
+  utl::error FLW 70 "6_grt.odb holds no global routes"
+}
+
+set route_options [list -bottom_routing_layer $routing(min_layer) -top_routing_layer $routing(max_layer) \
+  -droute_end_iter $drt(end_iteration) -output_drc $build/7_route_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# a rerouted net can break the antenna rule again, so repair and route until none is left
+for {set round 0} {$round < $drt(antenna_rounds) && [check_antennas]} {incr round} {
+  repair_antennas $grt(antenna_cell)
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $build/7_route_antennas.rpt
+check_placement -verbose
+global_connect
+check_supplies
+
+set markers 0
+if {[file exists $build/7_route_drc.rpt]} {
+  set file [open $build/7_route_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+utl::report "detailed route: $markers markers"
+report_design_area
+
+write_db $build/7_route.odb
