@@ -39,4 +39,16 @@ Area is standard-cell area without pads and macros.
      - 54,442
      - 1.244
 
-Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst.
+   * - 3 (bench)
+     - 0b37cb7
+     - RTL bench, 3 of 9 runs pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 79,754
+     - 1.427
+
+Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
+r03_first_bench.rst.

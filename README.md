@@ -12,8 +12,8 @@ a March BIST.
 
 ![placed layout](doc/images/natore_placed.png)
 
-The picture is the placed design of run 2 (`make place`, drawn by
-`flow/picture.py`): the playout banks in the north-east, bundle state and map
+The picture is the placed design of run 2 (commit 52437ff, `make place`, drawn
+by `flow/picture.py`): the playout banks in the north-east, bundle state and map
 below them, the south-west quarter kept empty for the next revision's PLL.
 
 ## Status
@@ -25,12 +25,13 @@ figure.
 
 | Target (specification) | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Cells at synthesis | planned 55,000 (locked limit 60,000) | 54,442 | see runs/, run 2 |
-| Core clock, setup at slow corner (placed, ideal clocks) | 8.5734 ns, WNS >= 0 | WNS -3.28 ns | see runs/, run 2 |
-| Starting utilization over the L-shaped core | 52% | 52.0% | see runs/, run 2 |
-| Die | square, from 52% | 3.594 mm | see runs/, run 2 |
-| Receive throughput | 1.0 byte per cycle | not measured yet | |
-| Transmit frames per frame pair | 128 | not measured yet | |
+| Cells at synthesis | planned 80,000; locked 60,000, of which 1.5 times may stand | 79,754 | 0b37cb7, run 3 |
+| Starting utilization over the L-shaped core | 52% | 52.0% | 0b37cb7, run 3 |
+| Die | square, from 52% | 3.674 mm | 0b37cb7, run 3 |
+| Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | 0b37cb7, run 3 (workload run, which fails on a counter) |
+| Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | 0b37cb7, run 3 (same run) |
+| Bench | every run passes | 3 of 9 pass | 0b37cb7, run 3 |
+| Core clock, setup at slow corner | WNS >= 0 at sign-off | -3.28 ns placed, ideal clocks | 52437ff, run 2 |
 | Hold, IR drop, DRC, LVS, antenna, density, decap, spares | see specification | not reached yet | |
 
 ## Use
