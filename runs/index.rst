@@ -50,5 +50,16 @@ Area is standard-cell area without pads and macros.
      - 79,754
      - 1.427
 
+   * - 4
+     - fce0d6b
+     - scan swap, detailed placement with spares
+     - -5.22
+     - -170.4
+     - not run
+     - not run
+     - not run
+     - 79,754
+     - 1.427
+
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
-r03_first_bench.rst.
+r03_first_bench.rst, run 4 in r04_placement_with_scan.rst.

@@ -12,7 +12,7 @@ a March BIST.
 
 ![placed layout](doc/images/natore_placed.png)
 
-The picture is the placed design of run 2 (commit 52437ff, `make place`, drawn
+The picture is the placed design of run 4 (commit fce0d6b, `make place`, drawn
 by `flow/picture.py`): the playout banks in the north-east, bundle state and map
 below them, the south-west quarter kept empty for the next revision's PLL.
 
@@ -31,7 +31,7 @@ figure.
 | Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | 0b37cb7, run 3 (workload run, which fails on a counter) |
 | Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | 0b37cb7, run 3 (same run) |
 | Bench | every run passes | 3 of 9 pass | 0b37cb7, run 3 |
-| Core clock, setup at slow corner | WNS >= 0 at sign-off | -3.28 ns placed, ideal clocks | 52437ff, run 2 |
+| Core clock, setup at slow corner | WNS >= 0 at sign-off | -5.22 ns placed, ideal clocks | fce0d6b, run 4 |
 | Hold, IR drop, DRC, LVS, antenna, density, decap, spares | see specification | not reached yet | |
 
 ## Use
