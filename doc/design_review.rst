@@ -3,8 +3,9 @@ Design review
 
 The plan of Natore-CES was worked through with concrete cases before design
 work began, and each fault below was shown by a case in which it fails. Cases
-R1 to R11 come from the first pass, and R12 to R17 from a second pass over the
-corrected plan. The specification carries every fix. Bench runs are named with
+R1 to R11 come from the first pass, R12 to R17 from a second pass over the
+corrected plan, and R18 from the first bench run on the full RTL, which changed
+the clock gating. The specification carries every fix. Bench runs are named with
 the scenario that covers the case.
 
 .. list-table::
