@@ -61,5 +61,16 @@ Area is standard-cell area without pads and macros.
      - 79,754
      - 1.427
 
+   * - 5
+     - a6313f5 RTL, fce0d6b flow (with working changes)
+     - clock tree and repair
+     - -3.43
+     - -68.2
+     - -4.22 (fast)
+     - global route not converged
+     - not run
+     - 
+     - 
+
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
-r03_first_bench.rst, run 4 in r04_placement_with_scan.rst.
+r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst.
