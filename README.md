@@ -19,8 +19,9 @@ below them, the south-west quarter kept empty for the next revision's PLL.
 ## Status
 
 The design is **not signed off**. The RTL, testbench, constraints and flow
-through placement are in place at full size; clock tree, routing, GDS and the
-whole sign-off run are not yet. signoff/pending lists every open item with its
+through placement are in place at full size, and the later stages are
+scripted. A clock tree has been built once (run 5); routing, GDS and the whole
+sign-off run are not reached yet. signoff/pending lists every open item with its
 figure.
 
 | Target (specification) | Limit | Measured | Commit, run |
@@ -32,7 +33,9 @@ figure.
 | Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | 0b37cb7, run 3 (same run) |
 | Bench | every run passes | 3 of 9 pass | 0b37cb7, run 3 |
 | Core clock, setup at slow corner | WNS >= 0 at sign-off | -5.22 ns placed, ideal clocks | fce0d6b, run 4 |
-| Hold, IR drop, DRC, LVS, antenna, density, decap, spares | see specification | not reached yet | |
+| Core clock, setup after the clock tree | WNS >= 0 at sign-off | -3.43 ns | a6313f5 RTL, run 5 |
+| Hold at the fast corner, after the clock tree | WNS >= 0 | -4.22 ns | a6313f5 RTL, run 5 |
+| IR drop, DRC, LVS, antenna, density, decap, spares | see specification | not reached yet | |
 
 ## Use
 
