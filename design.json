@@ -80,7 +80,6 @@
       "+test=resets",
       "+test=spi",
       "+test=playout",
-      "+test=bist_phase",
       "+test=silent"
     ]
   },

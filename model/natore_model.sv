@@ -228,14 +228,20 @@ package natore_model_pkg;
       end
     endfunction
 
+    // the most recent step that was definite may not happen after all
+    function void soften();
+      for (int i = steps.size() - 1; i >= 0; i--) begin
+        if (steps[i].definite) begin
+          steps[i].definite = 0;
+          return;
+        end
+      end
+    endfunction
+
     function longint settled();
       longint value = base;
       foreach (steps[i]) if (steps[i].definite) value++;
       return value;
-    endfunction
-
-    function longint most();
-      return base + extra + steps.size();
     endfunction
   endclass
 
@@ -325,6 +331,7 @@ package natore_model_pkg;
     change_track global_counter[7];
     change_track tx_sequence[BUNDLES];
     change_track irq_event[3];
+    bit [15:0] counter_spare[BUNDLES];
     bit soft_reset;
     bit line_ds1;
     bit [2:0] irq_mask;
@@ -341,6 +348,9 @@ package natore_model_pkg;
     realtime bist_begin_time;
     realtime bist_early;
     realtime bist_late;
+    bit bist_ended;
+    realtime done_early;
+    realtime done_late;
     bit held;
     realtime hold_early;
     realtime hold_late;
@@ -352,7 +362,6 @@ package natore_model_pkg;
     bit frame_known;
     bit load_pending;
     bit [31:0] load_value;
-    realtime load_time;
     realtime cycle_start;
     realtime mark_start[$];
     bit [31:0] mark_frame[$];
@@ -373,7 +382,6 @@ package natore_model_pkg;
     int sequence_low[BUNDLES];
     int sequence_high[BUNDLES];
     realtime pair_start_time;
-    int frames_built;
 
     bit rx_open;
     bit rx_skip;
@@ -388,8 +396,6 @@ package natore_model_pkg;
     int rx_length_field;
     int rx_verdict;
     int rx_entry_id;
-    realtime rx_header_time;
-    int rx_frames;
     realtime rx_last_end;
 
     function new(realtime core_period_ns, bit exact_mode);
@@ -421,6 +427,9 @@ package natore_model_pkg;
       bist_begin_time = 0;
       bist_early = 0;
       bist_late = 0;
+      bist_ended = 0;
+      done_early = 0;
+      done_late = 0;
       held = 1;
       hold_early = 0;
       hold_late = 0;
@@ -431,11 +440,9 @@ package natore_model_pkg;
       frame_known = 0;
       load_pending = 0;
       load_value = 0;
-      load_time = 0;
       cycle_start = 0;
       next_entry_id = 1;
       pair_start_time = -1.0e9;
-      frames_built = 0;
       rx_open = 0;
       rx_skip = 1;
       rx_maybe = 0;
@@ -448,8 +455,6 @@ package natore_model_pkg;
       rx_length_field = 0;
       rx_verdict = 0;
       rx_entry_id = 0;
-      rx_header_time = 0;
-      rx_frames = 0;
       rx_last_end = -1.0e9;
       clear_chip();
     endfunction
@@ -478,6 +483,7 @@ package natore_model_pkg;
       foreach (sequence_low[i]) begin
         sequence_low[i] = 0;
         sequence_high[i] = 0;
+        counter_spare[i] = 0;
       end
       leave_dirty = 1;
     endfunction
@@ -491,6 +497,7 @@ package natore_model_pkg;
       irq_mask = 0;
       bist_ran = 0;
       bist_busy = 0;
+      bist_ended = 0;
       pairs.delete();
       entries.delete();
       foreach (bundle_unsure[i]) begin
@@ -512,6 +519,11 @@ package natore_model_pkg;
       end
       if (bist_busy && now >= bist_early) begin
         bist_busy = 0;
+        if (!bist_ended) begin
+          done_early = bist_early;
+          done_late = bist_late;
+        end
+        bist_ended = 1;
         irq_event[IRQ_BIST_DONE].step(bist_early, bist_late + spi_latency, 1);
         update_hold(bist_early, bist_late);
       end
@@ -526,10 +538,22 @@ package natore_model_pkg;
       if (held) enter_hold(early, late);
     endfunction
 
+    // frames of the current pair that may now never be sent
+    function void tx_unsure();
+      if (exact) return;
+      foreach (expected_tx[i]) begin
+        if (expected_tx[i].optional) continue;
+        expected_tx[i].optional = 1;
+        sequence_low[expected_tx[i].bundle]--;
+        tx_sequence[expected_tx[i].bundle].soften();
+        bundle_counter[7 * expected_tx[i].bundle + TRANSMITTED].soften();
+      end
+    endfunction
+
     function void enter_hold(realtime early, realtime late);
       if (!exact && running && early - rx_last_end < latency)
         fail("bench: a receive frame ended just before a datapath reset, so its outcome is unknown");
-      foreach (expected_tx[i]) expected_tx[i].optional = 1;
+      tx_unsure();
       tx_cut_until = late + latency;
       if (rx_open) begin
         rx_maybe = 1;
@@ -584,7 +608,7 @@ package natore_model_pkg;
         end
         rx_open = 0;
         rx_skip = 1;
-        foreach (expected_tx[i]) expected_tx[i].optional = 1;
+        tx_unsure();
       end
       if (pkt_rst_n && !pin_pkt_rst_n) pin_release = now;
       pin_rst_n = rst_n;
@@ -646,6 +670,7 @@ package natore_model_pkg;
         frame = load_value;
         frame_known = 1;
         load_pending = 0;
+        forget_all(now);
       end else begin
         frame = frame + 1;
       end
@@ -814,6 +839,7 @@ package natore_model_pkg;
       end
       bundle_unsure[bundle] = at + latency;
       if (rx_open && rx_header_done && rx_kind == KIND_GOOD && rx_bundle == bundle) rx_maybe = 1;
+      if (rx_open && !rx_header_done && rx_bytes.size() >= 14) rx_maybe = 1;
     endfunction
 
     function void forget_all(realtime at);
@@ -882,7 +908,6 @@ package natore_model_pkg;
       sequence_high[bundle]++;
       tx_sequence[bundle].step(now, exact ? now : now + 150000.0, !optional);
       bundle_counter[7 * bundle + TRANSMITTED].step(now, exact ? now : now + 150000.0, !optional);
-      frames_built++;
       return item;
     endfunction
 
@@ -909,7 +934,7 @@ package natore_model_pkg;
       string text = "";
       int header = (data.size() > 13 && data[12] == 8'h81 && data[13] == 8'h00) ? 38 : 34;
       if (data.size() < header) return $sformatf("%0d bytes", data.size());
-      text = $sformatf("%0d bytes, ECID %05h, sequence_number %04h, timestamp %02h%02h%02h%02h", data.size(),
+      text = $sformatf("%0d bytes, ECID %05h, sequence %04h, timestamp %02h%02h%02h%02h", data.size(),
                        {data[header - 20], data[header - 19], data[header - 18][7:4]},
                        {data[header - 14], data[header - 13]},
                        data[header - 8], data[header - 7], data[header - 6], data[header - 5]);
@@ -1003,7 +1028,6 @@ package natore_model_pkg;
       if (eop) begin
         rx_finish(now, error_flag);
         rx_open = 0;
-        rx_frames++;
         rx_last_end = now;
       end
     endfunction
@@ -1037,6 +1061,24 @@ package natore_model_pkg;
       return result;
     endfunction
 
+    // a full table gives up the entry nearest the playout pair; the bench does not know the
+    // table size, so entries that a table of four would give up become uncertain
+    function void make_room(int bundle, realtime at);
+      int room = exact ? window : 4;
+      int order[$];
+      bit known;
+      bit [31:0] at_frame = frame_at(at, known);
+      bit [31:0] played = at_frame - bundle_state[2 * bundle][55:52];
+      entry_t keep[$];
+      foreach (entries[i]) if (entries[i].bundle == bundle) order.push_back(i);
+      if (order.size() < room) return;
+      order.sort() with (entries[item].pair - played[31:1]);
+      for (int i = 0; i <= order.size() - room; i++) entries[order[i]].maybe = 1;
+      if (!exact) return;
+      foreach (entries[i]) if (!(entries[i].bundle == bundle && entries[i].maybe)) keep.push_back(entries[i]);
+      entries = keep;
+    endfunction
+
     function int verdict(int bundle, bit [15:0] sequence_number, bit [30:0] pair, realtime at);
       bit known_early;
       bit known_late;
@@ -1062,7 +1104,6 @@ package natore_model_pkg;
       bit [31:0] timestamp = rx_word(26 + base);
       bit [63:0] receive_word;
       rx_header_done = 1;
-      rx_header_time = now;
       if (ethertype != 16'h88D8 || rx_bytes[22 + base] != 8'h80 || timestamp[0]) begin
         rx_kind = KIND_OTHER;
         return;
@@ -1088,6 +1129,7 @@ package natore_model_pkg;
         item.maybe = rx_verdict != TAKE || rx_maybe || rx_kind != KIND_GOOD;
         item.id = next_entry_id++;
         rx_entry_id = item.id;
+        make_room(rx_bundle, now);
         entries.push_back(item);
       end
     endfunction
@@ -1201,8 +1243,6 @@ package natore_model_pkg;
           fail("bench: REF_TIME written too close to a frame boundary for the model to tell which frame takes it");
         load_pending = 1;
         load_value = value[31:0];
-        load_time = now;
-        forget_all(now);
       end else if (address == ADDR_IRQ_STATUS) begin
         for (int i = 0; i < 3; i++) if (value[i]) irq_event[i].clear(now);
       end else if (address == ADDR_IRQ_MASK) begin
@@ -1223,7 +1263,7 @@ package natore_model_pkg;
         end else begin
           if (!exact && !held && bundle_state[index][63] && now - pair_start_time < 150000.0)
             note($sformatf("bundle %0d: transmit word written while the packetizer may update it", bundle));
-          bundle_state[index] = {value[63], 47'b0, value[15:0]};
+          bundle_state[index] = value;
           sequence_low[bundle] = value[15:0];
           sequence_high[bundle] = value[15:0];
           tx_sequence[bundle].set(value[15:0]);
@@ -1237,11 +1277,14 @@ package natore_model_pkg;
         int bundle = index / 2;
         if (bist_busy) return;
         if (index % 2 == 0) for (int i = 0; i < 4; i++) bundle_counter[7 * bundle + i].set(value[16*i +: 16]);
-        else for (int i = 0; i < 3; i++) bundle_counter[7 * bundle + 4 + i].set(value[16*i +: 16]);
+        else begin
+          for (int i = 0; i < 3; i++) bundle_counter[7 * bundle + 4 + i].set(value[16*i +: 16]);
+          counter_spare[bundle] = value[63:48];
+        end
       end else if (address >= ADDR_TEMPLATES && address < ADDR_TEMPLATES + 512) begin
         int index = address - ADDR_TEMPLATES;
         if (bist_busy) return;
-        header_template[index] = index % 4 == 2 ? {value[63:56], 4'b0, value[51:0]} : value;
+        header_template[index] = value;
       end
     endfunction
 
@@ -1290,7 +1333,8 @@ package natore_model_pkg;
         fields.push_back(range_field(0, 1, first > init_late, last >= init_early));
         fields.push_back(range_field(1, 1, bist_ran && first >= bist_begin_time + spi_latency && last <= bist_early,
                                      bist_ran && last >= bist_begin_time && first <= bist_late + spi_latency));
-        fields.push_back(range_field(2, 1, bist_ran && first > bist_late + spi_latency, bist_ran && last >= bist_early));
+        fields.push_back(range_field(2, 1, (bist_ended && first > done_late + spi_latency) || (bist_ran && first > bist_late + spi_latency),
+                                     bist_ended || (bist_ran && last >= bist_early)));
         fields.push_back(fixed_field(3, 29, 0));
         fields.push_back(fixed_field(32, 32, 0));
       end else if (address == ADDR_REF_TIME) begin
@@ -1328,8 +1372,8 @@ package natore_model_pkg;
           word_fields(fields, bundle_state[index]);
         end else begin
           fields.push_back(counter_field(0, tx_sequence[index / 2], first, last));
-          fields.push_back(fixed_field(16, 16, 0));
-          fields.push_back(fixed_field(32, 32, {bundle_state[index][63], 31'b0}));
+          fields.push_back(fixed_field(16, 16, bundle_state[index][31:16]));
+          fields.push_back(fixed_field(32, 32, bundle_state[index][63:32]));
         end
       end else if (address >= ADDR_SLOT_MAP && address < ADDR_SLOT_MAP + 256) begin
         word_fields(fields, slot_map[address - ADDR_SLOT_MAP]);
@@ -1340,7 +1384,7 @@ package natore_model_pkg;
           for (int i = 0; i < 4; i++) fields.push_back(counter_field(16 * i, bundle_counter[7 * bundle + i], first, last));
         end else begin
           for (int i = 0; i < 3; i++) fields.push_back(counter_field(16 * i, bundle_counter[7 * bundle + 4 + i], first, last));
-          fields.push_back(fixed_field(48, 16, 0));
+          fields.push_back(fixed_field(48, 16, counter_spare[bundle]));
         end
       end else if (address >= ADDR_TEMPLATES && address < ADDR_TEMPLATES + 512) begin
         word_fields(fields, header_template[address - ADDR_TEMPLATES]);

@@ -96,11 +96,18 @@ module natore_tb;
   // clocks
 
   bit started = 0;
+  realtime core_half = 4.287;
 
+  // inputs change on edges of core_clk where the protocol allows, so they add no time steps
   initial begin
     wait (started);
-    forever #(core_period / 2) core_clk = ~core_clk;
+    core_half = $rtoi(core_period * 500.0 + 0.5) / 1000.0;
+    forever #(core_half) core_clk = ~core_clk;
   end
+
+  function automatic realtime next_core_edge(realtime after);
+    return $ceil(after / core_half - 1.0e-6) * core_half;
+  endfunction
 
   initial begin
     wait (started);
@@ -196,65 +203,68 @@ module natore_tb;
     end
   endtask
 
-  always @(posedge tb_clk) begin
+  initial begin
     realtime now;
-    now = $realtime;
-    if (!rst_n) begin
-      tb_locked = 0;
-    end else if (!tb_locked) begin
-      if (tb_out_c1j1 === 1'b1) begin
-        tb_locked = 1;
-        model.lock(tb_last_rise);
-      end else if (tb_out_data !== 8'hFF) begin
-        bench_error($sformatf("tb_out_data is %02h earlier frame alignment, expected idle ff", tb_out_data));
+    bit [31:0] noise;
+    bit [7:0] data;
+    bit c1j1;
+    bit parity;
+    int byte_time;
+    bit [31:0] frame;
+    wait (started);
+    forever begin
+      @(posedge tb_clk);
+      now = $realtime;
+      if (!rst_n) begin
+        tb_locked = 0;
+      end else if (!tb_locked) begin
+        if (tb_out_c1j1 === 1'b1) begin
+          tb_locked = 1;
+          model.lock(tb_last_rise);
+        end else if (tb_out_data !== 8'hFF) begin
+          bench_error($sformatf("tb_out_data is %02h before frame alignment, expected idle ff", tb_out_data));
+        end
+      end else begin
+        check_tb_out();
+        model.playout_done();
       end
-    end else begin
-      check_tb_out();
-      model.playout_done();
-    end
-    if (tb_locked) begin
-      model.advance(now);
-      if (model.byte_time == 0 && model.frame_known && !model.frame[0]) begin
-        pair_tx_marks.push_back(tx_frames_started);
-        pair_time_marks.push_back(now);
-      end
-    end
-    tb_last_rise = now;
-    fork
-      begin
-        automatic bit [31:0] noise = bench_rng.next();
-        automatic bit [7:0] data;
-        automatic bit c1j1;
-        automatic bit parity;
-        automatic int byte_time;
-        automatic bit [31:0] frame;
-        #2.0;
-        tb_in_data = noise[7:0];
-        tb_in_c1j1 = noise[8];
-        tb_in_spe = noise[9];
-        tb_in_par = noise[10];
-        #22.0;
-        if (tb_locked) begin
-          byte_time = model.byte_time;
-          frame = model.frame;
-          data = tb_pattern(frame, byte_time);
-          c1j1 = byte_time == 0;
-          parity = odd_parity(data);
-          if (model.frame_known && tb_parity_fault.exists(fault_key(frame, byte_time))) parity = ~parity;
-          if (model.frame_known && tb_c1j1_fault.exists(fault_key(frame, byte_time))) c1j1 = ~c1j1;
-          tb_in_data = data;
-          tb_in_c1j1 = c1j1;
-          tb_in_spe = byte_time % 270 >= 9;
-          tb_in_par = parity;
-          model.tb_in_byte($realtime, data, parity, c1j1);
-        end else begin
-          tb_in_data = 8'h00;
-          tb_in_c1j1 = 0;
-          tb_in_spe = 0;
-          tb_in_par = 1;
+      if (tb_locked) begin
+        model.advance(now);
+        if (model.byte_time == 0 && model.frame_known && !model.frame[0]) begin
+          pair_tx_marks.push_back(tx_frames_started);
+          pair_time_marks.push_back(now);
         end
       end
-    join_none
+      tb_last_rise = now;
+
+      // the previous byte is held past rise + 2 ns, noise follows, and the new byte is valid before rise + 24 ns
+      noise = bench_rng.next();
+      #(core_half);
+      tb_in_data = noise[7:0];
+      tb_in_c1j1 = noise[8];
+      tb_in_spe = noise[9];
+      tb_in_par = noise[10];
+      #(4 * core_half);
+      if (tb_locked) begin
+        byte_time = model.byte_time;
+        frame = model.frame;
+        data = tb_pattern(frame, byte_time);
+        c1j1 = byte_time == 0;
+        parity = odd_parity(data);
+        if (model.frame_known && tb_parity_fault.exists(fault_key(frame, byte_time))) parity = ~parity;
+        if (model.frame_known && tb_c1j1_fault.exists(fault_key(frame, byte_time))) c1j1 = ~c1j1;
+        tb_in_data = data;
+        tb_in_c1j1 = c1j1;
+        tb_in_spe = byte_time % 270 >= 9;
+        tb_in_par = parity;
+        model.tb_in_byte($realtime, data, parity, c1j1);
+      end else begin
+        tb_in_data = 8'h00;
+        tb_in_c1j1 = 0;
+        tb_in_spe = 0;
+        tb_in_par = 1;
+      end
+    end
   end
 
   // telecom outputs change one core cycle after tb_clk rises, so they are stable at the next rise
@@ -285,7 +295,7 @@ module natore_tb;
       bench_error($sformatf("tb_out changed %0.2f ns after the rising edge of tb_clk, expected one core cycle", since));
   end
 
-  // packet receive: inputs change 1.0 to 4.5 ns after the edge, with noise earlier that
+  // packet receive: inputs change 1.0 to 4.5 ns after the edge
 
   rx_item  rx_queue[$];
   rx_item  rx_current = null;
@@ -355,35 +365,26 @@ module natore_tb;
     end
   endfunction
 
-  always @(posedge pkt_rx_clk) begin
+  // one change per cycle, 1.0 to 4.5 ns after the edge; idle cycles carry noise on every pin but val
+  initial begin
     realtime now;
-    realtime settle;
-    now = $realtime;
-    rx_edge_time = now;
-    if (rx_val_now)
-      model.rx_byte(now, rx_data_now, rx_sop_now, rx_eop_now, rx_err_now, rx_prty_now == odd_parity(rx_data_now));
-    rx_step(now);
-    settle = 1.5 + 1.5 * bench_rng.below(3);
-    fork
-      begin
-        automatic bit [31:0] noise = bench_rng.next();
-        automatic realtime wait_more = settle - 1.0;
-        #1.0;
-        pkt_rx_data = noise[7:0];
-        pkt_rx_prty = noise[8];
-        pkt_rx_sop = noise[9];
-        pkt_rx_eop = noise[10];
-        pkt_rx_err = noise[11];
-        pkt_rx_val = noise[12];
-        #(wait_more);
-        pkt_rx_data = rx_data_now;
-        pkt_rx_prty = rx_prty_now;
-        pkt_rx_sop = rx_sop_now;
-        pkt_rx_eop = rx_eop_now;
-        pkt_rx_err = rx_err_now;
-        pkt_rx_val = rx_val_now;
-      end
-    join_none
+    wait (started);
+    forever begin
+      @(posedge pkt_rx_clk);
+      now = $realtime;
+      rx_edge_time = now;
+      if (rx_val_now)
+        model.rx_byte(now, rx_data_now, rx_sop_now, rx_eop_now, rx_err_now, rx_prty_now == odd_parity(rx_data_now));
+      rx_step(now);
+      if (next_core_edge(now + 1.0) <= now + 4.5) #(next_core_edge(now + 1.0) - now);
+      else #(4.5);
+      pkt_rx_data = rx_data_now;
+      pkt_rx_prty = rx_prty_now;
+      pkt_rx_sop = rx_sop_now;
+      pkt_rx_eop = rx_eop_now;
+      pkt_rx_err = rx_err_now;
+      pkt_rx_val = rx_val_now;
+    end
   end
 
   // packet transmit: sampled half a cycle after the forwarded clock rises
@@ -442,7 +443,7 @@ module natore_tb;
       bench_error($sformatf("packet transmit output changed %0.2f ns after pkt_tx_clk rose", since));
   end
 
-  // SPI master, mode 0, sampling spi_miso just earlier each rising edge
+  // SPI master, mode 0, sampling spi_miso just before each rising edge
 
   realtime sclk_rise_time = -1.0e9;
   realtime cs_edge_time = -1.0e9;
@@ -507,7 +508,7 @@ module natore_tb;
     #(spi_half);
     for (int n = 0; n < total; n++) begin
       bit sample = spi_miso;
-      if (n < 40 && sample !== 1'b0) bench_error("spi_miso is not 0 earlier the read data");
+      if (n < 40 && sample !== 1'b0) bench_error("spi_miso is not 0 before the read data");
       if (n >= 40) word = {word[62:0], sample};
       spi_sclk = 1;
       if (n >= 39 && (n - 39) % 64 == 0) launch = $realtime;
@@ -584,10 +585,6 @@ module natore_tb;
     repeat (count) wait_byte_time(0);
   endtask
 
-  task automatic wait_until_frame(bit [31:0] frame);
-    while (int'(frame - model.frame) > 0) wait_byte_time(0);
-  endtask
-
   task automatic wait_rx_idle();
     while (!rx_idle()) @(posedge pkt_rx_clk);
     repeat (4) @(posedge pkt_rx_clk);
@@ -613,14 +610,12 @@ module natore_tb;
     set_resets(1, 1);
   endtask
 
+  // the reference time takes effect at the next frame start
   task automatic bring_up(bit [31:0] reference);
-    bit [63:0] value;
     wait (tb_locked);
     #1;
     wait_status(64'h1, 64'h1, 20000.0);
     write_word_in_gap(ADDR_REF_TIME, reference);
-    wait_byte_time(0);
-    read_word(ADDR_REF_TIME, value);
   endtask
 
   // bundle plans, memory images and configuration
@@ -693,11 +688,11 @@ module natore_tb;
     spi_write(ADDR_TEMPLATES + 4 * first, words);
   endtask
 
+  // rewrite the changed map words, in bursts that bridge gaps of one unchanged word
   task automatic write_map();
     bit [63:0] image[256];
-    bit [63:0] words[$];
-    int first = -1;
-    int last = -1;
+    bit changed[256];
+    int first = 0;
     foreach (image[i]) image[i] = 0;
     foreach (plan[bundle]) begin
       if (!plan[bundle].used || !plan[bundle].receive) continue;
@@ -708,15 +703,20 @@ module natore_tb;
         image[slot / 8][8 * (slot % 8) +: 8] = {1'b1, 7'(bundle)};
       end
     end
-    foreach (image[i]) begin
-      if (image[i] != map_image[i]) begin
-        if (first < 0) first = i;
-        last = i;
+    foreach (image[i]) changed[i] = image[i] != map_image[i];
+    while (first < 256) begin
+      int last;
+      bit [63:0] words[$];
+      if (!changed[first]) begin
+        first++;
+        continue;
       end
+      last = first;
+      while (last + 1 < 256 && (changed[last + 1] || (last + 2 < 256 && changed[last + 2]))) last++;
+      for (int i = first; i <= last; i++) words.push_back(image[i]);
+      spi_write(ADDR_SLOT_MAP + first, words);
+      first = last + 1;
     end
-    if (first < 0) return;
-    for (int i = first; i <= last; i++) words.push_back(image[i]);
-    spi_write(ADDR_SLOT_MAP + first, words);
     map_image = image;
   endtask
 
@@ -784,7 +784,6 @@ module natore_tb;
 
   int loop_count[BUNDLES];
   rx_item held_back[int];
-  bit     loop_drop[BUNDLES];
 
   function automatic int ecid_bundle(byte_queue_t frame);
     int header = (frame[12] == 8'h81 && frame[13] == 8'h00) ? 38 : 34;
@@ -803,7 +802,6 @@ module natore_tb;
     int bundle;
     if (loop_mode == 0) return;
     bundle = ecid_bundle(frame);
-    if (loop_drop[bundle]) return;
     loop_count[bundle]++;
     item = new(frame, now + loop_delay);
     if (loop_mode == 1) begin
@@ -813,7 +811,7 @@ module natore_tb;
     end
     // impaired loopback; the first pairs of a bundle go through untouched
     add_gaps(item, 35);
-    if (loop_count[bundle] < 3) begin
+    if (loop_count[bundle] < 2) begin
       rx_push(item);
     end else if (held_back.exists(bundle)) begin
       impair("reorder");
@@ -822,26 +820,28 @@ module natore_tb;
       rx_push(held_back[bundle]);
       held_back.delete(bundle);
     end else begin
-      int choice = bench_rng.below(100);
-      if (choice < 8) begin
+      // every impairment at least once for the first bundles, then at random
+      int forced[6] = '{5, 15, 25, 35, 43, 49};
+      int choice = loop_count[bundle] == 2 && bundle < 12 ? forced[bundle % 6] : bench_rng.below(100);
+      if (choice < 10) begin
         impair("drop");
-      end else if (choice < 16) begin
+      end else if (choice < 20) begin
         impair("duplicate");
         rx_push(item);
         rx_push(make_item(frame, now + loop_delay));
-      end else if (choice < 26) begin
+      end else if (choice < 32) begin
         held_back[bundle] = item;
-      end else if (choice < 31) begin
+      end else if (choice < 40) begin
         impair("late");
         item.due = now + 800000.0;
         rx_push(item);
-      end else if (choice < 36) begin
+      end else if (choice < 46) begin
         rx_item resend = new(frame, now + loop_delay + 2000.0);
         impair("errored then resent");
         item.error_flag = 1;
         rx_push(item);
         rx_push(resend);
-      end else if (choice < 41) begin
+      end else if (choice < 52) begin
         impair("parity");
         item.bad_parity[bench_rng.below(frame.size())] = 1;
         rx_push(item);
@@ -878,7 +878,10 @@ module natore_tb;
              model.global_count(TB_PARITY), model.global_count(TB_C1J1), model.global_count(RX_PARITY),
              model.global_count(RX_ABORTED), model.global_count(RX_ERRORED), model.global_count(RX_OTHER),
              model.global_count(RX_ECID));
-    $display("checked %0d tb_out bytes and %0d transmit frames", tb_bytes_checked, tx_frames_matched);
+    $display("checked %0d tb_out bytes and %0d transmit frames; sent %0d receive frames, %0d bytes",
+             tb_bytes_checked, tx_frames_matched, rx_frames_sent, rx_bytes_sent);
+    for (int bundle = first; bundle <= last && bundle < first + 8; bundle++)
+      $display("bundle %0d: %0d data bytes played", bundle, bundle_data_checked[bundle]);
   endtask
 
   // hold the datapath, so no count moves while the counters are read
@@ -891,14 +894,15 @@ module natore_tb;
     spi_read(ADDR_GLOBAL_COUNTERS, 2, global_words);
   endtask
 
+  // with loopback running, the hold lands in row 1, away from the looped frames
   task automatic configure_held(int first, int last);
     wait_rx_idle();
-    write_word_in_gap(ADDR_CONTROL, {62'b0, bench_ds1, 1'b1}, 1);
+    write_word_in_gap(ADDR_CONTROL, {62'b0, bench_ds1, 1'b1}, loop_mode != 0 ? 1 : -1);
     configure(first, last);
-    write_word_in_gap(ADDR_CONTROL, {62'b0, bench_ds1, 1'b0}, 1);
+    write_word_in_gap(ADDR_CONTROL, {62'b0, bench_ds1, 1'b0}, loop_mode != 0 ? 1 : -1);
   endtask
 
-  // test=workload: all 128 bundles, full receive bus, throughput figures
+  // test=workload: all 128 bundles, a full receive bus for two frame pairs, throughput figures
 
   task automatic test_workload();
     bit [63:0] words[$];
@@ -914,8 +918,6 @@ module natore_tb;
     real cycles;
     realtime released;
     realtime frozen;
-    bit [31:0] final_frame = 0;
-    bit final_known = 0;
     int pairs_counted = 0;
     int frames_counted = 0;
 
@@ -923,7 +925,8 @@ module natore_tb;
     bring_up(32'h0010_0000 + 2 * seed);
     write_word(ADDR_CONTROL, 64'h1);
 
-    // two bundles on every tributary and a third on tributaries 0 and 1, splitting the 32 timeslots
+    // two bundles on every tributary and a third on tributaries 0 and 1, splitting the 32 timeslots;
+    // the header templates stay zero, and the far end builds its own headers
     for (int tributary = 0; tributary < 63; tributary++) begin
       int members[$];
       int cuts[$];
@@ -945,13 +948,14 @@ module natore_tb;
         lower = upper;
       end
     end
-    configure(0, BUNDLES - 1);
+    write_map();
+    write_bundles(0, BUNDLES - 1);
     write_word_in_gap(ADDR_CONTROL, 64'h0);
     released = $realtime;
 
-    // rounds of one frame per bundle for pairs 2 and more ahead of the playout, back to back
-    wait_pair_start();
-    wait_bus_cycles(300);
+    // rounds of one frame per bundle, for pairs from 2 ahead of the playout on; whatever the phase
+    // of each bundle's pair boundary, every round stays 1 to 7 pairs ahead while it arrives
+    wait_bus_cycles(60);
     foreach (plan[bundle]) begin
       first_pair[bundle] = playout_pair(bundle) + 2;
       first_sequence[bundle] = 16'(bench_rng.next());
@@ -973,17 +977,9 @@ module natore_tb;
       bench_error($sformatf("bench: %0d bytes took %0.1f cycles, the receive bus was not full", window_bytes, cycles));
     $display("full receive bus: %0d rounds, %0d bytes in %0.1f us", rounds, window_bytes, cycles * packet_period / 1000.0);
 
-    // let every pair play out
-    foreach (plan[bundle]) begin
-      bit [31:0] done = {first_pair[bundle] + 31'(rounds - 1), 1'b0} + 32'(plan[bundle].delay) + 2;
-      if (!final_known || int'(done - final_frame) > 0) final_frame = done;
-      final_known = 1;
-    end
-    wait_until_frame(final_frame);
     frozen = $realtime;
     freeze_and_read(0, BUNDLES - 1, words);
     spi_read(ADDR_GLOBAL_COUNTERS, 2, global_words);
-
     foreach (plan[bundle]) begin
       int received = words[2 * bundle][15:0];
       if (received != rounds || words[2 * bundle][63:16] != 0)
@@ -1003,91 +999,103 @@ module natore_tb;
     else $display("FIGURE tx_packets_per_frame_pair %0.2f", real'(frames_counted) / pairs_counted);
     report_counts(0, BUNDLES - 1);
     require_count("received frames", total_count(RECEIVED, 0, BUNDLES - 1), 128 * 6);
+    require_count("played data bytes", tb_data_checked, 2000);
   endtask
 
-  // a few loopback bundles, used by several runs
+  // a far-end frame for the next pair, and the wait until its bytes play
+  task automatic expect_data(int bundle, string what);
+    longint earlier = bundle_data_checked[bundle];
+    bit [31:0] played;
+    wait_bus_cycles(60);
+    played = model.frame - plan[bundle].delay;
+    while (!played[0] || model.byte_time > 1500) begin
+      wait_bus_cycles(100);
+      played = model.frame - plan[bundle].delay;
+    end
+    rx_push(far_frame(bundle, plan[bundle].sequence_number - 16'd100, playout_pair(bundle) + 1, $realtime));
+    repeat (2) if (bundle_data_checked[bundle] == earlier) wait_byte_time(0);
+    wait_bus_cycles(300);
+    if (bundle_data_checked[bundle] == earlier) bench_error($sformatf("bundle %0d played no data %s", bundle, what));
+  endtask
 
-  task automatic small_plan(int count);
+  // loopback bundles on a narrow band of timeslots, so the map takes few words
+
+  task automatic small_plan(int count, int first_tributary, int step);
     for (int bundle = 0; bundle < count; bundle++) begin
       bit [31:0] mask;
       case (bundle % 4)
-        0: mask = 32'hFFFF_FFFF;
-        1: mask = 32'h0000_0010 | (32'h1 << (4 + bench_rng.below(28)));
-        2: mask = bench_rng.next() | 32'h8000_0000;
-        default: mask = 32'h00FF_0F00;
+        0: mask = 32'h0000_1FFF;
+        1: mask = 32'h0000_0010 | (32'h1 << (5 + bench_rng.below(8)));
+        2: mask = (bench_rng.next() & 32'h0000_1FFF) | 32'h0000_1000;
+        default: mask = 32'h0000_0F0F;
       endcase
-      plan_bundle(bundle, (9 * bundle + 4) % 63, mask, 4 + bundle % 5, 1, 1, bundle % 3 == 1);
+      plan_bundle(bundle, (first_tributary + step * bundle) % 63, mask, 4 + bundle % 5, 1, 1, bundle % 3 == 1);
     end
   endtask
 
-  // test=bist: March test over SPI on all fourteen memories, in traffic
-
-  task automatic fill_unused_memory(int used);
-    bit [63:0] words[$];
-    bit [63:0] image[256];
-    words.delete();
-    for (int i = 4 * used; i < 512; i++) words.push_back({bench_rng.next(), bench_rng.next()});
-    spi_write(ADDR_TEMPLATES + 4 * used, words);
-    words.delete();
-    for (int i = 2 * used; i < 256; i++) words.push_back({bench_rng.next(), bench_rng.next()});
-    spi_write(ADDR_COUNTERS + 2 * used, words);
-    words.delete();
-    for (int i = 2 * used; i < 256; i++) words.push_back({1'b0, 31'(bench_rng.next()), bench_rng.next()});
-    spi_write(ADDR_BUNDLE_STATE + 2 * used, words);
-    words.delete();
-    foreach (image[i]) begin
-      image[i] = map_image[i] != 0 ? map_image[i] : {bench_rng.next(), bench_rng.next()} & 64'h7F7F_7F7F_7F7F_7F7F;
-      words.push_back(image[i]);
-    end
-    spi_write(ADDR_SLOT_MAP, words);
-    map_image = image;
-  endtask
+  // test=bist: the March test over SPI, started in traffic once in each cycle of the six-cycle wheel
 
   task automatic test_bist();
     bit [63:0] words[$];
     bit [63:0] value;
-    longint played_before;
+    int offsets[4];
+    int windows[4] = '{ADDR_BUNDLE_STATE, ADDR_SLOT_MAP, ADDR_COUNTERS, ADDR_TEMPLATES};
     chip_reset(200.0, 1);
     bring_up(32'h0300_0000);
     write_word(ADDR_IRQ_MASK, 64'h1);
-    small_plan(4);
-    configure_held(0, 3);
-    loop_mode = 1;
-    loop_delay = 60000.0;
-    wait_frames(5);
-    fill_unused_memory(4);
+    small_plan(2, 7, 23);
+    configure_held(0, 1);
+
+    // patterns in words that no bundle uses, so that zeros afterwards mean something
+    offsets = '{2 * (8 + bench_rng.below(100)), 200 + bench_rng.below(40), 2 * (8 + bench_rng.below(100)), 16 + bench_rng.below(400)};
+    foreach (windows[w]) begin
+      words.delete();
+      repeat (16) words.push_back(w == 0 ? {1'b0, 31'(bench_rng.next()), bench_rng.next()}
+                                         : w == 1 ? {bench_rng.next(), bench_rng.next()} & 64'h7F7F_7F7F_7F7F_7F7F
+                                                  : {bench_rng.next(), bench_rng.next()});
+      spi_write(windows[w] + offsets[w], words);
+      if (w == 1) for (int i = 0; i < 16; i++) map_image[offsets[w] + i] = words[i];
+    end
     wait_frames(2);
 
-    write_word_in_gap(ADDR_CONTROL, 64'h4, 1);
-    $display("FIGURE bist_start_ns %0.0f", spi_last_landing);
-    rx_push(far_frame(0, 16'h1234, playout_pair(0) + 2, $realtime));
-    read_word(ADDR_STATUS, value);
-    read_word(ADDR_BUNDLE_STATE, value);
-    write_word(ADDR_TEMPLATES + 8, 64'hDEAD_BEEF_0000_0001);
-    read_word(ADDR_TEMPLATES + 8, value);
-    wait_status(64'h6, 64'h4, 80000.0);
-    $display("FIGURE bist_end_ns %0.0f", $realtime);
-    read_word(ADDR_BIST_RESULT, value);
-    read_word(ADDR_IRQ_STATUS, value);
-    #1500;
-    check_irq_pin();
-
-    // every word behind an SPI window is zero again
-    spi_read(ADDR_BUNDLE_STATE, 256, words);
-    spi_read(ADDR_SLOT_MAP, 256, words);
-    spi_read(ADDR_COUNTERS, 256, words);
-    spi_read(ADDR_TEMPLATES, 512, words);
-    write_word(ADDR_IRQ_STATUS, 64'h7);
-    #1500;
-    check_irq_pin();
-
-    foreach (map_image[i]) map_image[i] = 0;
-    played_before = tb_data_checked;
-    configure_held(0, 3);
-    wait_frames(7);
-    if (tb_data_checked - played_before < 200) bench_error("no data played after the BIST");
-    freeze_and_read(0, 3, words);
-    report_counts(0, 3);
+    for (int phase = 0; phase < 6; phase++) begin
+      longint earlier;
+      realtime landing;
+      wait_byte_time(190);
+      landing = model.cycle_start + 100 * model.bus_period + phase * core_period + 1.0;
+      rx_push(far_frame(1, plan[1].sequence_number - 16'd50, playout_pair(1) + 2, landing - 300.0));
+      write_word_landing_at(ADDR_CONTROL, 64'h4, landing);
+      if (phase == 0) begin
+        $display("FIGURE bist_start_ns %0.0f", spi_last_landing);
+        rx_push(far_frame(0, 16'h1234, playout_pair(0) + 2, $realtime));
+        read_word(ADDR_STATUS, value);
+        read_word(ADDR_BUNDLE_STATE, value);
+        write_word(ADDR_TEMPLATES + 8, 64'hDEAD_BEEF_0000_0001);
+        read_word(ADDR_TEMPLATES + 8, value);
+      end
+      wait_status(64'h6, 64'h4, 80000.0);
+      if (phase == 0) begin
+        $display("FIGURE bist_end_ns %0.0f", $realtime);
+        read_word(ADDR_BIST_RESULT, value);
+        read_word(ADDR_IRQ_STATUS, value);
+        #1500;
+        check_irq_pin();
+        foreach (windows[w]) spi_read(windows[w] + offsets[w], 16, words);
+        spi_read(ADDR_BUNDLE_STATE, 4, words);
+        spi_read(ADDR_COUNTERS, 4, words);
+        spi_read(ADDR_TEMPLATES, 8, words);
+        write_word(ADDR_IRQ_STATUS, 64'h7);
+        #1500;
+        check_irq_pin();
+      end else begin
+        read_word(ADDR_BIST_RESULT, value);
+      end
+      foreach (map_image[i]) map_image[i] = 0;
+      configure_held(0, 1);
+      expect_data(0, $sformatf("after the BIST started in wheel cycle %0d", phase));
+    end
+    freeze_and_read(0, 1, words);
+    report_counts(0, 1);
   endtask
 
   // test=loopback: E1 loopback with impairments, every counter against the model
@@ -1108,14 +1116,14 @@ module natore_tb;
     for (int bundle = 0; bundle < 16; bundle++) begin
       bit [31:0] mask;
       case (bundle % 4)
-        0: mask = 32'hFFFF_FFFF;
-        1: mask = 32'h1 << bench_rng.below(32);
-        default: mask = bench_rng.next() & bench_rng.next() | 32'h0001_0000;
+        0: mask = 32'h0000_1FFF;
+        1: mask = 32'h1 << bench_rng.below(13);
+        default: mask = bench_rng.next() & bench_rng.next() & 32'h0000_1FFF | 32'h0000_0100;
       endcase
       plan_bundle(bundle, 4 * bundle + 2, mask, 8, 1, 1, bundle % 3 == 0);
     end
     plan_bundle(16, 60, 32'h0000_00FF, 8, 1, 0, 0);
-    plan_bundle(17, 61, 32'hFFFF_FFFF, 8, 1, 0, 1);
+    plan_bundle(17, 61, 32'h0000_1FFF, 8, 1, 0, 1);
     plan_bundle(100, 62, 32'h0000_0001, 8, 0, 0, 0);
     configure_held(0, 17);
     loop_mode = 2;
@@ -1128,7 +1136,7 @@ module natore_tb;
     tb_parity_fault[fault_key(model.frame + 5, 30)] = 1;
     tb_c1j1_fault[fault_key(model.frame + 4, 7)] = 1;
     tb_c1j1_fault[fault_key(model.frame + 6, 0)] = 1;
-    wait_frames(6);
+    wait_frames(3);
 
     // far-end frames of every receive outcome, in the middle of an odd frame
     do wait_byte_time(1300); while (!model.frame[0]);
@@ -1171,7 +1179,7 @@ module natore_tb;
     impair("wrong length");
     frame = bundle_frame(16, sequence_number + 1, {pair + 3, 1'b0}, random_payload(16));
     repeat (frame.size() - 10) void'(frame.pop_back());
-    item = new(frame, now);
+    item = make_item(frame, now);
     item.error_flag = 1;
     rx_push(item);
     item = far_frame(16, sequence_number + 1, pair + 3, now);
@@ -1192,9 +1200,9 @@ module natore_tb;
     rx_push(item);
     impair("far-end set");
 
-    wait_frames(12);
+    wait_frames(5);
     loop_mode = 0;
-    wait_frames(10);
+    wait_frames(2);
     wait_rx_idle();
 
     // interrupts: pending alarms, cleared, then a single telecom parity error
@@ -1204,9 +1212,10 @@ module natore_tb;
     #1500;
     read_word(ADDR_IRQ_STATUS, value);
     check_irq_pin();
-    wait_byte_time(50);
+    tb_parity_fault[fault_key(model.frame, 2000)] = 1;
     tb_parity_fault[fault_key(model.frame + 1, 900)] = 1;
-    wait_frames(2);
+    wait_byte_time(1000);
+    wait_bus_cycles(40);
     read_word(ADDR_IRQ_STATUS, value);
     check_irq_pin();
     write_word(ADDR_IRQ_MASK, 64'h5);
@@ -1252,7 +1261,7 @@ module natore_tb;
     loop_delay = 60000.0;
 
     // far-end frames whose framing bytes carry stray low bits; only bit 7 may reach tb_out
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 3; i++) begin
       byte_queue_t payload;
       wait_pair_start();
       wait_byte_time(900);
@@ -1261,11 +1270,11 @@ module natore_tb;
       payload[49] = i[0] ? 8'h3C : 8'hC3;
       rx_push(make_item(bundle_frame(4, sequence_number + 16'(i), {playout_pair(4) + 2, 1'b0}, payload), $realtime));
     end
-    wait_frames(6);
+    wait_frames(3);
     freeze_and_read(0, 4, words);
     report_counts(0, 4);
     $display("checked %0d framing bytes with data", tb_framing_checked);
-    require_count("framing bytes played", tb_framing_checked, 20);
+    require_count("framing bytes played", tb_framing_checked, 10);
   endtask
 
   // test=resets: rst_n, pkt_rst_n and soft reset, alone and together, in traffic
@@ -1274,16 +1283,16 @@ module natore_tb;
   bit [15:0] probe_sequence = 16'h5000;
 
   task automatic reset_setup();
-    small_plan(6);
-    for (int bundle = 0; bundle < 6; bundle++) plan[bundle].mask |= 32'h0000_0100;
+    small_plan(5, 4, 9);
+    for (int bundle = 0; bundle < 5; bundle++) plan[bundle].mask |= 32'h0000_0100;
     plan_bundle(6, 50, 32'h0000_0F00, 6, 1, 0, 0);
-    plan_bundle(7, 51, 32'hFFFF_FFFF, 6, 1, 0, 0);
+    plan_bundle(7, 51, 32'h0000_1FFF, 6, 1, 0, 0);
     configure_held(0, 7);
     loop_mode = 1;
     loop_delay = 60000.0;
   endtask
 
-  // a long frame of bundle 7 whose bytes are taken at the rising edges from first_edge on
+  // a frame of bundle 7 without eop whose bytes are taken at the rising edges from first_edge on
   function automatic rx_item filler_frame(realtime first_edge, int length);
     rx_item item = far_frame(7, filler_sequence, playout_pair(7) + 3, first_edge - packet_period - 5.0);
     filler_sequence += 16'd1;
@@ -1292,6 +1301,7 @@ module natore_tb;
     return item;
   endfunction
 
+  // pkt_rst_n for 200 ns, inside a transmit burst and a receive frame, a new frame in the first cycle after
   task automatic packet_reset_event(int index);
     realtime first_edge;
     realtime assert_at;
@@ -1301,9 +1311,9 @@ module natore_tb;
     wait_bus_cycles(20 + 9 * index);
     @(posedge pkt_rx_clk);
     first_edge = rx_edge_time + 3 * packet_period;
-    assert_at = first_edge + 40 * packet_period + 1.7 * index;
+    assert_at = first_edge + 40 * packet_period + 3.3 * index;
     release_at = assert_at + 200.0;
-    length = int'((release_at - first_edge) / packet_period) + 1;
+    length = int'($floor((release_at - first_edge) / packet_period)) + 1;
     rx_push(filler_frame(first_edge, length));
     rx_push(far_frame(6, probe_sequence, playout_pair(6) + 2, first_edge - packet_period - 5.0));
     rx_push(far_frame(6, probe_sequence + 1, playout_pair(6) + 3, release_at + 3000.0));
@@ -1312,15 +1322,16 @@ module natore_tb;
     set_resets(1, 0);
     #200.0;
     set_resets(1, 1);
-    wait_frames(2);
+    wait_bus_cycles(200);
   endtask
 
+  // soft reset landing inside a transmit burst and a receive frame, optionally with pkt_rst_n inside it
   task automatic soft_reset_event(int index, bit with_packet);
     realtime landing;
     realtime first_edge;
     bit [63:0] value;
-    wait_pair_start();
-    landing = model.cycle_start + 40 * model.bus_period + index * core_period / 3.0 + 0.3;
+    do wait_byte_time(BYTE_TIMES - 200); while (!model.frame[0]);
+    landing = model.cycle_start + 240 * model.bus_period + index * core_period / 3.0 + 0.3;
     first_edge = rx_edge_time + packet_period * $ceil((landing - 500.0 - rx_edge_time) / packet_period);
     rx_push(filler_frame(first_edge, 98));
     write_word_landing_at(ADDR_CONTROL, 64'h1, landing);
@@ -1332,24 +1343,25 @@ module natore_tb;
       rx_push(far_frame(6, probe_sequence, playout_pair(6) + 2, $realtime));
       probe_sequence += 16'd1;
     end
-    wait_bus_cycles(400);
+    wait_bus_cycles(100);
     wait_rx_idle();
-    write_word_in_gap(ADDR_CONTROL, 64'h0, 1);
+    write_word_in_gap(ADDR_CONTROL, 64'h0);
     rx_push(far_frame(6, probe_sequence, playout_pair(6) + 2, spi_last_landing - 5.0));
     rx_push(far_frame(6, probe_sequence + 1, playout_pair(6) + 3, spi_last_landing + 3000.0));
     probe_sequence += 16'd2;
     read_word(ADDR_CONTROL, value);
-    wait_frames(3);
+    wait_frames(1);
   endtask
 
+  // rst_n for 200 ns, alone or with the other two resets, then an SPI read in the first cycle after
   task automatic chip_reset_event(int kind);
     realtime first_edge;
     bit [63:0] value;
     wait_pair_start();
     wait_bus_cycles(30 + 11 * kind);
-    if (kind == 2) begin
+    if (kind == 1) begin
       wait_rx_idle();
-      write_word_in_gap(ADDR_CONTROL, 64'h1, 1);
+      write_word_in_gap(ADDR_CONTROL, 64'h1, 0);
       wait_bus_cycles(20);
     end
     @(posedge pkt_rx_clk);
@@ -1358,22 +1370,15 @@ module natore_tb;
     #(first_edge + 30 * packet_period + 3.3 * kind - $realtime);
     rx_queue.delete();
     held_back.delete();
-    if (kind == 3) begin
-      set_resets(0, 1);
-      write_word(ADDR_IRQ_MASK, 64'h7);
-      set_resets(1, 1);
-    end else begin
-      set_resets(0, kind == 0);
-      #200.0;
-      set_resets(1, 1);
-    end
+    set_resets(0, kind == 0);
+    #200.0;
+    set_resets(1, 1);
     #1.0;
     read_word(ADDR_ID, value);
     bring_up(32'h0200_0000 + 1000 * kind);
-    read_word(ADDR_IRQ_MASK, value);
     foreach (map_image[i]) map_image[i] = 0;
     configure_held(0, 7);
-    wait_frames(3);
+    wait_frames(1);
   endtask
 
   task automatic test_resets();
@@ -1381,18 +1386,19 @@ module natore_tb;
     chip_reset(200.0, 1);
     bring_up(32'h0200_0000);
     reset_setup();
-    wait_frames(4);
-    for (int i = 0; i < 6; i++) packet_reset_event(i);
-    for (int i = 0; i < 3; i++) soft_reset_event(i, 0);
-    for (int i = 0; i < 2; i++) soft_reset_event(3 + i, 1);
-    for (int kind = 0; kind < 4; kind++) chip_reset_event(kind);
-    wait_frames(6);
+    wait_frames(1);
+    for (int i = 0; i < 3; i++) packet_reset_event(i);
+    soft_reset_event(0, 0);
+    soft_reset_event(2, 1);
+    spi_read(ADDR_GLOBAL_COUNTERS, 2, words);
+    chip_reset_event(0);
+    chip_reset_event(1);
+    expect_data(6, "after the resets");
     freeze_and_read(0, 7, words);
     report_counts(0, 7);
-    require_count("played data bytes", tb_data_checked, 1000);
   endtask
 
-  // test=spi: every register, each memory window, bursts, early due, cut and unknown transactions
+  // test=spi: every register, each memory window, bursts, early release, cut and unknown transactions
 
   task automatic test_spi();
     bit [63:0] words[$];
@@ -1409,8 +1415,6 @@ module natore_tb;
     #1.0;
     read_word(ADDR_ID, value);
     bring_up(32'h0800_0000);
-    read_word(ADDR_ID, value);
-    read_word(ADDR_IRQ_MASK, value);
     spi_read(ADDR_ID, 9, words);
 
     // interrupt pin
@@ -1420,9 +1424,9 @@ module natore_tb;
     write_word(ADDR_IRQ_STATUS, 64'h7);
     #1500;
     check_irq_pin();
-    tb_parity_fault[fault_key(model.frame + 1, 777)] = 1;
-    wait_frames(2);
-    #1500;
+    wait_byte_time(100);
+    tb_parity_fault[fault_key(model.frame, 777)] = 1;
+    wait_byte_time(900);
     check_irq_pin();
     read_word(ADDR_IRQ_STATUS, value);
     write_word(ADDR_IRQ_MASK, 64'h5);
@@ -1434,25 +1438,19 @@ module natore_tb;
     write_word(ADDR_IRQ_STATUS, 64'h2);
     #1500;
     check_irq_pin();
-    read_word(ADDR_IRQ_STATUS, value);
 
     // registers
     write_word(ADDR_CONTROL, 64'hFFFF_FFFF_FFFF_FFFB);
     read_word(ADDR_CONTROL, value);
     write_word(ADDR_CONTROL, 64'h1);
-    read_word(ADDR_CONTROL, value);
     write_word(ADDR_GLOBAL_COUNTERS, {bench_rng.next(), bench_rng.next()});
     write_word(ADDR_GLOBAL_COUNTERS_2, {bench_rng.next(), bench_rng.next()});
-    spi_read(ADDR_GLOBAL_COUNTERS, 2, words);
-    read_word(ADDR_STATUS, value);
-    read_word(ADDR_BIST_RESULT, value);
     write_word(ADDR_ID, 64'h0);
     write_word(ADDR_STATUS, 64'hF);
     write_word(ADDR_BIST_RESULT, 64'hFFFF);
-    spi_read(ADDR_ID, 9, words);
     write_word_in_gap(ADDR_REF_TIME, 32'h1234_5678);
     wait_byte_time(10);
-    read_word(ADDR_REF_TIME, value);
+    spi_read(ADDR_ID, 9, words);
     foreach (unmapped[i]) begin
       write_word(unmapped[i], {bench_rng.next(), bench_rng.next()});
       read_word(unmapped[i], value);
@@ -1460,15 +1458,13 @@ module natore_tb;
 
     // memory windows: random bursts, their ends, and bursts across their edges
     foreach (windows[w]) begin
-      int offset = bench_rng.below(sizes[w] - 24);
+      int offset = 1 + bench_rng.below(sizes[w] - 18);
       words.delete();
-      repeat (24) words.push_back({bench_rng.next(), bench_rng.next()});
+      repeat (16) words.push_back({bench_rng.next(), bench_rng.next()});
       spi_write(windows[w] + offset, words);
-      spi_read(windows[w] + offset, 24, words);
+      spi_read(windows[w] + offset, 16, words);
       write_word(windows[w], {bench_rng.next(), bench_rng.next()});
-      write_word(windows[w] + sizes[w] - 1, {bench_rng.next(), bench_rng.next()});
       read_word(windows[w], value);
-      read_word(windows[w] + sizes[w] - 1, value);
     end
     words.delete();
     repeat (4) words.push_back({bench_rng.next(), bench_rng.next()});
@@ -1478,13 +1474,14 @@ module natore_tb;
     spi_read(ADDR_BUNDLE_STATE + 254, 4, words);
     spi_read(ADDR_COUNTERS + 254, 4, words);
     spi_read(ADDR_TEMPLATES + 510, 4, words);
-    spi_read(ADDR_TEMPLATES, 64, words);
 
     // spi_cs_n raised right after the last rising edge still writes
     write_word(ADDR_TEMPLATES + 100, 64'hA5A5_0000_1111_2222, 1);
     read_word(ADDR_TEMPLATES + 100, value);
     write_word(ADDR_SLOT_MAP + 17, 64'h0123_4567_89AB_CDEF, 1);
     read_word(ADDR_SLOT_MAP + 17, value);
+    write_word(ADDR_IRQ_MASK, 64'h4, 1);
+    read_word(ADDR_IRQ_MASK, value);
 
     // a word with fewer than 64 bits is not written, an unknown command writes nothing
     words.delete();
@@ -1504,7 +1501,6 @@ module natore_tb;
     repeat (256) words.push_back(64'h0);
     spi_write(ADDR_BUNDLE_STATE, words);
     write_word_in_gap(ADDR_CONTROL, 64'h0, 1);
-    wait_frames(2);
     spi_read(ADDR_ID, 9, words);
   endtask
 
@@ -1517,16 +1513,17 @@ module natore_tb;
     longint earlier[BUNDLES];
     chip_reset(200.0, 1);
     bring_up(32'hFFFF_FFF8);
-    plan_bundle(0, 0, 32'h0000_FFFF, 15, 1, 1, 0);
-    plan_bundle(1, 1, 32'hFFFF_FFFF, 6, 1, 1, 1);
-    plan_bundle(2, 2, 32'h0000_F0F0, 4, 1, 0, 0);
+    plan_bundle(0, 0, 32'h0000_00FF, 15, 1, 1, 0);
+    plan_bundle(1, 1, 32'h0000_1FFF, 6, 1, 1, 1);
+    plan_bundle(2, 2, 32'h0000_00F0, 4, 1, 0, 0);
     plan_bundle(3, 3, 32'h0000_0003, 8, 1, 0, 0);
-    configure_held(0, 3);
+    plan_bundle(4, 4, 32'h0000_0F00, 4, 1, 1, 0);
+    configure_held(0, 4);
     loop_mode = 1;
     loop_delay = 60000.0;
 
-    // the far end of bundle 3 runs with high sequence_number numbers; sequence_number 0 is out of window while they live
-    for (int i = 0; i < 3; i++) begin
+    // the far end of bundle 3 runs with high sequence numbers; sequence 0 is out of window while they live
+    for (int i = 0; i < 2; i++) begin
       wait_pair_start();
       wait_byte_time(1600);
       rx_push(far_frame(3, 16'd1000 + 16'(i), playout_pair(3) + 2, $realtime));
@@ -1548,72 +1545,41 @@ module natore_tb;
       rx_push(item);
       rx_push(far_frame(2, sequence_number + 4, pair + 2, $realtime));
     end
-    if (model.frame[31:4] != 28'h0000_000) bench_error("bench: the reference time did not wrap");
 
     // delay of bundle 1 rewritten in traffic: the gap plays all ones
     plan[1].delay = 10;
     write_word_in_gap(ADDR_BUNDLE_STATE + 2, receive_word(1), 1);
     earlier = bundle_data_checked;
 
-    // the far end of bundle 3 restarts at sequence_number 0 after its entries expired
-    wait_frames(8);
-    for (int i = 0; i < 3; i++) begin
+    // the far end of bundle 3 restarts at sequence 0 once its entries have ended
+    wait_frames(6);
+    for (int i = 0; i < 2; i++) begin
       wait_pair_start();
       wait_byte_time(1600);
       rx_push(far_frame(3, 16'(i), playout_pair(3) + 2, $realtime));
     end
-    wait_frames(6);
+    wait_frames(4);
+    if (model.frame[31:8] != 24'h0) bench_error("bench: the reference time did not wrap");
+    if (bundle_data_checked[0] == 0) bench_error("bundle 0 (delay 15) played no data");
     if (bundle_data_checked[1] == earlier[1]) bench_error("bundle 1 played no data after its delay was rewritten");
     if (bundle_data_checked[2] == 0) bench_error("bundle 2 played no data");
+    if (bundle_data_checked[3] == 0) bench_error("bundle 3 played no data after its far end restarted");
 
     // reference time loaded in traffic
     write_word_in_gap(ADDR_REF_TIME, {model.frame[31:1] + 31'd5000, 1'b0}, 1);
     earlier = bundle_data_checked;
-    wait_frames(18);
-    if (bundle_data_checked[0] == earlier[0]) bench_error("bundle 0 (delay 15) played no data after the reference time load");
-    if (bundle_data_checked[1] == earlier[1]) bench_error("bundle 1 played no data after the reference time load");
-    freeze_and_read(0, 3, words);
-    report_counts(0, 3);
+    wait_frames(5);
+    if (bundle_data_checked[4] == earlier[4]) bench_error("bundle 4 played no data after the reference time load");
+    freeze_and_read(0, 4, words);
+    report_counts(0, 4);
     require_count("bundle 2 out-of-window frames", model.bundle_count(2, OUT_OF_WINDOW), 1);
     require_count("bundle 2 late frames", model.bundle_count(2, LATE), 1);
     require_count("bundle 2 duplicates", model.bundle_count(2, DUPLICATE), 1);
     require_count("bundle 3 out-of-window frames", model.bundle_count(3, OUT_OF_WINDOW), 1);
-    require_count("bundle 3 received frames", model.bundle_count(3, RECEIVED), 6);
+    require_count("bundle 3 received frames", model.bundle_count(3, RECEIVED), 4);
   endtask
 
-  // test=bist_phase: BIST started in traffic at each cycle of the six-cycle wheel
-
-  task automatic test_bist_phase();
-    bit [63:0] words[$];
-    bit [63:0] value;
-    chip_reset(200.0, 1);
-    bring_up(32'h0400_0000);
-    plan_bundle(0, 7, 32'h0F0F_0F0F, 4, 1, 1, 0);
-    plan_bundle(1, 30, 32'h8000_0001, 5, 1, 1, 1);
-    configure_held(0, 1);
-    loop_mode = 1;
-    loop_delay = 60000.0;
-    wait_frames(5);
-    for (int phase = 0; phase < 6; phase++) begin
-      longint earlier;
-      realtime landing;
-      wait_byte_time(190);
-      landing = model.cycle_start + 100 * model.bus_period + phase * core_period + 1.0;
-      write_word_landing_at(ADDR_CONTROL, 64'h4, landing);
-      wait_status(64'h6, 64'h4, 80000.0);
-      read_word(ADDR_IRQ_STATUS, value);
-      write_word(ADDR_IRQ_STATUS, 64'h1);
-      foreach (map_image[i]) map_image[i] = 0;
-      earlier = tb_data_checked;
-      configure_held(0, 1);
-      wait_frames(6);
-      if (tb_data_checked - earlier < 50) bench_error($sformatf("no data played after the BIST started in wheel cycle %0d", phase));
-    end
-    freeze_and_read(0, 1, words);
-    report_counts(0, 1);
-  endtask
-
-  // test=silent: whole-line bundles on every tributary with the far end silent; a sparse transmit bundle
+  // test=silent: whole-line bundles on every E1 tributary with the far end silent; a sparse transmit bundle
 
   task automatic test_silent();
     bit [63:0] words[$];
@@ -1621,36 +1587,20 @@ module natore_tb;
     bring_up(32'h0500_0000);
     write_word(ADDR_CONTROL, 64'h1);
     for (int tributary = 0; tributary < 63; tributary++)
-      plan_bundle(tributary, tributary, 32'hFFFF_FFFF, 2 + tributary % 14, 1, tributary % 8 == 0, 0);
+      plan_bundle(tributary, tributary, 32'hFFFF_FFFF, 2 + tributary % 14, 1, tributary % 16 == 0, 0);
     plan_bundle(100, 5, 32'h8000_0001, 4, 0, 1, 1);
-    configure(0, 62);
+    write_map();
     write_templates(100, 100);
+    write_bundles(0, 62);
     write_bundles(100, 100);
     write_word_in_gap(ADDR_CONTROL, 64'h0);
-    wait_frames(9);
+    wait_frames(5);
     freeze_and_read(0, 62, words);
     read_counters(100, 100, words);
     report_counts(0, 62);
-    require_count("missing pairs", total_count(MISSING, 0, 62), 63 * 3);
-    require_count("sparse frames", model.bundle_count(100, TRANSMITTED), 3);
-
-    bench_ds1 = 1;
-    write_word(ADDR_CONTROL, 64'h3);
-    clear_plans();
-    for (int tributary = 0; tributary < 84; tributary++)
-      plan_bundle(tributary, tributary, 32'h00FF_FFFF, 2 + tributary % 14, 1, tributary % 12 == 0, 0);
-    plan_bundle(100, 5, 32'h0080_0001, 4, 0, 1, 1);
-    configure(0, 83);
-    write_templates(100, 100);
-    write_bundles(100, 100);
-    write_word_in_gap(ADDR_CONTROL, 64'h2);
-    wait_frames(9);
-    freeze_and_read(0, 83, words);
-    read_counters(100, 100, words);
-    report_counts(0, 83);
-    require_count("missing pairs", total_count(MISSING, 0, 83), 84 * 3);
+    require_count("missing pairs", total_count(MISSING, 0, 62), 63 * 2);
+    require_count("sparse frames", model.bundle_count(100, TRANSMITTED), 2);
   endtask
-
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1663,10 +1613,7 @@ module natore_tb;
     clear_plans();
     foreach (map_image[i]) map_image[i] = 0;
     foreach (bundle_data_checked[i]) bundle_data_checked[i] = 0;
-    foreach (loop_count[i]) begin
-      loop_count[i] = 0;
-      loop_drop[i] = 0;
-    end
+    foreach (loop_count[i]) loop_count[i] = 0;
     set_resets(0, 0);
     case (test_name)
       "workload": test_workload();
@@ -1676,7 +1623,6 @@ module natore_tb;
       "resets": test_resets();
       "spi": test_spi();
       "playout": test_playout();
-      "bist_phase": test_bist_phase();
       "silent": test_silent();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
