@@ -174,7 +174,10 @@ While any logic behind a port is in reset, the port takes no transfer:
 
 * receive bytes are dropped until the first ``pkt_rx_sop`` after the reset
   ends, and a frame cut by a reset is dropped and counted in
-  ``GLOBAL_COUNTERS.rx_aborted``;
+  ``GLOBAL_COUNTERS.rx_aborted``. After ``pkt_rst_n`` rises, the first byte
+  taken is the one sampled on the fourth rising edge of ``pkt_rx_clk`` (the
+  fifth when the rise falls inside that clock's setup window), so a frame
+  whose ``sop`` comes earlier is dropped without a count;
 * ``pkt_tx_val`` stays 0, and a frame that the packetizer had open when a
   soft reset came is closed with ``pkt_tx_eop`` and ``pkt_tx_err`` both 1;
 * ``tb_out`` carries the idle pattern (data all ones, ``tb_out_c1j1``,
@@ -224,7 +227,8 @@ Byte times that carry tributary timeslots are columns 46 to 269 of every row:
 
 For DS1, the framing bit of tributary ``t`` travels in its own byte time:
 row ``t div 28``, column ``18 + t mod 28``. The F bit is bit 7 of that byte
-and bits 6 to 0 are 0. All other byte times carry no tributary data. The
+and bits 6 to 0 are 0. On ``tb_in`` the chip reads bit 7 only, and a transmit
+payload carries the framing byte as ``{F, 7'b0}``. All other byte times carry no tributary data. The
 chip ignores ``tb_in`` in them and drives all ones on ``tb_out``.
 
 Ingress checks each ``tb_in`` byte's parity and counts errors in
@@ -261,8 +265,10 @@ receive (errors counted in ``GLOBAL_COUNTERS.rx_parity``, byte used).
 * Receive: inputs are valid from 4.5 ns to at least 1 ns after the rising
   edge of ``pkt_rx_clk`` (setup budget 4.5 ns, hold 1 ns). ``pkt_rx_val``
   may fall for any number of cycles inside a frame. A frame is a run of
-  valid bytes from ``sop`` to ``eop``. Bytes outside a frame and a second
-  ``sop`` inside a frame abort that frame (counted in ``rx_aborted``).
+  valid bytes from ``sop`` to ``eop``. A second ``sop`` inside a frame aborts
+  that frame, and a run of valid bytes outside a frame counts as one aborted
+  frame (both in ``rx_aborted``). Bytes before the first ``sop`` after a
+  reset are dropped without a count.
 * Transmit: outputs change after the rising edge of ``pkt_tx_clk`` and are
   valid 5 ns before the next one. A frame is sent with ``val`` = 1 in every
   cycle from ``sop`` to ``eop``, without gaps. Between frames ``val`` is 0 for
@@ -334,7 +340,9 @@ Packetizer
 At the start of every even frame ``F + 2``, the frames ``F`` and ``F + 1``
 are complete, and the packetizer sends one frame for each bundle whose
 ``TX.enable`` is 1, in bundle order, with timestamp ``F``. It increments
-``TX.sequence`` (modulo 2^16) after each frame. All 128 bundles fit in one
+``TX.sequence`` (modulo 2^16) after each frame. A frame cut by a soft reset
+does not advance ``TX.sequence``, so the bundle's next frame carries the
+same number. All 128 bundles fit in one
 frame pair. A bundle whose mask is empty sends nothing.
 
 Receive acceptance
@@ -348,7 +356,9 @@ A received frame is dropped and counted, in this order of checks, when:
    * - Case
      - Counter
    * - ``err`` with ``eop``, parity aside
-     - ``GLOBAL_COUNTERS.rx_errored``, and the bundle's ``errored`` if known
+     - ``GLOBAL_COUNTERS.rx_errored``, and the bundle's ``errored`` when the
+       frame reached its ECID, the bundle is enabled and the ECID equals
+       ``RX.ecid``
    * - EtherType not 0x88D8, or byte 22 not 0x80, or timestamp odd, or
        frame shorter than its header
      - ``GLOBAL_COUNTERS.rx_other``
@@ -373,7 +383,8 @@ when ``d`` is 0 or less, ahead when ``d`` lies in 1 to 7, and out of window
 when ``d`` is 8 or more. An entry of the bundle's reorder table is live from
 the packet's acceptance until playout leaves its pair. With no live entry,
 any sequence number is accepted and starts a new window. Sequence distances
-are taken modulo 2^16 as signed numbers. When all ``REORDER_WINDOW`` entries
+are taken modulo 2^16 as signed numbers. ``REORDER_WINDOW`` is 4 in this
+chip. When all ``REORDER_WINDOW`` entries
 are live, an accepted packet takes the entry whose pair is nearest the
 playout pair, and that entry ends, so in-order packets are accepted at every
 delay up to 15 frames.
@@ -382,7 +393,9 @@ A packet's acceptance is decided once, at its timestamp byte. An accepted
 packet is counted in ``received`` when it ends without error, has the right
 length and its pair is still ahead of the playout pair at ``eop``. Only then
 is the pair's valid bit set, so a packet that ends in error, has a wrong
-length or becomes late while it arrives never plays. Its entry stays live,
+length or becomes late while it arrives never plays. It is counted in the
+bundle's ``errored`` counter (ending in error or with a wrong length) or in
+its ``late`` counter. Its entry stays live,
 so a resent copy counts as a duplicate.
 
 When playout leaves a pair (after the bundle's last timeslot of the pair's
@@ -559,11 +572,12 @@ Registers
    * - 
      - 24:16
      - ``first_address``
-     - first failing address of the lowest failing memory
+     - first failing address of the lowest failing memory, 0 when none
+       failed
    * - 
      - 31:28
      - ``first_memory``
-     - its number
+     - its number, 0 when none failed
 
 Memories
 ^^^^^^^^
