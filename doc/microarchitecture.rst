@@ -46,7 +46,9 @@ starts phase 0. ``tb_out`` registers load at the edge that starts phase 1 and
 
 Outputs of ``tdm_timing`` for the playout pipeline, which start a byte time
 (change at the start of phase 0) seven cycles before the byte is loaded into
-the ``tb_out`` registers:
+the ``tb_out`` registers. The playout starts its map read one cycle earlier,
+in phase 5 of the byte time before, from the ``ahead_*`` outputs, so a byte
+takes eight cycles from its map read to ``tb_out``:
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +66,10 @@ the ``tb_out`` registers:
    * - ``play_is_fbit``, ``play_trib[6:0]``
      - the byte time is the DS1 framing byte of tributary ``play_trib``
        (only when ``line_ds1``)
+   * - ``ahead_is_slot``, ``ahead_slot[10:0]``, ``ahead_is_fbit``,
+       ``ahead_trib[6:0]``
+     - the values that ``play_is_slot``, ``play_slot``, ``play_is_fbit`` and
+       ``play_trib`` take at the next start of phase 0 (valid in phase 5)
    * - ``play_frame[31:0]``
      - the reference time ``R`` of the frame that byte belongs to
    * - ``ref_time[31:0]``
@@ -98,16 +104,16 @@ the word read in phase ``n`` during phase ``n + 2`` (modulo 6).
      - 4
      - 5
    * - timeslot map
-     - playout
+     - 
      - 
      - 
      - SPI
      - 
-     - 
+     - playout (next byte time)
    * - bundle state
      - packetizer
-     - 
      - playout
+     - 
      - SPI
      - parser
      - 
@@ -143,9 +149,15 @@ Client signal names: ``map_pl_*``, ``map_spi_*``, ``bst_pz_*``,
 ``bst_rdata``, ``cnt_rdata``, ``tpl_rdata``.
 
 Playout banks and packetizer buffers have no wheel. ``bank_arbiter``
-drives the eight banks (playout read in phase 4 on bank ``s mod 8``, else
-one write engine write). The ingress writes the packetizer buffer of the
-current pair and the packetizer reads the other one.
+drives the eight banks (playout read in phase 3 on bank ``s mod 8``, else
+one write engine write). The playout registers a one-hot reservation of that
+bank in phase 2 (``read_reserved[7:0]``), and a write to the reserved bank
+waits a cycle, so the write grant starts from registers. The bank word is
+registered at the start of phase 5. In that phase the playout selects the
+byte through a one-hot select of bank and lane (``select_byte[63:0]``,
+registered in phase 3) and registers it (``out_q``), and ``tb_out`` loads
+from that register in phase 0. The ingress writes the packetizer buffer of the current pair and the
+packetizer reads the other one.
 
 Buffer layout
 -------------

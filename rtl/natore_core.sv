@@ -66,6 +66,10 @@ module natore_core #(
   logic [10:0] play_slot;
   logic        play_is_fbit;
   logic [6:0]  play_trib;
+  logic        ahead_is_slot;
+  logic [10:0] ahead_slot;
+  logic        ahead_is_fbit;
+  logic [6:0]  ahead_trib;
   logic [31:0] play_frame;
   logic [31:0] ref_time;
   logic        pair_start;
@@ -263,10 +267,10 @@ module natore_core #(
   logic [63:0] bank_write_mask;
   logic        bank_write_grant;
   logic        bank_read_request;
+  logic [7:0]  bank_read_reserved;
   logic [2:0]  bank_read_bank;
   logic [8:0]  bank_read_address;
-  logic [2:0]  bank_select_bank;
-  logic [2:0]  bank_select_lane;
+  logic [63:0] bank_select_byte;
   logic [7:0]  bank_read_byte;
   logic [6:0]  query_bundle;
   logic [7:0]  query_valid;
@@ -318,6 +322,10 @@ module natore_core #(
     .play_slot      (play_slot),
     .play_is_fbit   (play_is_fbit),
     .play_trib      (play_trib),
+    .ahead_is_slot  (ahead_is_slot),
+    .ahead_slot     (ahead_slot),
+    .ahead_is_fbit  (ahead_is_fbit),
+    .ahead_trib     (ahead_trib),
     .play_frame     (play_frame),
     .ref_time       (ref_time),
     .pair_start     (pair_start),
@@ -572,10 +580,10 @@ module natore_core #(
 
   bank_arbiter u_bank_arbiter (
     .read_request  (bank_read_request),
+    .read_reserved (bank_read_reserved),
     .read_bank     (bank_read_bank),
     .read_address  (bank_read_address),
-    .select_bank   (bank_select_bank),
-    .select_lane   (bank_select_lane),
+    .select_byte   (bank_select_byte),
     .read_byte     (bank_read_byte),
     .write_request (bank_write_request),
     .write_bank    (bank_write_bank),
@@ -602,6 +610,10 @@ module natore_core #(
     .play_slot      (play_slot),
     .play_is_fbit   (play_is_fbit),
     .play_trib      (play_trib),
+    .ahead_is_slot  (ahead_is_slot),
+    .ahead_slot     (ahead_slot),
+    .ahead_is_fbit  (ahead_is_fbit),
+    .ahead_trib     (ahead_trib),
     .play_frame     (play_frame),
     .map_pl_req     (map_pl_req),
     .map_pl_we      (map_pl_we),
@@ -624,10 +636,10 @@ module natore_core #(
     .retire_bundle  (retire_bundle),
     .retire_pair    (retire_pair),
     .read_request   (bank_read_request),
+    .read_reserved  (bank_read_reserved),
     .read_bank      (bank_read_bank),
     .read_address   (bank_read_address),
-    .select_bank    (bank_select_bank),
-    .select_lane    (bank_select_lane),
+    .select_byte    (bank_select_byte),
     .read_byte      (bank_read_byte),
     .tb_out_data    (tb_out_data),
     .tb_out_c1j1    (tb_out_c1j1),
@@ -762,7 +774,7 @@ module natore_core #(
   memory_wheel #(
     .CLIENTS      (2),
     .ADDR_WIDTH   (8),
-    .OWNED_PHASES ({6'b001000, 6'b000001})
+    .OWNED_PHASES ({6'b001000, 6'b100000})
   ) u_map_wheel (
     .phase        (phase),
     .client_req   ({map_spi_req, map_pl_req}),
@@ -780,7 +792,7 @@ module natore_core #(
   memory_wheel #(
     .CLIENTS      (4),
     .ADDR_WIDTH   (8),
-    .OWNED_PHASES ({6'b010000, 6'b001000, 6'b000100, 6'b000001})
+    .OWNED_PHASES ({6'b010000, 6'b001000, 6'b000010, 6'b000001})
   ) u_bundle_state_wheel (
     .phase        (phase),
     .client_req   ({bst_pa_req, bst_spi_req, bst_pl_req, bst_pz_req}),

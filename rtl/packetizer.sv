@@ -102,8 +102,11 @@ module packetizer (
   logic        gather_half;
   logic [5:0]  gather_left;
   logic        gather_reload;
-  logic [32:0] below;
-  logic [32:0] pick;
+  logic [4:0]  group_any;
+  logic [39:0] gather_groups;
+  logic [39:0] gather_next;
+  logic [2:0]  group_first [5];
+  logic [2:0]  pick_group;
   logic        element_valid;
   logic        element_half;
   logic [5:0]  element_k;
@@ -357,23 +360,38 @@ module packetizer (
   assign gather_step = (state == EMIT) && (index >= 7'd34) && (gather_left != 6'd0);
   assign gather_reload = (gather_left == 6'd1) && !gather_half;
 
+  // the lowest element is found in groups of eight, each with a registered flag, to keep the
+  // search out of a 33-bit priority chain
+  assign gather_groups = {7'd0, gather_bits};
+
   always_comb begin
-    below = {gather_bits[31:0], 1'b0};
-    below = below | {below[31:0], 1'b0};
-    below = below | {below[30:0], 2'b0};
-    below = below | {below[28:0], 4'b0};
-    below = below | {below[24:0], 8'b0};
-    below = below | {below[16:0], 16'b0};
-    below = below | {below[0], 32'b0};
+    for (int g = 0; g < 5; g++) begin
+      group_first[g] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (gather_groups[8 * g + i]) begin
+          group_first[g] = 3'(i);
+        end
+      end
+    end
   end
 
-  assign pick = gather_bits & ~below;
-
   always_comb begin
-    pick_k = 6'd0;
-    for (int i = 0; i < 33; i++) begin
-      if (pick[i]) begin
-        pick_k = pick_k | i[5:0];
+    pick_group = 3'd0;
+    for (int g = 4; g >= 0; g--) begin
+      if (group_any[g]) begin
+        pick_group = 3'(g);
+      end
+    end
+  end
+
+  assign pick_k = {pick_group, group_first[pick_group]};
+
+  // clear the picked bit in its own group
+  always_comb begin
+    gather_next = gather_groups;
+    for (int g = 0; g < 5; g++) begin
+      if (pick_group == 3'(g)) begin
+        gather_next[8 * g +: 8] = gather_groups[8 * g +: 8] & (gather_groups[8 * g +: 8] - 8'd1);
       end
     end
   end
@@ -388,8 +406,14 @@ module packetizer (
   always_ff @(posedge gather_clk) begin
     if ((state == SETUP) || gather_reload) begin
       gather_bits <= {whole_ds1, mask};
+      group_any <= {whole_ds1, |mask[31:24], |mask[23:16], |mask[15:8], |mask[7:0]};
     end else begin
-      gather_bits <= gather_bits & below;
+      gather_bits <= gather_next[32:0];
+      for (int g = 0; g < 5; g++) begin
+        if (pick_group == 3'(g)) begin
+          group_any[g] <= |gather_next[8 * g +: 8];
+        end
+      end
     end
   end
 

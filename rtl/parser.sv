@@ -100,6 +100,10 @@ module parser (
   logic [6:0]  payload_bytes;
 
   logic [30:0] play_pair;
+  logic [15:0] distance_low;
+  logic        distance_borrow;
+  logic [30:16] timestamp_high;
+  logic [30:16] play_high;
   logic [30:0] pair_distance;
   logic        pair_late;
   logic        pair_far;
@@ -119,7 +123,7 @@ module parser (
   logic        ref_changed;
   logic        ref_pending;
   logic [2:0]  ref_age;
-  logic [2:0]  ref_delay;
+  logic [3:0]  ref_delay;
 
   logic        take;
   logic        in_frame;
@@ -155,10 +159,12 @@ module parser (
   // byte transfer
   assign in_frame     = (state == HEADER) | (state == PAYLOAD) | (state == SKIP);
   assign take         = rx_valid & rx_ready;
-  assign frame_begin  = take & rx_sop & ((state == IDLE) | (state == FINISH)) & ~datapath_reset;
   assign frame_cut    = in_frame & rx_valid & rx_sop & ~datapath_reset;
   assign frame_end    = take & rx_eop & in_frame & ~datapath_reset;
-  assign header_take  = take & (state == HEADER) & ~datapath_reset;
+
+  // rx_ready spelled out for these states, to keep the header registers off the write grant path
+  assign frame_begin  = rx_valid & rx_sop & ((state == IDLE) | ((state == FINISH) & finish_now)) & ~datapath_reset;
+  assign header_take  = rx_valid & ~rx_sop & (state == HEADER) & ~datapath_reset;
   assign payload_take = take & (state == PAYLOAD) & ~datapath_reset;
 
   assign forward       = accepted & (payload_count < payload_bytes);
@@ -379,9 +385,15 @@ module parser (
   assign payload_bytes = {frame_bytes, 1'b0};
 
   // pair distance to the playout point, refreshed every cycle from the local copy of the reference time
+  // the subtraction takes two cycles, low half first
   always_ff @(posedge clk) begin
-    play_pair     <= 31'((ref_previous - 32'(bundle_delay)) >> 1);
-    pair_distance <= timestamp_pair - play_pair;
+    play_pair <= 31'((ref_previous - 32'(bundle_delay)) >> 1);
+
+    {distance_borrow, distance_low} <= {1'b0, timestamp_pair[15:0]} - {1'b0, play_pair[15:0]};
+    timestamp_high                  <= timestamp_pair[30:16];
+    play_high                       <= play_pair[30:16];
+
+    pair_distance <= {timestamp_high - play_high - 15'(distance_borrow), distance_low};
     pair_late     <= (pair_distance == '0) | pair_distance[30];
     pair_far      <= ~pair_distance[30] & (pair_distance[29:3] != '0);
   end
@@ -391,7 +403,7 @@ module parser (
   assign length_early_bad = (length != 6'd0) & ({1'b0, length} != payload_bytes + 7'd16);
   assign deciding         = (state == HEADER) | (state == PAYLOAD) | (state == FINISH);
   assign both_ready       = deciding & word_ready & timestamp_known & ~decided;
-  assign decide           = both_ready & (settle == 2'd2);
+  assign decide           = both_ready & (settle == 2'd3);
   assign accept_allowed   = ~((state == FINISH) & (error_seen | abort_seen | ~header_done));
   assign accept_now       = ecid_match & ~length_early_bad & ~pair_late & ~pair_far & ~table_duplicate & ~table_out_of_window
                           & ~cleared & ~clear_now & accept_allowed;
@@ -420,10 +432,10 @@ module parser (
       table_accept      <= 1'b0;
       cleared           <= 1'b0;
     end else begin
-      // the playout pair and the table check settle two cycles after the last input
+      // the playout pair and the table check settle three cycles after the last input
       if (!both_ready) begin
         settle <= '0;
-      end else if (settle != 2'd2) begin
+      end else if (settle != 2'd3) begin
         settle <= settle + 2'd1;
       end
 
@@ -564,8 +576,8 @@ module parser (
       end else if (ref_age != 3'd7) begin
         ref_age <= ref_age + 3'd1;
       end
-      ref_delay       <= {ref_delay[1:0], ref_pending & ref_changed & (ref_age == 3'd7) & ~clear_all};
-      reference_clear <= ref_delay[2];
+      ref_delay       <= {ref_delay[2:0], ref_pending & ref_changed & (ref_age == 3'd7) & ~clear_all};
+      reference_clear <= ref_delay[3];
     end
   end
 

@@ -36,6 +36,25 @@ module reorder_table #(
   logic        clear_every;
   logic [2:0]  choice;
 
+  logic        accept_q;
+  logic        set_q;
+  logic        retire_q;
+  logic        clear_bundle_q;
+  logic        clear_every_q;
+  logic [6:0]  update_bundle_q;
+  logic [15:0] update_sequence_q;
+  logic [2:0]  update_pair_q;
+  logic [2:0]  choice_q;
+  logic [6:0]  retire_bundle_q;
+  logic [2:0]  retire_pair_q;
+  logic [6:0]  clear_index_q;
+
+  logic [BUNDLES-1:0] row_select;
+  logic        row_live_next     [REORDER_WINDOW];
+  logic [15:0] row_sequence_next [REORDER_WINDOW];
+  logic [2:0]  row_pair_next     [REORDER_WINDOW];
+  logic [7:0]  row_valid_next;
+
   logic        row_live     [REORDER_WINDOW];
   logic [15:0] row_sequence [REORDER_WINDOW];
   logic [2:0]  row_pair     [REORDER_WINDOW];
@@ -56,6 +75,33 @@ module reorder_table #(
 
   logic [BUNDLES-1:0]   bundle_enable;
   logic [BUNDLES/8-1:0] group_clk;
+
+  // updates are registered here and land a cycle later, every kind alike so that their order holds
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_q       <= 1'b0;
+      set_q          <= 1'b0;
+      retire_q       <= 1'b0;
+      clear_bundle_q <= 1'b0;
+      clear_every_q  <= 1'b0;
+    end else begin
+      accept_q       <= accept;
+      set_q          <= set_valid;
+      retire_q       <= retire;
+      clear_bundle_q <= bundle_clear;
+      clear_every_q  <= clear_every;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_bundle_q   <= parser_bundle;
+    update_sequence_q <= check_sequence;
+    update_pair_q     <= check_pair;
+    choice_q          <= choice;
+    retire_bundle_q   <= retire_bundle;
+    retire_pair_q     <= retire_pair;
+    clear_index_q     <= bundle_clear_index;
+  end
 
   // one clock gate per eight bundles; a gate per entry made the sign-off simulator 25 times slower
   for (genvar g = 0; g < BUNDLES / 8; g++) begin : gen_group
@@ -78,16 +124,16 @@ module reorder_table #(
     logic [7:0] valid_bits;
     logic [7:0] valid_next;
 
-    assign clear_here  = clear_every | (bundle_clear & (bundle_clear_index == 7'(b)));
-    assign accept_here = accept & (parser_bundle == 7'(b));
-    assign set_here    = set_valid & (parser_bundle == 7'(b));
-    assign retire_here = retire & (retire_bundle == 7'(b));
+    assign clear_here  = clear_every_q | (clear_bundle_q & (clear_index_q == 7'(b)));
+    assign accept_here = accept_q & (update_bundle_q == 7'(b));
+    assign set_here    = set_q & (update_bundle_q == 7'(b));
+    assign retire_here = retire_q & (retire_bundle_q == 7'(b));
 
     // valid bits, one per buffered pair
     always_comb begin
       for (int j = 0; j < 8; j++) begin
-        valid_next[j] = valid_bits[j] | (set_here & (check_pair == 3'(j)));
-        if (retire_here & (retire_pair == 3'(j))) begin
+        valid_next[j] = valid_bits[j] | (set_here & (update_pair_q == 3'(j)));
+        if (retire_here & (retire_pair_q == 3'(j))) begin
           valid_next[j] = 1'b0;
         end
         if (clear_here) begin
@@ -118,8 +164,8 @@ module reorder_table #(
       logic [15:0] sequence_number;
       logic [2:0]  pair;
 
-      assign write_here   = accept_here & (choice == 3'(e));
-      assign retire_match = retire_here & (pair == retire_pair);
+      assign write_here   = accept_here & (choice_q == 3'(e));
+      assign retire_match = retire_here & (pair == retire_pair_q);
       assign entry_enable = write_here | retire_match | clear_here;
       assign entry_enables[e] = entry_enable;
 
@@ -133,8 +179,8 @@ module reorder_table #(
 
       always_ff @(posedge group_clk[b/8]) begin
         if (write_here) begin
-          sequence_number <= check_sequence;
-          pair            <= check_pair;
+          sequence_number <= update_sequence_q;
+          pair            <= update_pair_q;
         end
       end
 
@@ -144,7 +190,31 @@ module reorder_table #(
     end
   end
 
-  // row of the parser's bundle
+  // row of the parser's bundle through a registered one-hot select
+  // the bundle is fixed long before the check, so the select may trail it by a cycle
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BUNDLES; b++) begin
+      row_select[b] <= (parser_bundle == 7'(b));
+    end
+  end
+
+  always_comb begin
+    row_valid_next = '0;
+    for (int e = 0; e < REORDER_WINDOW; e++) begin
+      row_live_next[e]     = 1'b0;
+      row_sequence_next[e] = '0;
+      row_pair_next[e]     = '0;
+    end
+    for (int b = 0; b < BUNDLES; b++) begin
+      row_valid_next = row_valid_next | ({8{row_select[b]}} & pair_valid[b]);
+      for (int e = 0; e < REORDER_WINDOW; e++) begin
+        row_live_next[e]     = row_live_next[e] | (row_select[b] & entry_live[b][e]);
+        row_sequence_next[e] = row_sequence_next[e] | ({16{row_select[b]}} & entry_sequence[b][e]);
+        row_pair_next[e]     = row_pair_next[e] | ({3{row_select[b]}} & entry_pair[b][e]);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < REORDER_WINDOW; e++) begin
@@ -154,17 +224,17 @@ module reorder_table #(
       query_valid <= '0;
     end else begin
       for (int e = 0; e < REORDER_WINDOW; e++) begin
-        row_live[e] <= entry_live[parser_bundle][e];
+        row_live[e] <= row_live_next[e];
       end
-      row_valid   <= pair_valid[parser_bundle];
+      row_valid   <= row_valid_next;
       query_valid <= pair_valid[query_bundle];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < REORDER_WINDOW; e++) begin
-      row_sequence[e] <= entry_sequence[parser_bundle][e];
-      row_pair[e]     <= entry_pair[parser_bundle][e];
+      row_sequence[e] <= row_sequence_next[e];
+      row_pair[e]     <= row_pair_next[e];
     end
   end
 

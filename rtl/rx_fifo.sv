@@ -34,10 +34,18 @@ module rx_fifo (
   logic [5:0]  read_gray_sync;
   logic        write_enable;
   logic        empty;
-  logic        load;
+  logic        fetch;
+  logic        advance;
   logic        out_valid;
   logic        at_start;
   logic        parity_error;
+  logic        spare_valid;
+  logic [7:0]  spare_data;
+  logic        spare_sop;
+  logic        spare_eop;
+  logic        spare_err;
+  logic        spare_abort;
+  logic        spare_parity_error;
   logic [3:0]  read_row;
   logic [7:0]  read_column;
   logic [11:0] head;
@@ -101,8 +109,11 @@ module rx_fifo (
     end
   end
 
+  // the read side fetches into a two-entry output stage, so the pointers never wait on rx_ready
+  // an entry goes to the output register when that is free or being taken, else to the spare
   assign empty = (read_gray == write_gray_seen);
-  assign load = !empty && (!out_valid || rx_ready);
+  assign fetch = !empty && !spare_valid;
+  assign advance = !out_valid || rx_ready;
   assign read_next = read_pointer + 6'd1;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -111,40 +122,37 @@ module rx_fifo (
       read_gray <= 6'd0;
       read_row <= 4'd1;
       read_column <= 8'd1;
-      out_valid <= 1'b0;
       at_start <= 1'b1;
-      rx_sop <= 1'b0;
-      rx_eop <= 1'b0;
-      rx_err <= 1'b0;
-      rx_abort <= 1'b0;
-      parity_error <= 1'b0;
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
       ev_rx_parity <= 1'b0;
     end else if (fifo_reset_core) begin
       read_pointer <= 6'd0;
       read_gray <= 6'd0;
       read_row <= 4'd1;
       read_column <= 8'd1;
-      out_valid <= 1'b0;
       at_start <= 1'b1;
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
       ev_rx_parity <= 1'b0;
     end else begin
       ev_rx_parity <= rx_valid && rx_ready && parity_error;
-      if (load) begin
+
+      if (fetch) begin
         read_pointer <= read_next;
         read_gray <= read_next ^ {1'b0, read_next[5:1]};
         read_column <= {read_column[6:0], read_column[7]};
         if (read_column[7]) begin
           read_row <= {read_row[2:0], read_row[3]};
         end
-        out_valid <= 1'b1;
         at_start <= head[3];
-        rx_sop <= at_start;
-        rx_eop <= head[3];
-        rx_err <= head[2];
-        rx_abort <= head[1];
-        parity_error <= head[0];
-      end else if (rx_ready) begin
-        out_valid <= 1'b0;
+      end
+
+      if (advance) begin
+        out_valid <= spare_valid || fetch;
+        spare_valid <= 1'b0;
+      end else if (fetch) begin
+        spare_valid <= 1'b1;
       end
     end
   end
@@ -153,8 +161,43 @@ module rx_fifo (
   assign rx_valid = out_valid && !fifo_reset_core;
 
   always_ff @(posedge core_clk) begin
-    if (load) begin
-      rx_data <= head[11:4];
+    if (fetch && !advance) begin
+      spare_data <= head[11:4];
+      spare_sop <= at_start;
+      spare_eop <= head[3];
+      spare_err <= head[2];
+      spare_abort <= head[1];
+      spare_parity_error <= head[0];
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rx_sop <= 1'b0;
+      rx_eop <= 1'b0;
+      rx_err <= 1'b0;
+      rx_abort <= 1'b0;
+      parity_error <= 1'b0;
+    end else if (advance && (spare_valid || fetch) && !fifo_reset_core) begin
+      if (spare_valid) begin
+        rx_sop <= spare_sop;
+        rx_eop <= spare_eop;
+        rx_err <= spare_err;
+        rx_abort <= spare_abort;
+        parity_error <= spare_parity_error;
+      end else begin
+        rx_sop <= at_start;
+        rx_eop <= head[3];
+        rx_err <= head[2];
+        rx_abort <= head[1];
+        parity_error <= head[0];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (advance && (spare_valid || fetch)) begin
+      rx_data <= spare_valid ? spare_data : head[11:4];
     end
   end
 

@@ -13,6 +13,10 @@ module tdm_timing (
   output logic [10:0] play_slot,
   output logic        play_is_fbit,
   output logic [6:0]  play_trib,
+  output logic        ahead_is_slot,
+  output logic [10:0] ahead_slot,
+  output logic        ahead_is_fbit,
+  output logic [6:0]  ahead_trib,
   output logic [31:0] play_frame,
   output logic [31:0] ref_time,
   output logic        pair_start,
@@ -27,9 +31,11 @@ module tdm_timing (
   logic        frame_end;
   logic        frame_advance;
   logic        fbit_byte;
+  logic        fbit_next;
   logic        ref_pending;
   logic [31:0] ref_value;
   logic [31:0] next_frame;
+  logic [31:0] frame_following;
   logic        ref_clk;
   logic        frame_clk;
   logic        ref_time_load;
@@ -93,41 +99,51 @@ module tdm_timing (
 
   assign byte_odd = play_bt[0];
 
-  // slots in columns 46 to 269
+  // slots in columns 46 to 269, ds1 framing bytes in rows 0 to 2, columns 18 to 45
+  // the next values also go out, because the playout starts its map read in phase 5
+  always_comb begin
+    ahead_is_slot = play_is_slot;
+    if (column == 9'd45) begin
+      ahead_is_slot = 1'b1;
+    end else if (row_end) begin
+      ahead_is_slot = 1'b0;
+    end
+
+    ahead_slot = play_slot;
+    if (frame_end) begin
+      ahead_slot = 11'd0;
+    end else if (play_is_slot) begin
+      ahead_slot = play_slot + 11'd1;
+    end
+
+    fbit_next = fbit_byte;
+    if ((column == 9'd17) && (row < 4'd3)) begin
+      fbit_next = 1'b1;
+    end else if (column == 9'd45) begin
+      fbit_next = 1'b0;
+    end
+
+    ahead_trib = play_trib;
+    if (frame_end) begin
+      ahead_trib = 7'd0;
+    end else if (fbit_byte) begin
+      ahead_trib = play_trib + 7'd1;
+    end
+  end
+
+  assign ahead_is_fbit = fbit_next && line_ds1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       play_is_slot <= 1'b0;
       play_slot <= 11'd0;
-    end else if (byte_end) begin
-      if (column == 9'd45) begin
-        play_is_slot <= 1'b1;
-      end else if (row_end) begin
-        play_is_slot <= 1'b0;
-      end
-      if (frame_end) begin
-        play_slot <= 11'd0;
-      end else if (play_is_slot) begin
-        play_slot <= play_slot + 11'd1;
-      end
-    end
-  end
-
-  // ds1 framing bytes, rows 0 to 2, columns 18 to 45
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       fbit_byte <= 1'b0;
       play_trib <= 7'd0;
     end else if (byte_end) begin
-      if ((column == 9'd17) && (row < 4'd3)) begin
-        fbit_byte <= 1'b1;
-      end else if (column == 9'd45) begin
-        fbit_byte <= 1'b0;
-      end
-      if (frame_end) begin
-        play_trib <= 7'd0;
-      end else if (fbit_byte) begin
-        play_trib <= play_trib + 7'd1;
-      end
+      play_is_slot <= ahead_is_slot;
+      play_slot <= ahead_slot;
+      fbit_byte <= fbit_next;
+      play_trib <= ahead_trib;
     end
   end
 
@@ -155,8 +171,16 @@ module tdm_timing (
     end
   end
 
-  // frame count of the pipeline byte
-  assign next_frame = ref_pending ? ref_value : play_frame + 32'd1;
+  // frame count of the pipeline byte, with the increment registered ahead of the frame end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_following <= 32'd1;
+    end else begin
+      frame_following <= play_frame + 32'd1;
+    end
+  end
+
+  assign next_frame = ref_pending ? ref_value : frame_following;
 
   clock_gate u_frame_gate (
     .clk         (clk),
