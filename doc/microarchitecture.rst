@@ -156,7 +156,7 @@ waits a cycle, so the write grant starts from registers. The bank word is
 registered at the start of phase 5. In that phase the playout selects the
 byte through a one-hot select of bank and lane (``select_byte[63:0]``,
 registered in phase 3) and registers it (``out_q``), and ``tb_out`` loads
-from that register in phase 0. The ingress writes the packetizer buffer of the current pair and the
+from that register at the end of phase 0. The ingress writes the packetizer buffer of the current pair and the
 packetizer reads the other one.
 
 Buffer layout

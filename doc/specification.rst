@@ -298,7 +298,8 @@ each frame against the bundle state and the ``reorder_table``, and the
 ``tdm_timing`` keeps the byte phase (six core cycles), the byte-time, slot and
 frame counters, and the reference time (a 32-bit frame count that SPI can
 load). It drives the ``tb_clk`` divider and tells the playout pipeline which
-byte time it is working on, seven cycles ahead of the bus.
+byte time it is working on, seven cycles ahead of the bus, and the slot that
+follows it one cycle earlier still.
 
 ``tdm_ingress`` captures ``tb_in`` at the start of phase 4, checks parity and
 the C1J1 marker, and writes every slot byte and DS1 framing bit into the
@@ -461,9 +462,9 @@ each phase of a wheel belongs to one unit. Requests therefore never
 meet, and every unit's latency is fixed. The Microarchitecture chapter,
 section Memory access wheels, gives the owner of each phase.
 
-The playout owns one phase of the map (phase 0), of the bundle state (phase 2)
-and of the bank of its slot (phase 4), which is all that one byte per byte time
-needs. The counters wheel gives the playout a read phase and a write phase.
+The playout owns one phase of the map (phase 5 of the byte time before), of
+the bundle state (phase 1) and of the bank of its slot (phase 3), which is all
+that one byte per byte time needs. The counters wheel gives the playout a read phase and a write phase.
 A run of 63 consecutive byte times (84 for DS1) can each end a missing pair,
 since the last timeslots of the whole-line E1 bundles stand in slots 1,953 to
 2,015 (1,932 to 2,015 for DS1). Each ends with a read and a masked write of the
@@ -474,7 +475,7 @@ through the bit mask, so no unit's read and write can overwrite another's
 field.
 
 The egress pipeline has no contention and a fixed latency. Edge 0 is the start
-of phase 0.
+of phase 5 of the byte time before the slot's own.
 
 .. list-table::
    :header-rows: 1
@@ -482,34 +483,37 @@ of phase 0.
    * - Edge
      - Step
    * - 0
-     - slot counter holds ``s``, map address presented
+     - look-ahead slot counter holds ``s``, map address presented
    * - 1
      - map macro samples
    * - 2
      - map word registered at the macro, bundle-state address presented
    * - 3
-     - bundle-state macro samples
+     - bundle-state macro samples, bank reserved for the playout read
    * - 4
-     - bundle state registered, frame ``R - delay``, bank and word computed,
-       arbitrated and driven to the bank
+     - bundle state registered, frame ``R - delay``, bank and word computed
+       and driven to the bank, one-hot byte select registered
    * - 5
      - bank samples
    * - 6
-     - bank word registered in its channel, byte and bank selected there,
-       valid bit from the reorder table
+     - bank word registered in its channel
    * - 7
+     - byte selected in the channel and registered, valid bit from the
+       reorder table
+   * - 8
      - ``tb_out`` register loads (all ones where missing)
 
-The byte reaches the ``tb_out`` register seven cycles after its slot comes up
-(60.0 ns) and the pin within the ``tb_out`` budget, inside the eight core
-cycles (68.6 ns) allowed for it. The slot counter runs seven cycles ahead of
-the bus byte time.
+The byte reaches the ``tb_out`` register eight cycles after its slot comes up
+(68.6 ns), which is the most allowed for it, and the pin within the ``tb_out``
+budget. The first placement with a seven-cycle pipeline missed timing by 4 ns
+in the byte select and parity ahead of the ``tb_out`` register, so the eighth
+cycle went to the select.
 
 Between edges 4 and 5 the bank address must cross to the farthest bank. The
 512x64 macro needs at most 0.97 ns of address setup at the slow corner, so
 8.57 - 0.26 - 0.97 = 7.35 ns remain for the bundle-state register, the
 arithmetic, the arbiter and the wire, about 5 ns of it for the wire. Between
-edges 6 and 7 the byte crosses from its channel to the telecom strip in a cycle
+edges 7 and 8 the byte crosses from its channel to the telecom strip in a cycle
 of its own.
 
 Memories
@@ -715,7 +719,7 @@ the notch in the south-west, the receive logic under the north-west pads and
 the packetizer buffers beside the telecom strip, only the north-east corner
 holds it, and because two columns are wider than a quarter the block reaches
 0.3 to 0.4 mm west of the centre line. The banks are then far from the telecom
-pads, which the egress pipeline pays for with the cycle between edges 6 and 7.
+pads, which the egress pipeline pays for with the cycle between edges 7 and 8.
 Rows 1 and 2 face each other across one channel of about
 100 um, and rows 3 and 4 across another. Each channel holds the registered read
 words, byte select and address drivers of its four banks, and one byte leaves
