@@ -1235,6 +1235,8 @@ package natore_model_pkg;
           bist_early = now + 5632 * core_period - (exact ? 0.0 : 500.0);
           bist_late = now + 5632 * core_period + (exact ? 0.0 : 10000.0);
           clear_memories();
+          // the packetizer buffers are erased too, so bytes taken in before the run are gone
+          captures.delete();
         end
         update_hold(now, now + spi_latency);
       end else if (address == ADDR_REF_TIME) begin

@@ -351,7 +351,7 @@ module natore_tb;
     rx_gap_taken = 0;
     rx_val_now = 1;
     rx_data_now = rx_current.data[rx_index];
-    rx_sop_now = rx_index == 0;
+    rx_sop_now = rx_index == 0 && !rx_current.no_sop;
     rx_eop_now = rx_index == rx_current.data.size() - 1 && !rx_current.no_eop;
     rx_err_now = rx_eop_now ? rx_current.error_flag : noise[10];
     rx_prty_now = odd_parity(rx_data_now) ^ rx_current.bad_parity.exists(rx_index);
@@ -545,6 +545,12 @@ module natore_tb;
     write_word(address, value);
   endtask
 
+  // with loopback running, looped frames arrive from byte time 900 to 1600 of even frames
+  function automatic bit loop_arrivals(int target, int distance);
+    bit even_frame = !(model.frame[0] ^ (model.byte_time + distance >= BYTE_TIMES));
+    return loop_mode != 0 && even_frame && target >= 900 && target <= 1600;
+  endfunction
+
   // land a one-word write in column 12 of a row, where no slot plays for 33 byte times
   task automatic write_word_in_gap(int address, bit [63:0] value, int row = -1);
     int target;
@@ -552,9 +558,9 @@ module natore_tb;
     realtime landing;
     @(posedge tb_clk);
     #1;
-    target = (row >= 0 ? row : model.byte_time / 270) * 270 + 12;
+    target = ((row >= 0 ? row : model.byte_time / 270 + 1) * 270 + 12) % BYTE_TIMES;
     distance = (target - model.byte_time + BYTE_TIMES) % BYTE_TIMES;
-    while (distance < 100) begin
+    while (distance < 100 || (row < 0 && loop_arrivals(target, distance))) begin
       if (row >= 0) begin
         distance += BYTE_TIMES;
       end else begin
@@ -784,6 +790,7 @@ module natore_tb;
 
   int loop_count[BUNDLES];
   rx_item held_back[int];
+  bit late_allowed = 1;
 
   function automatic int ecid_bundle(byte_queue_t frame);
     int header = (frame[12] == 8'h81 && frame[13] == 8'h00) ? 38 : 34;
@@ -831,7 +838,7 @@ module natore_tb;
         rx_push(make_item(frame, now + loop_delay));
       end else if (choice < 32) begin
         held_back[bundle] = item;
-      end else if (choice < 40) begin
+      end else if (choice < 40 && late_allowed) begin
         impair("late");
         item.due = now + 800000.0;
         rx_push(item);
@@ -888,18 +895,17 @@ module natore_tb;
   task automatic freeze_and_read(int first, int last, output bit [63:0] words[$]);
     bit [63:0] global_words[$];
     wait_rx_idle();
-    write_word_in_gap(ADDR_CONTROL, {62'b0, bench_ds1, 1'b1}, 1);
+    write_word_in_gap(ADDR_CONTROL, {62'b0, bench_ds1, 1'b1});
     wait_bus_cycles(40);
     read_counters(first, last, words);
     spi_read(ADDR_GLOBAL_COUNTERS, 2, global_words);
   endtask
 
-  // with loopback running, the hold lands in row 1, away from the looped frames
   task automatic configure_held(int first, int last);
     wait_rx_idle();
-    write_word_in_gap(ADDR_CONTROL, {62'b0, bench_ds1, 1'b1}, loop_mode != 0 ? 1 : -1);
+    write_word_in_gap(ADDR_CONTROL, {62'b0, bench_ds1, 1'b1});
     configure(first, last);
-    write_word_in_gap(ADDR_CONTROL, {62'b0, bench_ds1, 1'b0}, loop_mode != 0 ? 1 : -1);
+    write_word_in_gap(ADDR_CONTROL, {62'b0, bench_ds1, 1'b0});
   endtask
 
   // test=workload: all 128 bundles, a full receive bus for two frame pairs, throughput figures
@@ -977,6 +983,10 @@ module natore_tb;
       bench_error($sformatf("bench: %0d bytes took %0.1f cycles, the receive bus was not full", window_bytes, cycles));
     $display("full receive bus: %0d rounds, %0d bytes in %0.1f us", rounds, window_bytes, cycles * packet_period / 1000.0);
 
+    // one receive word written again while the pairs play clears that bundle and no other
+    write_word_in_gap(ADDR_BUNDLE_STATE + 2 * 57, receive_word(57));
+    wait_frames(1);
+
     frozen = $realtime;
     freeze_and_read(0, BUNDLES - 1, words);
     spi_read(ADDR_GLOBAL_COUNTERS, 2, global_words);
@@ -1006,15 +1016,15 @@ module natore_tb;
   task automatic expect_data(int bundle, string what);
     longint earlier = bundle_data_checked[bundle];
     bit [31:0] played;
-    wait_bus_cycles(60);
+    int waited = 0;
+    wait_bus_cycles(40);
     played = model.frame - plan[bundle].delay;
-    while (!played[0] || model.byte_time > 1500) begin
-      wait_bus_cycles(100);
-      played = model.frame - plan[bundle].delay;
-    end
+    if (played[0] && model.byte_time > BYTE_TIMES - 150) wait_bus_cycles(200);
     rx_push(far_frame(bundle, plan[bundle].sequence_number - 16'd100, playout_pair(bundle) + 1, $realtime));
-    repeat (2) if (bundle_data_checked[bundle] == earlier) wait_byte_time(0);
-    wait_bus_cycles(300);
+    while (bundle_data_checked[bundle] == earlier && waited < 3 * BYTE_TIMES) begin
+      wait_bus_cycles(20);
+      waited += 20;
+    end
     if (bundle_data_checked[bundle] == earlier) bench_error($sformatf("bundle %0d played no data %s", bundle, what));
   endtask
 
@@ -1043,7 +1053,8 @@ module natore_tb;
     chip_reset(200.0, 1);
     bring_up(32'h0300_0000);
     write_word(ADDR_IRQ_MASK, 64'h1);
-    small_plan(2, 7, 23);
+    plan_bundle(0, 8, 32'h0000_0003, 4, 1, 1, 0);
+    plan_bundle(1, 9, 32'h0000_0101, 5, 1, 1, 1);
     configure_held(0, 1);
 
     // patterns in words that no bundle uses, so that zeros afterwards mean something
@@ -1056,12 +1067,11 @@ module natore_tb;
       spi_write(windows[w] + offsets[w], words);
       if (w == 1) for (int i = 0; i < 16; i++) map_image[offsets[w] + i] = words[i];
     end
-    wait_frames(2);
+    wait_frames(1);
 
     for (int phase = 0; phase < 6; phase++) begin
-      longint earlier;
       realtime landing;
-      wait_byte_time(190);
+      wait_bus_cycles(1);
       landing = model.cycle_start + 100 * model.bus_period + phase * core_period + 1.0;
       rx_push(far_frame(1, plan[1].sequence_number - 16'd50, playout_pair(1) + 2, landing - 300.0));
       write_word_landing_at(ADDR_CONTROL, 64'h4, landing);
@@ -1090,8 +1100,14 @@ module natore_tb;
       end else begin
         read_word(ADDR_BIST_RESULT, value);
       end
+      // memories are zero after the run, so the map and bundle words are written again without a hold;
+      // the transmit words stay clear of a pair start, where the packetizer reads them
       foreach (map_image[i]) map_image[i] = 0;
-      configure_held(0, 1);
+      write_map();
+      if (model.frame[0] ? model.byte_time > BYTE_TIMES - 400 : model.byte_time < 400) begin
+        do wait_byte_time(400); while (model.frame[0]);
+      end
+      write_bundles(0, 1);
       expect_data(0, $sformatf("after the BIST started in wheel cycle %0d", phase));
     end
     freeze_and_read(0, 1, words);
@@ -1120,10 +1136,10 @@ module natore_tb;
         1: mask = 32'h1 << bench_rng.below(13);
         default: mask = bench_rng.next() & bench_rng.next() & 32'h0000_1FFF | 32'h0000_0100;
       endcase
-      plan_bundle(bundle, 4 * bundle + 2, mask, 8, 1, 1, bundle % 3 == 0);
+      plan_bundle(bundle, 16 + bundle, mask, 8, 1, 1, bundle % 3 == 0);
     end
-    plan_bundle(16, 60, 32'h0000_00FF, 8, 1, 0, 0);
-    plan_bundle(17, 61, 32'h0000_1FFF, 8, 1, 0, 1);
+    plan_bundle(16, 32, 32'h0000_00FF, 8, 1, 0, 0);
+    plan_bundle(17, 33, 32'h0000_1FFF, 8, 1, 0, 1);
     plan_bundle(100, 62, 32'h0000_0001, 8, 0, 0, 0);
     configure_held(0, 17);
     loop_mode = 2;
@@ -1156,6 +1172,15 @@ module natore_tb;
                        random_payload(100));
     rx_push(make_item(frame, now));
     impair("disabled bundle");
+    item = make_item(frame, now);
+    item.no_sop = 1;
+    item.no_eop = 1;
+    repeat (item.data.size() - 5) void'(item.data.pop_back());
+    rx_push(item);
+    impair("bytes outside a frame");
+    item = make_item(frame, now);
+    repeat (item.data.size() - 1) void'(item.data.pop_back());
+    rx_push(item);
     frame = bundle_frame(16, sequence_number + 1, {pair + 3, 1'b0}, random_payload(16));
     frame[12] = 8'h08;
     frame[13] = 8'h00;
@@ -1193,6 +1218,8 @@ module natore_tb;
     rx_push(far_frame(16, sequence_number, pair + 5, now));
     rx_push(far_frame(16, sequence_number + 3, pair + 5, now));
     rx_push(far_frame(16, sequence_number + 2, pair + 4, now));
+    rx_push(far_frame(17, other_sequence + 5, pair, now));
+    rx_push(far_frame(17, other_sequence + 6, pair + 8, now));
     item = far_frame(17, other_sequence + 1, pair + 2, now);
     item.bad_parity[40] = 1;
     item.gap[3] = 1;
@@ -1200,6 +1227,8 @@ module natore_tb;
     rx_push(item);
     impair("far-end set");
 
+    // a late copy arrives six frame times on, so the last frames make none and the end comes sooner
+    late_allowed = 0;
     wait_frames(5);
     loop_mode = 0;
     wait_frames(2);
@@ -1283,10 +1312,10 @@ module natore_tb;
   bit [15:0] probe_sequence = 16'h5000;
 
   task automatic reset_setup();
-    small_plan(5, 4, 9);
+    small_plan(5, 8, 1);
     for (int bundle = 0; bundle < 5; bundle++) plan[bundle].mask |= 32'h0000_0100;
-    plan_bundle(6, 50, 32'h0000_0F00, 6, 1, 0, 0);
-    plan_bundle(7, 51, 32'h0000_1FFF, 6, 1, 0, 0);
+    plan_bundle(6, 13, 32'h0000_0F00, 6, 1, 0, 0);
+    plan_bundle(7, 14, 32'h0000_1FFF, 6, 1, 0, 0);
     configure_held(0, 7);
     loop_mode = 1;
     loop_delay = 60000.0;
@@ -1361,7 +1390,7 @@ module natore_tb;
     wait_bus_cycles(30 + 11 * kind);
     if (kind == 1) begin
       wait_rx_idle();
-      write_word_in_gap(ADDR_CONTROL, 64'h1, 0);
+      write_word_in_gap(ADDR_CONTROL, 64'h1);
       wait_bus_cycles(20);
     end
     @(posedge pkt_rx_clk);
@@ -1377,8 +1406,10 @@ module natore_tb;
     read_word(ADDR_ID, value);
     bring_up(32'h0200_0000 + 1000 * kind);
     foreach (map_image[i]) map_image[i] = 0;
-    configure_held(0, 7);
-    wait_frames(1);
+    if (kind == 1) begin
+      configure_held(0, 7);
+      wait_frames(1);
+    end
   endtask
 
   task automatic test_resets();
@@ -1386,7 +1417,6 @@ module natore_tb;
     chip_reset(200.0, 1);
     bring_up(32'h0200_0000);
     reset_setup();
-    wait_frames(1);
     for (int i = 0; i < 3; i++) packet_reset_event(i);
     soft_reset_event(0, 0);
     soft_reset_event(2, 1);
@@ -1406,6 +1436,7 @@ module natore_tb;
     int unmapped[8] = '{'h0009, 'h000F, 'h0FFF, 'h1300, 'h13FF, 'h1600, 'h8000, 'hFFFF};
     int windows[4] = '{ADDR_BUNDLE_STATE, ADDR_SLOT_MAP, ADDR_COUNTERS, ADDR_TEMPLATES};
     int sizes[4] = '{256, 256, 256, 512};
+    int bundle_offset = 0;
 
     // a write during rst_n is ignored, and reads return zero during the zero pass
     set_resets(0, 0);
@@ -1459,6 +1490,7 @@ module natore_tb;
     // memory windows: random bursts, their ends, and bursts across their edges
     foreach (windows[w]) begin
       int offset = 1 + bench_rng.below(sizes[w] - 18);
+      if (w == 0) bundle_offset = offset;
       words.delete();
       repeat (16) words.push_back({bench_rng.next(), bench_rng.next()});
       spi_write(windows[w] + offset, words);
@@ -1498,8 +1530,11 @@ module natore_tb;
 
     // leave no bundle enabled behind the held datapath
     words.delete();
-    repeat (256) words.push_back(64'h0);
-    spi_write(ADDR_BUNDLE_STATE, words);
+    repeat (16) words.push_back(64'h0);
+    spi_write(ADDR_BUNDLE_STATE + bundle_offset, words);
+    write_word(ADDR_BUNDLE_STATE, 64'h0);
+    repeat (14) void'(words.pop_back());
+    spi_write(ADDR_BUNDLE_STATE + 254, words);
     write_word_in_gap(ADDR_CONTROL, 64'h0, 1);
     spi_read(ADDR_ID, 9, words);
   endtask
@@ -1511,6 +1546,9 @@ module natore_tb;
     bit [30:0] pair;
     bit [15:0] sequence_number = 16'h0300;
     longint earlier[BUNDLES];
+    longint restart_mark;
+    bit [31:0] frame_mark;
+    int waited = 0;
     chip_reset(200.0, 1);
     bring_up(32'hFFFF_FFF8);
     plan_bundle(0, 0, 32'h0000_00FF, 15, 1, 1, 0);
@@ -1522,18 +1560,16 @@ module natore_tb;
     loop_mode = 1;
     loop_delay = 60000.0;
 
-    // the far end of bundle 3 runs with high sequence numbers; sequence 0 is out of window while they live
-    for (int i = 0; i < 2; i++) begin
-      wait_pair_start();
-      wait_byte_time(1600);
-      rx_push(far_frame(3, 16'd1000 + 16'(i), playout_pair(3) + 2, $realtime));
-    end
-    wait_byte_time(1900);
-    rx_push(far_frame(3, 16'd0, playout_pair(3) + 3, $realtime));
-
-    // window edges, a packet in the first frame of its own pair, and one ending in error
+    // in the first frame of a pair: the far end of bundle 3 runs with high sequence numbers, so sequence 0
+    // is out of window while they live; bundle 2 gets the window edges, a packet in the first frame of its
+    // own pair, and one ending in error
     wait_pair_start();
     wait_byte_time(600);
+    frame_mark = model.frame;
+    pair = playout_pair(3);
+    rx_push(far_frame(3, 16'd1000, pair + 2, $realtime));
+    rx_push(far_frame(3, 16'd1001, pair + 3, $realtime));
+    rx_push(far_frame(3, 16'd0, pair + 4, $realtime));
     pair = playout_pair(2);
     rx_push(far_frame(2, sequence_number, pair + 7, $realtime));
     rx_push(far_frame(2, sequence_number + 1, pair + 8, $realtime));
@@ -1551,25 +1587,28 @@ module natore_tb;
     write_word_in_gap(ADDR_BUNDLE_STATE + 2, receive_word(1), 1);
     earlier = bundle_data_checked;
 
-    // the far end of bundle 3 restarts at sequence 0 once its entries have ended
-    wait_frames(6);
-    for (int i = 0; i < 2; i++) begin
-      wait_pair_start();
-      wait_byte_time(1600);
-      rx_push(far_frame(3, 16'(i), playout_pair(3) + 2, $realtime));
+    // the far end of bundle 3 restarts at sequence 0 once its entries have ended; the later entry's pair
+    // leaves playout in the seventh frame after the first packets
+    while (model.frame != frame_mark + 7) wait_byte_time(0);
+    wait_byte_time(600);
+    restart_mark = bundle_data_checked[3];
+    rx_push(far_frame(3, 16'd0, playout_pair(3) + 2, $realtime));
+    rx_push(far_frame(3, 16'd1, playout_pair(3) + 3, $realtime));
+    while (waited < 10 * BYTE_TIMES && (bundle_data_checked[0] == 0 || bundle_data_checked[1] == earlier[1]
+                                        || bundle_data_checked[2] == 0 || bundle_data_checked[3] == restart_mark)) begin
+      wait_bus_cycles(50);
+      waited += 50;
     end
-    wait_frames(4);
     if (model.frame[31:8] != 24'h0) bench_error("bench: the reference time did not wrap");
     if (bundle_data_checked[0] == 0) bench_error("bundle 0 (delay 15) played no data");
     if (bundle_data_checked[1] == earlier[1]) bench_error("bundle 1 played no data after its delay was rewritten");
     if (bundle_data_checked[2] == 0) bench_error("bundle 2 played no data");
-    if (bundle_data_checked[3] == 0) bench_error("bundle 3 played no data after its far end restarted");
+    if (bundle_data_checked[3] == restart_mark) bench_error("bundle 3 played no data after its far end restarted");
 
     // reference time loaded in traffic
     write_word_in_gap(ADDR_REF_TIME, {model.frame[31:1] + 31'd5000, 1'b0}, 1);
-    earlier = bundle_data_checked;
-    wait_frames(5);
-    if (bundle_data_checked[4] == earlier[4]) bench_error("bundle 4 played no data after the reference time load");
+    wait_byte_time(0);
+    expect_data(4, "after the reference time load");
     freeze_and_read(0, 4, words);
     report_counts(0, 4);
     require_count("bundle 2 out-of-window frames", model.bundle_count(2, OUT_OF_WINDOW), 1);
