@@ -9,7 +9,7 @@ include flow/flow.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 
-.PHONY: help lock bench early check
+.PHONY: help lock bench early check signoff
 
 help:
 	@echo "make bench            lock, design and bench checks of sign-off (RTL only)"
@@ -18,6 +18,7 @@ help:
 	@echo "make check-floorplan  floorplan targets on the placed database"
 	@echo "make model            Murphi protocol models (outside CI)"
 	@echo "make check            everything that CI runs"
+	@echo "make signoff          the flow to GDS and hand-off, then the whole sign-off and the own checks"
 
 lock:
 	signoff lock
@@ -29,3 +30,16 @@ early: $(BUILD_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $(BUILD_DIR)/4_place.odb --out build/signoff/early
 
 check: bench place early check-floorplan check-floorplan-cases
+
+# Sign-off and the own checks both run whatever the other gives, and each prints its verdict. The target
+# fails when either does not pass.
+signoff: gds handoff
+	@mkdir -p build/signoff
+	@signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
+	  signoff_status=$${PIPESTATUS[0]}; \
+	  $(MAKE) --no-print-directory -k own-checks own-checks-cases 2>&1 | tee build/signoff/own_checks.log; \
+	  own_status=$${PIPESTATUS[0]}; \
+	  echo "sign-off: $$(grep -E '^SIGNOFF ' build/signoff/full.log | tail -1) (exit $$signoff_status)"; \
+	  echo "own checks: $$(grep -hE '^(OWN CHECKS|NOT CAUGHT|every own check)' build/signoff/own_checks.log \
+	    | paste -sd ' ') (exit $$own_status)"; \
+	  [ $$signoff_status -eq 0 ] && [ $$own_status -eq 0 ]

@@ -684,8 +684,12 @@ and ``H`` = about 1.0 mm tall (four rows, two channels of 100 um, halos).
      - receive front end under the north pads, receive FIFO, parser, reorder
        table, write engine, SPI, registers, BIST sequencer, reset and clock
        entry from the west
+   * - routing corridor
+     - ``S/2`` to ``S/2 + 0.10``
+     - 0.10 to about 1.0 mm
+     - no logic (soft blockage), wires of the column's channels
    * - south-east column
-     - ``S/2`` to ``S/2 + 0.79``
+     - ``S/2 + 0.10`` to ``S/2 + 0.89``
      - 0.10 to about 1.0 mm
      - counters and header templates facing each other, then the two
        packetizer buffers facing each other, channels of at most 80 um
@@ -730,8 +734,15 @@ channels.
 
 The map and bundle state sit just below the banks, near the centre of ``S``,
 where the parser, the playout and the banks meet. The south-east column stands
-against the east edge of the notch with the packetizer buffers at the bottom,
-next to the ingress in the telecom strip, and the packetizer beside them.
+100 um east of the notch with the packetizer buffers at the bottom, next to the
+ingress in the telecom strip, and the packetizer beside them. The notch's
+routing blockage would otherwise close the west ends of the column's two
+channels. Each channel then opens only to the east, where about 250 tracks
+on Metal3 and Metal5 meet 550 to 620 nets that leave it, and the first global
+route of the flush column overflowed by 6,126 gcells, 5,054 of them around
+the column. The corridor lets both ends of each channel route. On the same placement,
+a global route with the notch's blockage kept 100 um clear of the column had
+no overflow.
 
 Pads
 ^^^^

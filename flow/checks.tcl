@@ -56,13 +56,13 @@ proc check_supplies {} {
   }
 }
 
-# the keep-out is the one placement blockage of the floorplan
+# the keep-out is the one hard placement blockage of the floorplan
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set blockages [$block getBlockages]
+  set blockages [lmap blockage [$block getBlockages] { expr {[$blockage isSoft] ? [continue] : $blockage} }]
   if {[llength $blockages] != 1} {
-    utl::error FLW 6 "expected the keep-out as the only placement blockage, found [llength $blockages]"
+    utl::error FLW 6 "expected the keep-out as the only hard placement blockage, found [llength $blockages]"
   }
   set keepout [[lindex $blockages 0] getBBox]
 

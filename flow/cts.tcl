@@ -46,33 +46,67 @@ dict for {clock pins} $latencies {
   }
   dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
+
+# the registers behind each clocked port, found in the netlist through buffers and logic, since the
+# timer's fanin search stops the tool with two corners loaded
+proc sequential {inst} {
+  foreach pin {CLK GATE GATE_N} {
+    if {[$inst findITerm $pin] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
 set port_registers {}
-foreach port [get_ports *] {
-  if {[get_full_name $port] in $cts(asynchronous_ports)} {
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $cts(unclocked_ports)} {
     continue
   }
-  if {[get_property $port direction] eq "input"} {
-    set pins [get_fanout -from $port -endpoints_only -flat]
-  } else {
-    set pins [get_fanin -to $port -startpoints_only -flat]
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set pending {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      lappend pending [list [[[$iterm getInst] findITerm [expr {$output ? "c2p" : "p2c"}]] getNet] 0]
+    }
   }
-  foreach pin $pins {
-    dict set port_registers [get_full_name [$pin instance]] 1
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net depth
+    if {$net eq "NULL" || $depth > 6} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+        continue
+      }
+      if {[sequential $inst]} {
+        if {$output || [[$iterm getMTerm] getName] in {D SCD}} {
+          dict set port_registers [$inst getName] 1
+        }
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {$output ? [$next isInputSignal] : [$next isOutputSignal]} {
+          lappend pending [list [$next getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
   }
 }
 dict for {clock pins} $latencies {
   dict for {pin corners} $pins {
-    set name [get_full_name [$pin instance]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set name [$inst getName]
     set early [expr {[dict get $means $clock] - [dict get $corners slow]}]
     if {![dict exists $port_registers $name] || $early < $cts(port_offset) * 1e-9} {
       continue
     }
     # a buffer stage adds about 0.15 ns at the slow corner
     for {set step 0} {$step < round($early * 1e9 / 0.15)} {incr step} {
-      set inst [sta::sta_to_db_inst [$pin instance]]
       insert_buffer -buffer_cell $cts(skew_buffer) -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
         -location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] \
-        -buffer_name [string map {[ _ ] {} . _} $name]_skew_$step
+        -buffer_name [string map {\\ {} [ _ ] {} . _} $name]_skew_$step
     }
     utl::report [format "port register %s %.3f ns early, %d clock buffers" $name [expr {$early * 1e9}] $step]
   }
@@ -97,6 +131,7 @@ foreach port [get_ports $cts(forwarded_data)] {
     incr step
   }
 }
+global_connect
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *_delay_* [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -157,7 +192,8 @@ global_connect
 check_supplies
 check_macros
 
-# reports
+# reports. With both corners loaded the port paths of pkt_tx_clk and tb_clk read wrong here, and make
+# timing gives every mode one corner at a time.
 estimate_parasitics -placement
 foreach line [corner_figures {slow fast}] {
   utl::report "after repair: $line"

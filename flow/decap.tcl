@@ -19,12 +19,15 @@ foreach inst [$block getInsts] {
 set free_sites [expr {$row_sites - $cell_sites}]
 
 # decap in every gap that takes one, then thinned evenly back to the share, so that antenna diodes, the
-# ECO and the final fill keep room all over the core
-filler_placement -prefix DECAP_ $decap(cells)
+# ECO and the final fill keep room all over the core. The filler needs the smallest fill cells to close
+# every gap, and those come out again at once.
+filler_placement -prefix DECAP_ [concat $decap(cells) $decap(gap_cells)]
 set decaps {}
 set decap_sites 0
 foreach inst [$block getInsts] {
-  if {[string match DECAP_* [$inst getName]]} {
+  if {[string match DECAP_* [$inst getName]] && [[$inst getMaster] getName] in $decap(gap_cells)} {
+    odb::dbInst_destroy $inst
+  } elseif {[string match DECAP_* [$inst getName]]} {
     set box [$inst getBBox]
     lappend decaps [list [$box yMin] [$box xMin] $inst]
     incr decap_sites [sites $inst]

@@ -36,8 +36,29 @@ foreach line $figures {
 set setup_miss [expr {[sta::worst_slack -corner slow -max] < 0}]
 set hold_miss [expr {[sta::worst_slack -corner fast -min] < 0}]
 
+# The repair below times the operating mode only. Hold misses of the test modes are listed in sessions
+# of their own, and each gets delay cells in front of it up to the margin, about 0.1 ns apiece at the
+# fast corner.
+set mode_misses {}
+foreach mode {shift bist} {
+  set env(HOLD_DB) $build/7_route.odb
+  set env(HOLD_MODE) $mode
+  set env(HOLD_SPEF) $build/7_route_fast.spef
+  set env(HOLD_LIST) $build/7_route_${mode}_hold.txt
+  exec openroad -exit -no_init -threads 1 $flow_dir/mode_hold.tcl > $build/logs/7_route_${mode}_hold.log 2>@1
+  set file [open $env(HOLD_LIST)]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line pin slack
+    if {$pin ne "" && (![dict exists $mode_misses $pin] || $slack < [dict get $mode_misses $pin])} {
+      dict set mode_misses $pin $slack
+    }
+  }
+  close $file
+}
+utl::report "test-mode hold misses: [dict size $mode_misses]"
+
 # a round of incremental repair on the routed database, only where a path fails
-if {$setup_miss || $hold_miss} {
+if {$setup_miss || $hold_miss || [dict size $mode_misses]} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -45,12 +66,42 @@ if {$setup_miss || $hold_miss} {
 
   remove_fillers
   global_route -start_incremental
+  set delays 0
+  dict for {name slack} $mode_misses {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      utl::warn FLW 80 "test-mode hold endpoint $name is a port, left to the tree's delays"
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set cells [expr {min(4, int(ceil(($cts(hold_margin) - $slack) / 0.1)))}]
+    for {set step 0} {$step < $cells} {incr step} {
+      set buffer [insert_buffer -buffer_cell [lindex $cts(hold_buffers) 0] -load_pins $pin \
+        -location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] -buffer_name test_hold_$delays]
+      [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+      incr delays
+    }
+  }
   repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
   repair_timing -setup -setup_margin $cts(setup_margin)
   unset_dont_use $cts(hold_buffers)
   repair_timing -hold -hold_margin $cts(hold_margin)
   set_dont_use $cts(hold_buffers)
+
+  # only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   # the wires of every net on a new, resized or moved cell are routed again
   set touched {}
@@ -75,8 +126,13 @@ if {$setup_miss || $hold_miss} {
   utl::report "eco: [dict size $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $build/8_eco_congestion.rpt
   source $flow_dir/decap.tcl
-  detailed_route -bottom_routing_layer $routing(min_layer) -top_routing_layer $routing(max_layer) \
-    -droute_end_iter $drt(end_iteration) -output_drc $build/8_eco_drc.rpt -verbose 1
+  set route_options [list -bottom_routing_layer $routing(min_layer) -top_routing_layer $routing(max_layer) \
+    -droute_end_iter $drt(end_iteration) -output_drc $build/8_eco_drc.rpt -verbose 1]
+  detailed_route {*}$route_options
+  for {set round 0} {$round < $drt(antenna_rounds) && [check_antennas]} {incr round} {
+    repair_antennas $grt(antenna_cell)
+    detailed_route {*}$route_options
+  }
   check_antennas -report_file $build/8_eco_antennas.rpt
   check_placement -verbose
   global_connect

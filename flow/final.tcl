@@ -18,8 +18,8 @@ set row_sites 0
 foreach row [$block getRows] {
   incr row_sites [$row getSiteCount]
 }
-set count [dict create]
-set sites [dict create]
+set count [dict create cell 0 spare 0 macro 0 ring 0 decap 0 fill 0]
+set sites [dict create cell 0 spare 0 decap 0 fill 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
     set kind decap
   } elseif {[$master getType] eq "CORE_SPACER"} {
     set kind fill
-  } elseif {[string match spare_* $name]} {
+  } elseif {[string match spare_* $name] && ![string match *_tie $name]} {
     set kind spare
   } else {
     set kind cell

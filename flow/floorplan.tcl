@@ -115,6 +115,10 @@ source [file join [file dirname [info script]] macros.tcl]
 # keep-out: no cells, and no signal wires but in the band along the pad ring
 set dbu [$block getDbUnitsPerMicron]
 create_blockage -region $keepout
+
+# the corridor beside the column stays free of logic for the channels' nets
+create_blockage -soft -region [list [lindex $keepout 2] $column_y(0) $column_x \
+  [expr {$column_y(3) + $small_height}]]
 set band $floorplan(keepout_band)
 set routing_keepout [list [expr {$core_x + $band}] [expr {$core_y + $band}] [lindex $keepout 2] [lindex $keepout 3]]
 foreach layer {Metal2 Metal3 Metal4 Metal5} {

@@ -39,7 +39,7 @@ CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl flow/settin
 GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/global_route.tcl flow/decap.tcl flow/corners.tcl flow/settings.tcl \
   flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
 ROUTE_INPUTS := $(BUILD_DIR)/6_grt.odb flow/route.tcl flow/settings.tcl flow/checks.tcl
-ECO_INPUTS := $(BUILD_DIR)/7_route.odb flow/eco.tcl flow/extract.tcl flow/decap.tcl flow/corners.tcl flow/settings.tcl \
+ECO_INPUTS := $(BUILD_DIR)/7_route.odb flow/eco.tcl flow/mode_hold.tcl flow/extract.tcl flow/decap.tcl flow/corners.tcl flow/settings.tcl \
   flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
 FINAL_INPUTS := $(BUILD_DIR)/8_eco.odb flow/final.tcl flow/settings.tcl flow/checks.tcl
 
@@ -145,7 +145,7 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sum
 # GDS: the kit's cells under the routed DEF, the kit's seal ring, the kit's metal fill, then Activ and GatPoly
 # fill by the kit's rules on a light copy of the chip
 PDK_ROOT ?= /opt/pdk
-KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+KIT_KLAYOUT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 GDS_FILES := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds \
   $(addsuffix .gds,$(SRAM_MASTERS)))
@@ -202,7 +202,8 @@ check-floorplan-cases: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/cases/macro_in_
 # hand-off views of the final layout
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF = HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) $(OPENROAD) flow/handoff.tcl
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/natore_chip,.gds .lef .v _slow.lib _fast.lib _func.sdc _shift.sdc _bist.sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/natore_chip,.gds .lef .v _slow.lib _typ.lib _fast.lib _slow.spef \
+  _func.sdc _shift.sdc _bist.sdc)
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -228,3 +229,16 @@ $(HANDOFF_DIR)/natore_chip_%.lib: $(HANDOFF_DIR)/natore_chip_slow.spef flow/hand
 
 $(HANDOFF_DIR)/natore_chip_%.sdc: $(HANDOFF_DIR)/natore_chip_slow.spef flow/handoff.tcl $(SDC_FILES)
 	$(call HANDOFF,sdc,,$*) > $(LOG) 2>&1 || $(FAILED)
+
+# setup and hold of a stage's database in each mode at each corner, one session apiece
+TIMING_STAGE ?= 5_cts
+TIMING_REPORTS := $(foreach mode,func shift bist,$(foreach corner,slow fast,\
+  $(BUILD_DIR)/reports/$(TIMING_STAGE)_$(mode)_$(corner).rpt))
+.PHONY: timing
+timing: $(TIMING_REPORTS)
+	@head -qn1 $(TIMING_REPORTS)
+
+$(BUILD_DIR)/reports/$(TIMING_STAGE)_%.rpt: $(BUILD_DIR)/$(TIMING_STAGE).odb flow/timing.tcl flow/corners.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	TIMING_STAGE=$(TIMING_STAGE) TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) flow/timing.tcl > $(LOG) 2>&1 || $(FAILED)

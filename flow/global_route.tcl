@@ -10,6 +10,51 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $synth(dont_use)
 
+# Nets into and out of the memories can break the kit's antenna rule in the GDS while the router's own
+# check passes them, so every memory input and every gate that a memory output drives gets a diode.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $grt(antenna_cell)]
+set diode_pin [lindex [lmap mterm [$diode_master getMTerms] {
+  expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}
+}] 0]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode_master diode_pin diodes
+  set diode [odb::dbInst_create $block $diode_master memory_diode_$diodes]
+  [$diode findITerm $diode_pin] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set pin [$iterm getBBox]
+      set below [expr {[$pin yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin yMax]}]
+      add_diode $net [$pin xMin] [expr {$below ? [$macro_box yMin] - $row_height : [$macro_box yMax]}]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          add_diode $net {*}[[$load getInst] getLocation]
+        }
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+utl::report "memory diodes $diodes"
+
 # Metal2 and Metal3 keep most of their tracks free for pin access, which halves detailed routing
 set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
 foreach {layer adjustment} $grt(adjustment) {
@@ -18,25 +63,12 @@ foreach {layer adjustment} $grt(adjustment) {
 pin_access
 global_route -congestion_iterations $grt(congestion_iterations) -congestion_report_file $build/6_grt_congestion.rpt \
   -verbose
-estimate_parasitics -global_routing
-set figures [corner_figures {slow fast}]
-foreach line $figures {
-  utl::report "global route: $line"
-}
 
-# repair against the routed estimate only where a path fails
-if {[sta::worst_slack -corner slow -max] < 0 || [sta::worst_slack -corner fast -min] < 0} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $cts(setup_margin)
-  unset_dont_use $cts(hold_buffers)
-  repair_timing -hold -hold_margin $cts(hold_margin)
-  set_dont_use $cts(hold_buffers)
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $build/6_grt_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  foreach line [corner_figures {slow fast}] {
-    utl::report "after repair: $line"
-  }
+# Timing against the routed estimate is only reported. Repair here is slow and reads up to 0.6 ns
+# pessimistic, so the last misses are left to the ECO on extracted parasitics.
+estimate_parasitics -global_routing
+foreach line [corner_figures {slow fast}] {
+  utl::report "global route: $line"
 }
 
 # antennas, then decap in the sites that are left

@@ -12,6 +12,11 @@ proc microns {value} {
   return [format %.3f [expr {$value / double($::dbu)}]]
 }
 
+# the typical corner serves only the hand-off views
+set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set pad_lib(typ) $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+set sram_libs(typ) [lmap master $sram_masters { string cat $sram_lib_dir/${master}_typ_1p20V_25C.lib }]
+
 # one corner per session, since a second corner loaded with it moves the first one's arcs
 proc load_corner {corner} {
   global cell_lib pad_lib sram_libs handoff
@@ -47,7 +52,8 @@ if {$step eq "views"} {
         }
       }
     }
-    lappend pads [list $side [expr {$side in {north south} ? $x : $y}] [$inst getName] $port [$master getName] $x $y]
+    lappend pads [list $side [expr {$side in {north south} ? $x : $y}] [string map {\\ {}} [$inst getName]] $port \
+      [$master getName] $x $y]
   }
   set file [open $handoff/pad_map.csv w]
   puts $file "side,order,instance,port,cell,x_um,y_um"
@@ -78,7 +84,7 @@ if {$step eq "views"} {
     regexp {^spare_(\d+)_} [$inst getName] -> group
     dict set groups $group 1
     lassign [$inst getLocation] x y
-    puts $file [join [list $group [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y] \
+    puts $file [join [list $group [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName] [microns $x] [microns $y] \
       [$inst getOrient]] ,]
   }
   close $file

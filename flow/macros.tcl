@@ -67,9 +67,9 @@ set state_x [site_left [expr {$core_right - $width}]]
 place_on_grid [find_macro u_core.u_bundle_state.* $small] $state_x $pair_y R0
 place_on_grid [find_macro u_core.u_slot_map.* $small] [site_left [expr {$state_x - $width - 1.0}]] $pair_y R0
 
-# south-east column against the keep-out: packetizer buffers above the telecom strip, then
-# header templates and counters
-set column_x [site_left [expr {$core_left + $half_x}]]
+# south-east column beside the keep-out, with a routing corridor between them: packetizer buffers above
+# the telecom strip, then header templates and counters
+set column_x [site_left [expr {$core_left + $half_x + $floorplan(column_corridor)}]]
 set column_y(0) [row_above [expr {$core_bottom + $floorplan(telecom_strip)}]]
 set column_y(1) [row_below [expr {$column_y(0) + $large_height + $floorplan(column_channel)}]]
 set column_y(2) [row_above [expr {$column_y(1) + $large_height}]]

@@ -52,6 +52,15 @@ foreach net {VDD VSS} {
 }
 check_macros
 
+# the SDC again, so that the exception on lockup latches finds the latches that stitching added
+read_constraints $::env(SDC_FILE)
+
+# setup repair on the placement, ahead of the tree, where the long wires of unsized cells still fail
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement -verbose
+
 # placed timing at the slow corner, with ideal clocks. tb_clk and pkt_tx_clk get no latency from an ideal
 # master, so their port paths lack the clocks' own pad delay until the tree is built.
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set scan_name [lindex $scan(flops) 1]
+# repair ahead of stitching can upsize a scan flop, so every drive strength of the scan twin is chained
+set scan_pattern [regsub {_\d+$} [lindex $scan(flops) 1] {_*}]
 
 proc pad_net {port pin} {
   foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
@@ -46,7 +47,7 @@ proc clear_end {segment} {
 
 # clock domains from the constraints
 set domains [dict create]
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $scan_name" *] -filter "lib_pin_name == CLK"] {
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ $scan_pattern" *] -filter "lib_pin_name == CLK"] {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
     utl::error FLW 54 "[get_full_name $pin] is clocked by [llength $clocks] clocks"
@@ -55,7 +56,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $scan_name" *]
 }
 set total [tcl::mathop::+ {*}[lmap {clock flops} $domains { llength $flops }]]
 set scan_flops [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq $scan_name ? $inst : [continue]}
+  expr {[string match $scan_pattern [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
 if {$total != [llength $scan_flops]} {
   set found [dict create]

@@ -43,6 +43,9 @@ set floorplan(macro_halo) 20.0
 set floorplan(bank_channel) 100.0
 set floorplan(bank_column_gap) 40.0
 set floorplan(column_channel) 80.0
+# The column stands this far east of the keep-out. The keep-out's routing blockage would close the west ends
+# of its channels, and one 77 um mouth cannot carry the 550 to 620 nets that leave each channel.
+set floorplan(column_corridor) 100.0
 set floorplan(telecom_strip) 100.0
 
 # routing
@@ -78,7 +81,7 @@ set scan(band) 25.0
 # spare groups
 set spare(cells) {inverter sg13g2_inv_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1 mux sg13g2_mux2_1 flop sg13g2_sdfrbpq_1}
 set spare(tie_low) {sg13g2_tielo L_LO}
-set spare(pitch) 130.0
+set spare(pitch) 110.0
 
 # clock tree
 set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -95,7 +98,7 @@ set cts(forwarded_data) {pkt_tx_data* pkt_tx_prty pkt_tx_sop pkt_tx_eop pkt_tx_e
 set cts(forwarded_delay) {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 set cts(shift_inputs) {pkt_rx_data* pkt_rx_prty pkt_rx_sop pkt_rx_eop pkt_rx_err pkt_rx_val}
 set cts(shift_input_delay) sg13g2_dlygate4sd1_1
-set cts(asynchronous_ports) {core_clk pkt_rx_clk spi_sclk pkt_tx_clk tb_clk rst_n pkt_rst_n}
+set cts(unclocked_ports) {core_clk pkt_rx_clk spi_sclk pkt_tx_clk tb_clk rst_n pkt_rst_n scan_en test_mode}
 set cts(port_offset) 0.25
 set cts(skew_buffer) sg13g2_buf_2
 
@@ -111,6 +114,7 @@ set grt(antenna_iterations) 5
 
 # decap in the free row sites, ahead of detailed routing
 set decap(cells) {sg13g2_decap_8 sg13g2_decap_4}
+set decap(gap_cells) {sg13g2_fill_2 sg13g2_fill_1}
 set decap(share) 0.75
 
 # detailed routing

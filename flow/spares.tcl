@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set keepout [[lindex [$block getBlockages] 0] getBBox]
+set keepout [[lindex [lmap blockage [$block getBlockages] { expr {[$blockage isSoft] ? [continue] : $blockage} }] 0] getBBox]
 
 set rows {}
 foreach row [$block getRows] {

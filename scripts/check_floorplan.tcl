@@ -175,7 +175,8 @@ facing [macro u_core.u_counters.u_macro] [macro u_core.u_templates.u_macro] 1.0 
 set column [lmap name {pkt_buffer_0 pkt_buffer_1 templates counters} { box [macro u_core.u_$name.u_macro] }]
 set column_x0 [tcl::mathfunc::min {*}[lmap bbox $column { lindex $bbox 0 }]]
 set column_y0 [tcl::mathfunc::min {*}[lmap bbox $column { lindex $bbox 1 }]]
-verdict macros:column [expr {$column_x0 >= [lindex $keepout 2] - 0.5 && $column_x0 - [lindex $keepout 2] < 20.0
+# the column stands 100 um east of the keep-out, leaving a routing corridor for its channels
+verdict macros:column [expr {$column_x0 - [lindex $keepout 2] >= 99.5 && $column_x0 - [lindex $keepout 2] < 120.0
   && $column_y0 - $core_y0 >= 100.0}] [format "%.1f um east of the keep-out, telecom strip %.1f um" \
   [expr {$column_x0 - [lindex $keepout 2]}] [expr {$column_y0 - $core_y0}]]
 

@@ -35,8 +35,8 @@ reason = "scan flops and chains are inserted after placement; the RTL ties scan_
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock domain to the next; they load only a scan input"
+names = ["scan_lockup_*", "scan_end_*"]
+reason = "scan latches: lockups where a chain passes from one clock domain to the next, loading only a scan input, and one at each chain end, which test_mode holds in reset so that scan_out is 0 in operation"
 
 [[timing.macro_pin]]
 name = ["u_core.*.u_macro/A_DOUT*"]
@@ -93,3 +93,9 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
 reason = "rst_n resets the SPI logic directly; the specification releases it only while spi_cs_n is high and spi_sclk is idle, and the release is timed as recovery against spi_sclk"
+
+# the peak load is BIST on every macro, so power and static drop are taken over the BIST pass
+[power]
+workload = "test=bist"
+from_ns = "bist_start_ns"
+to_ns = "bist_end_ns"
