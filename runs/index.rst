@@ -72,5 +72,37 @@ Area is standard-cell area without pads and macros.
      - 
      - 
 
+   * - 6 (bench)
+     - cbe82f8, 708dd75
+     - RTL bench, all 8 runs pass; coverage passes, mutants 24 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 7
+     - 38acfb4
+     - detailed placement (retimed RTL); core_clk only
+     - -0.50
+     - -0.61
+     - not run
+     - not run
+     - not run
+     - 85,260
+     - 1.459
+   * - 7 (corridor, setup repair)
+     - 9f98787
+     - detailed placement; register paths met, forwarded-clock ports ideal
+     - -3.22 (ports), 0.00 (core_clk)
+     - -38.7
+     - not run
+     - not run
+     - not run
+     - 85,260
+     - 1.459
+
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
-r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst.
+r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst, run 6 in
+r06_bench_passes.rst, run 7 in r07_retimed_rtl.rst.
