@@ -339,6 +339,9 @@ package natore_model_pkg;
     bit pin_rst_n;
     bit pin_pkt_rst_n;
     realtime pin_release;
+    realtime rx_edge_time;
+    int rx_edges_after;
+    bit release_near;
     bit chip_started;
     bit running;
     realtime init_early;
@@ -418,6 +421,9 @@ package natore_model_pkg;
       pin_rst_n = 0;
       pin_pkt_rst_n = 0;
       pin_release = 0;
+      rx_edge_time = -1.0e9;
+      rx_edges_after = 0;
+      release_near = 0;
       chip_started = 0;
       running = 0;
       init_early = 0;
@@ -567,10 +573,24 @@ package natore_model_pkg;
       return held ? HELD : ACTIVE;
     endfunction
 
+    // packet side release: the byte sampled on the fourth pkt_rx_clk edge after the rise is the first
+    // taken, or the fifth when the rise falls within 1 ns of an edge
+    function void rx_edge(realtime now);
+      rx_edge_time = now;
+      if (now > pin_release) rx_edges_after++;
+      if (now - pin_release < 1.0) release_near = 1;
+    endfunction
+
     function int rx_port(realtime at);
+      int state;
+      int edge_state = ACTIVE;
       if (!pin_rst_n || !pin_pkt_rst_n) return HELD;
-      if (at <= pin_release + 150.0 && !exact) return UNSURE;
-      return hold_state(at);
+      if (rx_edges_after <= (release_near ? 2 : 3)) edge_state = HELD;
+      else if (release_near && rx_edges_after <= 5) edge_state = UNSURE;
+      state = hold_state(at);
+      if (edge_state == HELD || state == HELD) return HELD;
+      if (edge_state == UNSURE || state == UNSURE) return UNSURE;
+      return ACTIVE;
     endfunction
 
     function void pin_reset(realtime now, bit rst_n, bit pkt_rst_n);
@@ -611,6 +631,11 @@ package natore_model_pkg;
         tx_unsure();
       end
       if (pkt_rst_n && !pin_pkt_rst_n) pin_release = now;
+      if ((rst_n && pkt_rst_n) && !(pin_rst_n && pin_pkt_rst_n)) begin
+        pin_release = now;
+        rx_edges_after = 0;
+        release_near = now - rx_edge_time < 1.0;
+      end
       pin_rst_n = rst_n;
       pin_pkt_rst_n = pkt_rst_n;
     endfunction
@@ -1017,7 +1042,7 @@ package natore_model_pkg;
         rx_kind = KIND_OTHER;
         rx_entry_id = 0;
       end else if (!rx_open) begin
-        if (!rx_skip && port == ACTIVE) bump_global(RX_ABORTED, now, 0);
+        if (!rx_skip) bump_global(RX_ABORTED, now, port == ACTIVE && !rx_maybe);
         rx_skip = 1;
         return;
       end

@@ -373,6 +373,7 @@ module natore_tb;
       @(posedge pkt_rx_clk);
       now = $realtime;
       rx_edge_time = now;
+      model.rx_edge(now);
       if (rx_val_now)
         model.rx_byte(now, rx_data_now, rx_sop_now, rx_eop_now, rx_err_now, rx_prty_now == odd_parity(rx_data_now));
       rx_step(now);
@@ -987,12 +988,23 @@ module natore_tb;
     write_word_in_gap(ADDR_BUNDLE_STATE + 2 * 57, receive_word(57));
     wait_frames(1);
 
+    // once every bundle has left a pair, the sequence numbers of its last four frames are sent again for a
+    // new pair; an entry still live makes each a duplicate
+    wait_frames(1);
+    for (int back = 1; back <= 4; back++) begin
+      for (int bundle = 0; bundle < BUNDLES; bundle++) begin
+        if (bundle == 57) continue;
+        rx_push(far_frame(bundle, first_sequence[bundle] + 16'(rounds - back), first_pair[bundle] + 31'(rounds), $realtime));
+      end
+    end
+    wait_rx_idle();
+
     frozen = $realtime;
     freeze_and_read(0, BUNDLES - 1, words);
     spi_read(ADDR_GLOBAL_COUNTERS, 2, global_words);
     foreach (plan[bundle]) begin
       int received = words[2 * bundle][15:0];
-      if (received != rounds || words[2 * bundle][63:16] != 0)
+      if (received < rounds || words[2 * bundle][31:16] != 0 || words[2 * bundle][63:48] != 0)
         bench_error($sformatf("bundle %0d: counters %016h after %0d frames", bundle, words[2 * bundle], rounds));
       taken += (received < rounds ? received : rounds) * frame_length[bundle];
     end
@@ -1009,6 +1021,7 @@ module natore_tb;
     else $display("FIGURE tx_packets_per_frame_pair %0.2f", real'(frames_counted) / pairs_counted);
     report_counts(0, BUNDLES - 1);
     require_count("received frames", total_count(RECEIVED, 0, BUNDLES - 1), 128 * 6);
+    require_count("duplicates of live entries", total_count(DUPLICATE, 0, BUNDLES - 1), 127 * 2);
     require_count("played data bytes", tb_data_checked, 2000);
   endtask
 
@@ -1336,6 +1349,7 @@ module natore_tb;
     realtime assert_at;
     realtime release_at;
     int length;
+    rx_item item;
     wait_pair_start();
     wait_bus_cycles(20 + 9 * index);
     @(posedge pkt_rx_clk);
@@ -1344,9 +1358,16 @@ module natore_tb;
     release_at = assert_at + 200.0;
     length = int'($floor((release_at - first_edge) / packet_period)) + 1;
     rx_push(filler_frame(first_edge, length));
-    rx_push(far_frame(6, probe_sequence, playout_pair(6) + 2, first_edge - packet_period - 5.0));
-    rx_push(far_frame(6, probe_sequence + 1, playout_pair(6) + 3, release_at + 3000.0));
-    probe_sequence += 16'd2;
+
+    // after the release, sop on the first edge and on the third is dropped without a count; the next frame is
+    // taken, and would be a duplicate of the second if that were taken too
+    item = far_frame(6, probe_sequence, playout_pair(6) + 2, first_edge - packet_period - 5.0);
+    item.no_eop = 1;
+    while (item.data.size() > 2) void'(item.data.pop_back());
+    rx_push(item);
+    rx_push(far_frame(6, probe_sequence + 1, playout_pair(6) + 3, first_edge - packet_period - 4.0));
+    rx_push(far_frame(6, probe_sequence + 2, playout_pair(6) + 3, first_edge - packet_period - 3.0));
+    probe_sequence += 16'd3;
     #(assert_at - $realtime);
     set_resets(1, 0);
     #200.0;
@@ -1587,6 +1608,14 @@ module natore_tb;
     write_word_in_gap(ADDR_BUNDLE_STATE + 2, receive_word(1), 1);
     earlier = bundle_data_checked;
 
+    // eight pairs ahead at its timestamp byte, seven at eop after a long val gap: out of window, never played
+    do wait_byte_time(BYTE_TIMES - 100); while (model.frame[0] == plan[2].delay[0]);
+    begin
+      rx_item item = far_frame(2, sequence_number + 10, playout_pair(2) + 8, $realtime);
+      item.gap[40] = 800;
+      rx_push(item);
+    end
+
     // the far end of bundle 3 restarts at sequence 0 once its entries have ended; the later entry's pair
     // leaves playout in the seventh frame after the first packets
     while (model.frame != frame_mark + 7) wait_byte_time(0);
@@ -1611,7 +1640,7 @@ module natore_tb;
     expect_data(4, "after the reference time load");
     freeze_and_read(0, 4, words);
     report_counts(0, 4);
-    require_count("bundle 2 out-of-window frames", model.bundle_count(2, OUT_OF_WINDOW), 1);
+    require_count("bundle 2 out-of-window frames", model.bundle_count(2, OUT_OF_WINDOW), 2);
     require_count("bundle 2 late frames", model.bundle_count(2, LATE), 1);
     require_count("bundle 2 duplicates", model.bundle_count(2, DUPLICATE), 1);
     require_count("bundle 3 out-of-window frames", model.bundle_count(3, OUT_OF_WINDOW), 1);
