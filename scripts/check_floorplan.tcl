@@ -197,50 +197,71 @@ verdict routing:layers [expr {$high_wires == 0}] "$high_wires signal wires above
 
 # scan chains, once stitched: follow each scan_in pad through scan flops, buffers and lockup latches
 set chains 0
+set chained 0
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
 if {$scan_flops == 0} {
   puts "NOTE  scan:chains: no scan flops yet"
 } else {
-  for {set chain 0} {$chain < 5} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    set ended 0
-    for {set step 0} {$step < 100000 && !$ended} {incr step} {
-      set next NULL
+  # the next scan element behind a net, through any buffers that repair put on it: a scan input, a latch's
+  # data input or an output pad
+  proc scan_next {net} {
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
         set master [[$inst getMaster] getName]
-        if {$net eq [[$block findBTerm "scan_in\[$chain\]"] getNet] && [[$inst getMaster] isPad]} {
-          set next [[$inst findITerm p2c] getNet]
-        } elseif {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
-          incr length
-          set next [[$inst findITerm Q] getNet]
-        } elseif {[regexp {^sg13g2_(buf|inv|dll|dlh)} $master] && $pin in {A D}} {
-          set next [[lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0] getNet]
-        } elseif {[[$inst getMaster] isPad] && $pin eq "c2p"} {
-          set ended 1
-        }
-        if {$next ne "NULL" || $ended} {
-          break
+        if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+          return [list flop [[$inst findITerm Q] getNet]]
+        } elseif {[regexp {^sg13g2_(dll|dlh)} $master] && $pin eq "D"} {
+          return [list latch [[$inst findITerm Q] getNet]]
+        } elseif {[[$inst getMaster] isPad] && $pin eq "c2p" && [string match *scan_out* [$inst getName]]} {
+          return [list end NULL]
+        } elseif {[regexp {^sg13g2_buf} $master] && $pin eq "A"} {
+          lappend pending [[$inst findITerm X] getNet]
         }
       }
-      if {$next eq "NULL" || $next eq $net} {
-        break
+    }
+    return [list open NULL]
+  }
+
+  for {set chain 0} {$chain < 5} {incr chain} {
+    set pad_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net NULL
+    foreach iterm [$pad_net getITerms] {
+      if {[[[$iterm getInst] getMaster] isPad]} {
+        set net [[[$iterm getInst] findITerm p2c] getNet]
       }
-      set net $next
+    }
+    set length 0
+    set ended 0
+    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+      lassign [scan_next $net] kind net
+      if {$kind eq "flop"} {
+        incr length
+      } elseif {$kind eq "end"} {
+        set ended 1
+      }
     }
     if {$ended && $length > 0} {
       incr chains
     }
+    incr chained $length
     puts "NOTE  scan:chain $chain: $length flops, [expr {$ended ? {ends at a scan_out pad} : {open}}]"
   }
   verdict scan:chains [expr {$chains == 5}] "$chains of 5 chains from scan_in to scan_out"
+  verdict scan:flops [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains, spares aside"
 }
 
 if {[llength $failures]} {
