@@ -342,6 +342,7 @@ package natore_model_pkg;
     realtime rx_edge_time;
     int rx_edges_after;
     bit release_near;
+    bit release_tied;
     bit chip_started;
     bit running;
     realtime init_early;
@@ -424,6 +425,7 @@ package natore_model_pkg;
       rx_edge_time = -1.0e9;
       rx_edges_after = 0;
       release_near = 0;
+      release_tied = 0;
       chip_started = 0;
       running = 0;
       init_early = 0;
@@ -574,19 +576,29 @@ package natore_model_pkg;
     endfunction
 
     // packet side release: the byte sampled on the fourth pkt_rx_clk edge after the rise is the first
-    // taken, or the fifth when the rise falls within 1 ns of an edge
+    // taken, or the fifth when the rise falls within 1 ns before an edge. A rise at the same time as an
+    // edge is a race in zero-delay simulation, so that edge may count, and the third or the fourth is taken.
     function void rx_edge(realtime now);
       rx_edge_time = now;
-      if (now > pin_release) rx_edges_after++;
-      if (now - pin_release < 1.0) release_near = 1;
+      if (now > pin_release) begin
+        rx_edges_after++;
+        if (rx_edges_after == 1 && now - pin_release < 1.0) release_near = 1;
+      end else begin
+        release_tied = 1;
+      end
     endfunction
 
     function int rx_port(realtime at);
       int state;
       int edge_state = ACTIVE;
       if (!pin_rst_n || !pin_pkt_rst_n) return HELD;
-      if (rx_edges_after <= (release_near ? 2 : 3)) edge_state = HELD;
-      else if (release_near && rx_edges_after <= 5) edge_state = UNSURE;
+      if (release_tied) begin
+        if (rx_edges_after <= 2) edge_state = HELD;
+        else if (rx_edges_after == 3) edge_state = UNSURE;
+      end else begin
+        if (rx_edges_after <= 3) edge_state = HELD;
+        else if (release_near && rx_edges_after == 4) edge_state = UNSURE;
+      end
       state = hold_state(at);
       if (edge_state == HELD || state == HELD) return HELD;
       if (edge_state == UNSURE || state == UNSURE) return UNSURE;
@@ -634,7 +646,8 @@ package natore_model_pkg;
       if ((rst_n && pkt_rst_n) && !(pin_rst_n && pin_pkt_rst_n)) begin
         pin_release = now;
         rx_edges_after = 0;
-        release_near = now - rx_edge_time < 1.0;
+        release_near = 0;
+        release_tied = now == rx_edge_time;
       end
       pin_rst_n = rst_n;
       pin_pkt_rst_n = pkt_rst_n;

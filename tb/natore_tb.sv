@@ -989,9 +989,10 @@ module natore_tb;
     wait_frames(1);
 
     // once every bundle has left a pair, the sequence numbers of its last four frames are sent again for a
-    // new pair; an entry still live makes each a duplicate
+    // new pair; an entry still live makes each a duplicate. The oldest go first, so all four entries are
+    // still live when their resends arrive, and each has seen a retirement of another pair since it was written.
     wait_frames(1);
-    for (int back = 1; back <= 4; back++) begin
+    for (int back = 4; back >= 1; back--) begin
       for (int bundle = 0; bundle < BUNDLES; bundle++) begin
         if (bundle == 57) continue;
         rx_push(far_frame(bundle, first_sequence[bundle] + 16'(rounds - back), first_pair[bundle] + 31'(rounds), $realtime));
@@ -1345,19 +1346,23 @@ module natore_tb;
 
   // pkt_rst_n for 200 ns, inside a transmit burst and a receive frame, a new frame in the first cycle after
   task automatic packet_reset_event(int index);
+    realtime release_offset[3] = '{9.5, 3.3, 6.6};
     realtime first_edge;
     realtime assert_at;
     realtime release_at;
-    int length;
     rx_item item;
+    bit [63:0] words[$];
     wait_pair_start();
     wait_bus_cycles(20 + 9 * index);
     @(posedge pkt_rx_clk);
     first_edge = rx_edge_time + 3 * packet_period;
-    assert_at = first_edge + 40 * packet_period + 3.3 * index;
-    release_at = assert_at + 200.0;
-    length = int'($floor((release_at - first_edge) / packet_period)) + 1;
-    rx_push(filler_frame(first_edge, length));
+    item = filler_frame(first_edge, 60);
+    rx_push(item);
+
+    // the release falls between the filler's last byte and the next edge; the first release lies
+    // 0.5 ns before that edge, inside its setup window
+    release_at = first_edge + (item.data.size() - 1) * packet_period + release_offset[index];
+    assert_at = release_at - 200.0;
 
     // after the release, sop on the first edge and on the third is dropped without a count; the next frame is
     // taken, and would be a duplicate of the second if that were taken too
@@ -1373,6 +1378,9 @@ module natore_tb;
     #200.0;
     set_resets(1, 1);
     wait_bus_cycles(200);
+
+    // a frame taken from the third edge shows as a duplicate here
+    spi_read(ADDR_COUNTERS + 2 * 6, 1, words);
   endtask
 
   // soft reset landing inside a transmit burst and a receive frame, optionally with pkt_rst_n inside it
