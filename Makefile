@@ -12,7 +12,7 @@ include scripts/checks.mk
 .PHONY: help lock bench early check signoff
 
 help:
-	@echo "make bench            lock, design and bench checks of sign-off (RTL only)"
+	@echo "make bench            lock, design, bench, coverage and mutants checks of sign-off (RTL only)"
 	@echo "make place            synthesis, floorplan, power grid and placement"
 	@echo "make early            sign-off's early checks on the placed database"
 	@echo "make check-floorplan  floorplan targets on the placed database"
@@ -24,7 +24,7 @@ lock:
 	signoff lock
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 early: $(BUILD_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $(BUILD_DIR)/4_place.odb --out build/signoff/early

@@ -124,10 +124,13 @@ if {$setup_miss || $hold_miss || [dict size $mode_misses]} {
     }
   }
   utl::report "eco: [dict size $touched] nets routed again"
-  global_route -end_incremental -congestion_report_file $build/8_eco_congestion.rpt
+  set congestion_options {}
+  if {$grt(allow_congestion)} {
+    lappend congestion_options -allow_congestion
+  }
+  global_route -end_incremental -congestion_report_file $build/8_eco_congestion.rpt {*}$congestion_options
   source $flow_dir/decap.tcl
-  set route_options [list -bottom_routing_layer $routing(min_layer) -top_routing_layer $routing(max_layer) \
-    -droute_end_iter $drt(end_iteration) -output_drc $build/8_eco_drc.rpt -verbose 1]
+  set route_options [list -droute_end_iter $drt(end_iteration) -output_drc $build/8_eco_drc.rpt -verbose 1]
   detailed_route {*}$route_options
   for {set round 0} {$round < $drt(antenna_rounds) && [check_antennas]} {incr round} {
     repair_antennas $grt(antenna_cell)

@@ -61,8 +61,12 @@ foreach {layer adjustment} $grt(adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
+set congestion_options {}
+if {$grt(allow_congestion)} {
+  lappend congestion_options -allow_congestion
+}
 global_route -congestion_iterations $grt(congestion_iterations) -congestion_report_file $build/6_grt_congestion.rpt \
-  -verbose
+  -verbose {*}$congestion_options
 
 # Timing against the routed estimate is only reported. Repair here is slow and reads up to 0.6 ns
 # pessimistic, so the last misses are left to the ECO on extracted parasitics.
@@ -72,7 +76,9 @@ foreach line [corner_figures {slow fast}] {
 }
 
 # antennas, then decap in the sites that are left
-repair_antennas $grt(antenna_cell) -iterations $grt(antenna_iterations)
+if {$grt(antenna_iterations) > 0} {
+  repair_antennas $grt(antenna_cell) -iterations $grt(antenna_iterations)
+}
 check_placement -verbose
 source [file join [file dirname [info script]] decap.tcl]
 check_supplies

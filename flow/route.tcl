@@ -7,8 +7,8 @@ if {![grt::have_routes]} {
   utl::error FLW 70 "6_grt.odb holds no global routes"
 }
 
-set route_options [list -bottom_routing_layer $routing(min_layer) -top_routing_layer $routing(max_layer) \
-  -droute_end_iter $drt(end_iteration) -output_drc $build/7_route_drc.rpt -verbose 1]
+set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
+set route_options [list -droute_end_iter $drt(end_iteration) -output_drc $build/7_route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 # a rerouted net can break the antenna rule again, so repair and route until none is left

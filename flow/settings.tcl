@@ -107,10 +107,16 @@ set rc(scale) {slow 1.12 fast 0.88}
 set rc(rules) $platform_dir/IHP_rcx_patterns.rules
 
 # global routing
-set grt(adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set grt(congestion_iterations) 100
+# The inner corner of the L carries every net between the two arms, and the global router started there
+# at 71,249 overflow with 0.65, 0.5 and 0.15, and at 38,650 with these. Overflow left after the bounded
+# iterations goes to the detailed router rather than stopping the run.
+set grt(adjustment) {Metal2 0.4 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+set grt(congestion_iterations) 6
+set grt(allow_congestion) 1
 set grt(antenna_cell) sg13g2_antennanp
-set grt(antenna_iterations) 5
+# Antennas are repaired after detailed routing only. A round here reran the congested incremental route
+# of 5,387 nets for over 25 minutes.
+set grt(antenna_iterations) 0
 
 # decap in the free row sites, ahead of detailed routing
 set decap(cells) {sg13g2_decap_8 sg13g2_decap_4}
@@ -118,8 +124,9 @@ set decap(gap_cells) {sg13g2_fill_2 sg13g2_fill_1}
 set decap(share) 0.75
 
 # detailed routing
-set drt(end_iteration) 64
-set drt(antenna_rounds) 3
+# bounded, so that a congested route ends in a known time with its markers reported
+set drt(end_iteration) 5
+set drt(antenna_rounds) 1
 
 # fill
 set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
