@@ -102,7 +102,18 @@ Area is standard-cell area without pads and macros.
      - not run
      - 85,260
      - 1.459
+   * - 8
+     - 38acfb4 RTL, flow after 9f98787
+     - clock tree, global route (not converged)
+     - -1.51 (tree), -3.89 (global route)
+     - -20.6 (tree)
+     - -0.126 (shift, slow)
+     - 14,874
+     - not run
+     - 85,260
+     - 1.459
 
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
 r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst, run 6 in
-r06_bench_passes.rst, run 7 in r07_retimed_rtl.rst.
+r06_bench_passes.rst, run 7 in r07_retimed_rtl.rst, run 8 in
+r08_clock_tree_and_global_route.rst.

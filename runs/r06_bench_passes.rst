@@ -63,3 +63,24 @@ cycles are simulated a second, and Verilator spends nearly all of it in the
 RTL, where every gated clock costs an evaluation (run 3). Several runs are
 bound by SPI at 20 MHz: the workload writes 508 configuration words and reads
 256 counter words, about 20 frames of SPI.
+
+Three more rounds of tests aimed at the survivors. The packet-reset probe had
+been timed from a filler one byte longer than the one sent, so its frame
+landed on an edge where the design and the mutant both drop it; the
+workload's resends of each bundle's last four sequence numbers went newest
+first, so the oldest entries had already retired. With both fixed
+(``5741209``), 26 of 30 mutants are caught over all modules and 18 of 20 in
+control logic, and CI runs coverage and mutants from ``826351c`` on.
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 138 s
+   PASS  coverage     3 of 3 items passed, 162 s
+   PASS  mutants      2 of 2 items passed, 916 s
+
+Reading the RTL, three of the four survivors change nothing the pins can
+show in operation: the packet-side input register's reset (the soft-reset
+hold covers it), the template collar's compare (it needs a failing memory,
+which the models never give) and a zero loaded into the SPI response
+register before the memory word overwrites it. The fourth, a packetizer read
+left on during soft reset, looks idle there, but that is not proved.

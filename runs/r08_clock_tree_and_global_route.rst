@@ -1,0 +1,86 @@
+Run 8: clock tree and global route of the frozen RTL
+====================================================
+
+The RTL of ``38acfb4`` with the flow of ``9f98787`` and the routing settings
+committed after it, in ``build/natore`` at eight threads: synthesis 85,260
+cells, placement, clock tree (657 s) and global route (1,171 s). Timing below
+is from one mode and one corner per session (``make timing``), since a session
+with both corners loaded mixes their latencies on the divided clocks and read
+-3.76 ns of fast hold that the single-corner sessions do not show.
+
+Clock tree
+----------
+
+The tree builder put 62 buffers and 2,406 hold buffers in during repair, and
+the port registers of the telecom bus got 3 to 5 clock buffers each to sit at
+the mean arrival. Area after the tree is 4.25 mm2 (49% of the die's rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS / TNS, slow (ns)
+     - Hold WNS, slow (ns)
+     - Hold WNS, fast (ns)
+   * - func
+     - -1.507 / -20.57
+     - -0.070
+     - +0.032
+   * - shift
+     - met
+     - -0.126
+     - -0.112
+   * - bist
+     - -1.507 / -20.57
+     - -0.070
+     - +0.032
+
+.. code-block:: text
+
+   u_core.u_reorder_table.gen_group[10].u_group_gate.u_icg/GATE   10.85   12.35   -1.51 (VIOLATED)
+   u_core.u_reorder_table.gen_group[13].u_group_gate.u_icg/GATE   10.86   12.36   -1.50 (VIOLATED)
+   u_core.u_reorder_table.gen_group[0].u_group_gate.u_icg/GATE    10.81   12.30   -1.49 (VIOLATED)
+
+Every setup miss is the clock-gating check of the reorder table's sixteen
+group gates. Each gate clocks 32 entries, so the tree places it about 2.8 ns
+ahead of the registers (latency 2.96 ns at the gate, 5.77 ns at the entries),
+and its enable, decoded from the registered bundle index and ORed over eight
+bundles, starts from a register at the full latency. Hold repair in the
+two-corner session also put two delay cells (2.0 ns) on that enable path. The
+fix is in the RTL: register each group's enable one cycle ahead from the
+unregistered update, so that the gate's enable leaves a flip-flop, or gate
+per bundle. It is the first change after the freeze. The hold misses are the
+scan inputs in shift mode and one scan input in func, which the ECO's
+test-mode hold step addresses.
+
+Global route
+------------
+
+The first global route of this placement at the platform's recommended
+layer adjustments (0.65, 0.5, 0.15) started at 71,249 overflow, concentrated
+at the inner corner of the L, where every net between the north-west and
+south-east arms turns, and over the macros. At 0.4, 0.15 and 0.1 it started at
+38,650. With fifteen congestion iterations it ended at 9,208 in 30 minutes,
+and its first antenna round, which reruns the congested incremental route of
+5,387 nets, had not ended after 25 minutes, so antenna repair moved to after
+detailed routing. With six iterations:
+
+.. code-block:: text
+
+   Metal2         1142127        456309           39.95%             1 /  3 / 3232
+   Metal3         1879323        717667           38.19%             8 /  1 / 3521
+   Metal4         1668418        374128           22.42%             1 /  5 / 6123
+   Metal5         1990060        255429           12.84%             7 /  1 / 1998
+   Total          6679928       1803533           27.00%            17 / 10 / 14874
+   global route: slow setup wns -3.888 ns tns -315.59 ns
+   global route: slow hold wns -0.458 ns tns -10.60 ns
+   decap 762333 of 1016450 free row sites (75.0%), 118167 cells, 22718 thinned out
+
+Global route did not converge: 14,874 overflow is left to the detailed
+router. The demand is 27% of the resources over the die, so the cause is
+local: the L's inner corner and the nets that cross the macros. The first
+detailed-route iteration progressed at about 10% in 8 minutes at eight
+threads, so detailed routing is bounded to that iteration in this pass. The
+floorplan change that this calls for (a wider neck between the keep-out and
+the map pair, or the wheel multiplexers of the south-east memories moved
+beside them so that fewer buses cross the corner) is open.

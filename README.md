@@ -12,37 +12,54 @@ a March BIST.
 
 ![placed layout](doc/images/natore_placed.png)
 
-The picture is the placed design of run 4 (commit fce0d6b, `make place`, drawn
+The picture is the placed design of run 7 (commit 9f98787, `make place`, drawn
 by `flow/picture.py`): the playout banks in the north-east, bundle state and map
-below them, the south-west quarter kept empty for the next revision's PLL.
+below them, the south-east column of memories 100 um east of the keep-out, and
+the south-west quarter kept empty for the next revision's PLL.
 
 ## Status
 
 The design is **not signed off**. The RTL, testbench, constraints and flow
-through placement are in place at full size, and the later stages are
-scripted. A clock tree has been built once (run 5); routing, GDS and the whole
-sign-off run are not reached yet. signoff/pending lists every open item with its
-figure.
+are in place at full size. The bench passes every run, and coverage and
+mutants pass and run in CI. Placement meets setup on every register path.
+The clock tree misses setup only at the reorder table's sixteen group clock
+gates (run 8). Global routing does not converge (14,874 overflow at the inner
+corner of the L), so detailed routing, GDS and the whole sign-off run had not
+finished on the frozen RTL when this was written. signoff/pending lists open
+sign-off items once the whole run has been made.
+
+**RTL freeze:** the RTL is frozen at commit 38acfb4. At 52% starting
+utilization it gives a die of 3.690 mm square and a core of 2948.16 x 2948.40
+um at (370.56, 370.44) um, with the keep-out in its south-west quarter; this
+outline is fixed. Later RTL changes need a reason from a report, a review or
+a failing test. The first one is due: the clock-gating check of the reorder
+table's group gates (run 8).
 
 | Target (specification) | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Cells at synthesis | planned 80,000; locked 60,000, of which 1.5 times may stand | 79,754 | 0b37cb7, run 3 |
-| Starting utilization over the L-shaped core | 52% | 52.0% | 0b37cb7, run 3 |
-| Die | square, from 52% | 3.674 mm | 0b37cb7, run 3 |
-| Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | 0b37cb7, run 3 (workload run, which fails on a counter) |
-| Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | 0b37cb7, run 3 (same run) |
-| Bench | every run passes | 3 of 9 pass | 0b37cb7, run 3 |
-| Core clock, setup at slow corner | WNS >= 0 at sign-off | -5.22 ns placed, ideal clocks | fce0d6b, run 4 |
-| Core clock, setup after the clock tree | WNS >= 0 at sign-off | -3.43 ns | a6313f5 RTL, run 5 |
-| Hold at the fast corner, after the clock tree | WNS >= 0 | -4.22 ns | a6313f5 RTL, run 5 |
-| IR drop, DRC, LVS, antenna, density, decap, spares | see specification | not reached yet | |
+| Cells at synthesis | planned 80,000; locked 60,000, of which 1.5 times may stand | 85,260 | 38acfb4, run 7 |
+| Starting utilization over the L-shaped core | 52% | 52.0% | 38acfb4, run 7 |
+| Die | square, from 52% | 3.690 mm | 38acfb4, run 7 |
+| Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | 708dd75, run 6 |
+| Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | 708dd75, run 6 |
+| Bench | every run passes, all runs under 40 s | 8 of 8 pass; 59 s (not met) | 5741209, run 6 |
+| Coverage, lines and branches | 90% each | 98.6%, 97.9% | 708dd75, run 6 |
+| Mutants caught | 26 of 30 overall, 14 of 20 in control | 26 of 30, 18 of 20 | 5741209, run 6; CI at 826351c |
+| Placed setup, func, slow corner | within about 5% of the period | register paths met; ports to forwarded clocks -3.22 ns with ideal clocks | 9f98787, run 7 |
+| Setup after the clock tree, func, slow | WNS >= 0 at sign-off | -1.51 ns (clock-gating checks only) | 38acfb4 RTL, run 8 |
+| Hold after the clock tree, fast | WNS >= 0 | +0.032 ns (func); -0.112 ns (shift) | 38acfb4 RTL, run 8 |
+| Global route overflow | none | 14,874 | 38acfb4 RTL, run 8 |
+| Decap share of free row sites | at least 70% | 75.0% | 38acfb4 RTL, run 8 |
+| IR drop, DRC, LVS, antenna, density, spares | see specification | not reached yet | |
 
 ## Use
 
 The test command is `make check`, which CI runs through `.ci/run`: the
-sign-off's lock, design and bench checks, the flow through placement, the
-sign-off's early checks on the placed database and the floorplan check with its
-two failing cases. `make model` runs the Murphi protocol models (outside CI).
+sign-off's lock, design, bench, coverage and mutants checks, the flow through
+placement, the sign-off's early checks on the placed database and the
+floorplan check with its three failing cases. `make signoff` rebuilds
+everything to GDS and hand-off views, then runs the whole sign-off and the
+project's own checks (`make own-checks own-checks-cases`). `make model` runs the Murphi protocol models (outside CI).
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus,
