@@ -58,7 +58,7 @@ foreach mode {shift bist} {
 utl::report "test-mode hold misses: [dict size $mode_misses]"
 
 # a round of incremental repair on the routed database, only where a path fails
-if {$setup_miss || $hold_miss || [dict size $mode_misses]} {
+if {$eco(repair) && ($setup_miss || $hold_miss || [dict size $mode_misses])} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -145,8 +145,12 @@ if {$setup_miss || $hold_miss || [dict size $mode_misses]} {
   foreach line [corner_figures {slow fast}] {
     utl::report "after eco: $line"
   }
+} elseif {!$eco(repair)} {
+  utl::report "eco: repair off, the routed database passes unchanged"
+  file copy -force $build/7_route.odb $build/8_eco.odb
 } else {
   utl::report "eco: nothing to repair"
+  file copy -force $build/7_route.odb $build/8_eco.odb
 }
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
@@ -154,6 +158,3 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -scenes fast >> $build/8_eco_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/8_eco_timing.rpt
 
-if {!$setup_miss && !$hold_miss} {
-  file copy -force $build/7_route.odb $build/8_eco.odb
-}

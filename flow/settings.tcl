@@ -123,10 +123,15 @@ set decap(cells) {sg13g2_decap_8 sg13g2_decap_4}
 set decap(gap_cells) {sg13g2_fill_2 sg13g2_fill_1}
 set decap(share) 0.75
 
+# ECO: a round of repair on the routed database. Off while the route itself is bounded, since each round
+# reruns the detailed router; the stage then reports the routed timing and the test-mode hold misses.
+set eco(repair) 0
+
 # detailed routing
-# bounded, so that a congested route ends in a known time with its markers reported
-set drt(end_iteration) 5
-set drt(antenna_rounds) 1
+# Bounded, so that a congested route ends in a known time with its markers reported. On the present
+# floorplan the first iteration alone runs for over an hour at eight threads.
+set drt(end_iteration) 1
+set drt(antenna_rounds) 0
 
 # fill
 set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
