@@ -4,8 +4,9 @@ Design review
 The plan of Natore-CES was worked through with concrete cases before design
 work began, and each fault below was shown by a case in which it fails. Cases
 R1 to R11 come from the first pass, R12 to R17 from a second pass over the
-corrected plan, and R18 from the first bench run on the full RTL, which changed
-the clock gating. The specification carries every fix. Bench runs are named with
+corrected plan, R18 from the first bench run on the full RTL, which changed
+the clock gating, and R19 and R20 from the first clock tree and global route
+of the frozen RTL. R19 and R20 are open. The specification carries every fix. Bench runs are named with
 the scenario that covers the case.
 
 .. list-table::
@@ -211,3 +212,28 @@ the scenario that covers the case.
        of the table and the FIFOs gains a hold multiplexer: synthesis grew
        from 54,442 to 79,754 cells and from 1.244 to 1.427 mm2.
      - bench run times; placed area of the next run
+   * - R19
+     - Each of the reorder table's sixteen group clock gates clocks 32
+       entries, so the tree clocks the gate about 2.8 ns ahead of the
+       registers. Its enable is decoded from a registered bundle index and
+       ORed over eight bundles, and misses the gate's clock-gating setup
+       check by 1.5 ns at the slow corner after the tree.
+     - serious
+     - Open. Register each group's enable one cycle ahead from the update
+       before its own register, so that the gate's enable leaves a
+       flip-flop placed beside it. This is an RTL change after the freeze,
+       with run 8 as its reason.
+     - * clock-tree timing in mode func, slow corner (runs/, run 8)
+       * bench runs, mutants and coverage after the change
+   * - R20
+     - Every net between the north-west and south-east arms of the L turns at
+       the keep-out's north-east corner, and nets cross the banks on Metal5
+       only. Global routing starts at 38,650 to 71,249 overflow there,
+       depending on the layer adjustments, and ends at 14,874 after six
+       iterations, with 27% of the resources used over the die.
+     - serious
+     - Open. Candidates are a wider neck between the keep-out and the map
+       pair, and the access-wheel multiplexers of the south-east memories
+       placed beside those memories, so that fewer wide buses cross the
+       corner. Each is to be judged at global route.
+     - * global-route overflow (runs/, run 8)
