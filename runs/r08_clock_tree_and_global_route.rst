@@ -78,7 +78,11 @@ detailed routing. With six iterations:
 
 Global route did not converge: 14,874 overflow is left to the detailed
 router. The demand is 27% of the resources over the die, so the cause is
-local: the L's inner corner and the nets that cross the macros. The first
+local. Binned in 250 um squares of the die, 11,632 of the overflow (78%) lies
+on gcells without capacity, where a route has been pushed through a blockage:
+along the keep-out's east edge beside the corridor and the column (x 1.25 to
+2.0 mm, y 0.75 to 1.75 mm, up to 2,032 in one square) and across the map pair
+and the lowest bank row (x 1.75 to 3.25 mm, y 2.0 to 2.5 mm, up to 1,132). The first
 detailed-route iteration progressed at about 10% in 8 minutes at eight
 threads, so detailed routing is bounded to that iteration in this pass. The
 floorplan change that this calls for (a wider neck between the keep-out and
