@@ -88,3 +88,19 @@ threads, so detailed routing is bounded to that iteration in this pass. The
 floorplan change that this calls for (a wider neck between the keep-out and
 the map pair, or the wheel multiplexers of the south-east memories moved
 beside them so that fewer buses cross the corner) is open.
+
+Gate-level simulation of the synthesized netlist
+------------------------------------------------
+
+``signoff run signoff/natore.toml --only gatesim`` on the synthesis of this
+run (``build/natore/1_synth.v``), five jobs, 447 s: every bench run passes on
+the netlist from three random starts and from all ones. The check's second
+half, on the final netlist, could not run, since there is no routed database
+yet.
+
+.. code-block:: text
+
+   pass synth/test=workload passes from seed1, seed2, seed3, ones
+   pass synth/test=bist passes from seed1, seed2, seed3, ones
+   pass synth/test=resets passes from seed1, seed2, seed3, ones
+   error final/build files.odb: there is no file build/natore/final.odb

@@ -44,6 +44,7 @@ table's group gates (run 8).
 | Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | 708dd75, run 6 |
 | Bench | every run passes, all runs under 40 s | 8 of 8 pass; 59 s (not met) | 5741209, run 6 |
 | Coverage, lines and branches | 90% each | 98.6%, 97.9% | 708dd75, run 6 |
+| Gate-level bench on the synthesized netlist | every run, from random starts | 8 of 8, from three seeds and all ones | 38acfb4 RTL, run 8 |
 | Mutants caught | 26 of 30 overall, 14 of 20 in control | 26 of 30, 18 of 20 | 5741209, run 6; CI at 826351c |
 | Placed setup, func, slow corner | within about 5% of the period | register paths met; ports to forwarded clocks -3.22 ns with ideal clocks | 9f98787, run 7 |
 | Setup after the clock tree, func, slow | WNS >= 0 at sign-off | -1.51 ns (clock-gating checks only) | 38acfb4 RTL, run 8 |
