@@ -6,7 +6,7 @@ work began, and each fault below was shown by a case in which it fails. Cases
 R1 to R11 come from the first pass, R12 to R17 from a second pass over the
 corrected plan, R18 from the first bench run on the full RTL, which changed
 the clock gating, and R19 and R20 from the first clock tree and global route
-of the frozen RTL. R19 and R20 are open. The specification carries every fix. Bench runs are named with
+of the frozen RTL. R19 is open and R20 is reduced. The specification carries every fix. Bench runs are named with
 the scenario that covers the case.
 
 .. list-table::
@@ -232,8 +232,8 @@ the scenario that covers the case.
        depending on the layer adjustments, and ends at 14,874 after six
        iterations, with 27% of the resources used over the die.
      - serious
-     - Open. Candidates are a wider neck between the keep-out and the map
-       pair, and the access-wheel multiplexers of the south-east memories
-       placed beside those memories, so that fewer wide buses cross the
-       corner. Each is to be judged at global route.
+     - Map and bundle state stacked under the east bank column instead of
+       side by side, which opens the band under the west bank column: the
+       same netlist and settings end global routing at 2,033 overflow
+       (maximum 3 per gcell, against 17). Open until a route converges.
      - * global-route overflow (runs/, run 8)

@@ -680,9 +680,10 @@ and ``H`` = about 1.0 mm tall (four rows, two channels of 100 um, halos).
      - eight playout banks, their channels, read registers, byte select and
        address drivers
    * - map and bundle state
-     - ``S - 1.57`` to ``S``
+     - ``S - 0.79`` to ``S``
      - just below the bank block
-     - the two 256x64 macros side by side, pins facing south
+     - the two 256x64 macros stacked, bundle state above the map, pins
+       facing each other across a channel of about 80 um
    * - north-west
      - 0 to ``S - W``
      - ``S/2`` to ``S``
@@ -737,8 +738,13 @@ to the west, and to the south through the gap between the columns where there
 is one. The bank arbiter and the playout sit at the west mouths of the
 channels.
 
-The map and bundle state sit just below the banks, near the centre of ``S``,
-where the parser, the playout and the banks meet. The south-east column stands
+The map and bundle state sit just below the east bank column, stacked against
+the east edge, near where the parser, the playout and the banks meet. Side by
+side they formed a 1.57 mm wall under the bank block, so every net between the
+north-west and south-east arms squeezed through the band between that wall
+and the keep-out. The first global route of that floorplan ended at 14,874
+overflow after six iterations. Stacked, the same netlist and settings ended
+at 2,033. The south-east column stands
 100 um east of the notch with the packetizer buffers at the bottom, next to the
 ingress in the telecom strip, and the packetizer beside them. The notch's
 routing blockage would otherwise close the west ends of the column's two

@@ -61,11 +61,14 @@ foreach row {1 2 3 4} orient {R0 MX R0 MX} {
   place_on_grid [find_macro u_core.u_bank_[expr {$bank + 1}].* $large] $east_x $row_y($row) $orient
 }
 
-# timeslot map and bundle state: side by side under the banks against the east edge, pins facing south
+# timeslot map and bundle state: stacked under the east bank column against the east edge, pins facing across
+# a channel. Side by side they made a 1.57 mm wall under the banks, and global routing left 14,874 overflow
+# at it and at the keep-out's corner, against 2,033 stacked.
 set pair_y [row_below [expr {$row_y(4) - $floorplan(macro_halo) - $small_height}]]
 set state_x [site_left [expr {$core_right - $width}]]
 place_on_grid [find_macro u_core.u_bundle_state.* $small] $state_x $pair_y R0
-place_on_grid [find_macro u_core.u_slot_map.* $small] [site_left [expr {$state_x - $width - 1.0}]] $pair_y R0
+place_on_grid [find_macro u_core.u_slot_map.* $small] $state_x \
+  [row_below [expr {$pair_y - $floorplan(column_channel) - $small_height}]] MX
 
 # south-east column beside the keep-out, with a routing corridor between them: packetizer buffers above
 # the telecom strip, then header templates and counters

@@ -104,3 +104,60 @@ yet.
    pass synth/test=bist passes from seed1, seed2, seed3, ones
    pass synth/test=resets passes from seed1, seed2, seed3, ones
    error final/build files.odb: there is no file build/natore/final.odb
+
+Detailed route
+--------------
+
+The router started on the global route above at eight threads, bounded to
+its first iterations. Iteration 0 took 49 minutes and left 141,567
+violations, most of them shorts and spacing on Metal2 to Metal4, in line with
+the overflow it was given:
+
+.. code-block:: text
+
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0      0  15136      0    474      0   5690      0   2511
+   Recheck            122      0  12163      0   9424      0   6052      0   2057
+   Short                0    134  36936    548  24434    439  18975    288   5264
+   Total wire length = 13310051 um.
+   Total number of vias = 1085665.
+
+A routed database at this state has no sign-off value beyond showing the
+later stages run. The route is dirty because of the overflow, so R20 comes
+first.
+
+Stacked map pair
+----------------
+
+The overflow sat under the 1.57 mm wall that the map and bundle state made
+side by side below the bank block, and at the keep-out's corner, where the
+nets that could not cross the wall turned. A run from synthesis with the two
+macros stacked under the east bank column (bundle state in R0 above the map
+in MX, an 81.6 um channel between them) and nothing else changed, at six
+threads:
+
+.. code-block:: text
+
+   Metal2         1142854        446711           39.09%             0 /  1 / 824
+   Metal3         1879098        715089           38.05%             1 /  0 /  4
+   Metal4         1669013        350509           21.00%             0 /  1 / 1195
+   Metal5         1990152        246335           12.38%             2 /  0 / 10
+   Total          6681117       1758644           26.32%             3 /  2 / 2033
+   global route: slow setup wns -3.675 ns tns -603.48 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map and bundle state
+     - Overflow after six iterations
+     - Largest per gcell (H / V)
+   * - side by side
+     - 14,874
+     - 17 / 10
+   * - stacked
+     - 2,033
+     - 3 / 2
+
+The stacked pair is now the floorplan, and the floorplan check and the
+specification follow it. The setup figure comes from a session with both
+corners loaded and is read again once each corner is timed alone.

@@ -164,11 +164,10 @@ set map [macro u_core.u_slot_map.u_macro]
 set state [macro u_core.u_bundle_state.u_macro]
 lassign [box $map] map_x0 map_y0 map_x1 map_y1
 lassign [box $state] state_x0 state_y0 state_x1 state_y1
-verdict macros:map_and_state [expr {[$map getOrient] eq "R0" && [$state getOrient] eq "R0"
-  && abs($map_y0 - $state_y0) < 1.0 && $state_x0 >= $map_x1 && $state_x0 - $map_x1 < 20.0
-  && $core_x1 - $state_x1 < 20.0 && $bank_bottom - $map_y1 < 50.0 && $map_y1 <= $bank_bottom}] \
-  [format "%s and %s side by side, %.0f um under the banks, %.0f um from the east edge" [$map getOrient] \
-  [$state getOrient] [expr {$bank_bottom - $map_y1}] [expr {$core_x1 - $state_x1}]]
+facing $state $map 60.0 100.0
+verdict macros:map_and_state [expr {$core_x1 - $state_x1 < 20.0 && $bank_bottom - $state_y1 < 50.0
+  && $state_y1 <= $bank_bottom}] [format "bundle state over the map, %.0f um under the banks, %.0f um from the east edge" \
+  [expr {$bank_bottom - $state_y1}] [expr {$core_x1 - $state_x1}]]
 
 facing [macro u_core.u_pkt_buffer_1.u_macro] [macro u_core.u_pkt_buffer_0.u_macro] 1.0 80.0
 facing [macro u_core.u_counters.u_macro] [macro u_core.u_templates.u_macro] 1.0 80.0
