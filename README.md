@@ -12,10 +12,11 @@ a March BIST.
 
 ![placed layout](doc/images/natore_placed.png)
 
-The picture is the placed design of run 7 (commit 9f98787, `make place`, drawn
-by `flow/picture.py`): the playout banks in the north-east, bundle state and map
-below them, the south-east column of memories 100 um east of the keep-out, and
-the south-west quarter kept empty for the next revision's PLL.
+The picture is the placed design of run 8 with the stacked map pair (the
+floorplan of commit 6ab7116, `make place`, drawn by `flow/picture.py`): the
+playout banks in the north-east, bundle state and map stacked below the east
+bank column, the south-east column of memories 100 um east of the keep-out,
+and the south-west quarter kept empty for the next revision's PLL.
 
 ## Status
 
@@ -23,8 +24,9 @@ The design is **not signed off**. The RTL, testbench, constraints and flow
 are in place at full size. The bench passes every run, and coverage and
 mutants pass and run in CI. Placement meets setup on every register path.
 The clock tree misses setup only at the reorder table's sixteen group clock
-gates (run 8). Global routing does not converge (14,874 overflow at the inner
-corner of the L), so detailed routing, GDS and the whole sign-off run had not
+gates (run 8). Global routing does not converge yet: 14,874 overflow with the
+map pair side by side under the banks, 2,033 with the pair stacked, which is
+now the floorplan. Detailed routing, GDS and the whole sign-off run had not
 finished on the frozen RTL when this was written. signoff/pending lists open
 sign-off items once the whole run has been made.
 
@@ -49,7 +51,7 @@ table's group gates (run 8).
 | Placed setup, func, slow corner | within about 5% of the period | register paths met; ports to forwarded clocks -3.22 ns with ideal clocks | 9f98787, run 7 |
 | Setup after the clock tree, func, slow | WNS >= 0 at sign-off | -1.51 ns (clock-gating checks only) | 38acfb4 RTL, run 8 |
 | Hold after the clock tree, fast | WNS >= 0 | +0.032 ns (func); -0.112 ns (shift) | 38acfb4 RTL, run 8 |
-| Global route overflow | none | 14,874 | 38acfb4 RTL, run 8 |
+| Global route overflow | none | 2,033 (map pair stacked; 14,874 side by side) | 38acfb4 RTL, flow of 6ab7116, run 8 |
 | Decap share of free row sites | at least 70% | 75.0% | 38acfb4 RTL, run 8 |
 | IR drop, DRC, LVS, antenna, density, spares | see specification | not reached yet | |
 
