@@ -108,7 +108,7 @@ Area is standard-cell area without pads and macros.
      - -1.51 (tree), -3.89 (global route)
      - -20.6 (tree)
      - -0.126 (shift, slow)
-     - 14,874
+     - 14,874 side by side; 2,033 stacked map pair
      - not run
      - 85,260
      - 1.459
