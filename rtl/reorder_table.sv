@@ -73,7 +73,7 @@ module reorder_table #(
 
   assign clear_every = reference_clear | datapath_reset;
 
-  logic [BUNDLES-1:0]   bundle_enable;
+  logic [BUNDLES/8-1:0] group_enable_q;
   logic [BUNDLES/8-1:0] group_clk;
 
   // updates are registered here and land a cycle later, every kind alike so that their order holds
@@ -103,11 +103,30 @@ module reorder_table #(
     clear_index_q     <= bundle_clear_index;
   end
 
+  // Each group's gate enable is registered from the same inputs as the update registers above, so it
+  // leaves a flip-flop in the cycle in which the update lands. It opens the gate for any update of a bundle
+  // in the group (a superset of the registers' own enables, which still hold every register that the
+  // update does not change). Decoded after the update registers and ORed over eight bundles, the enable
+  // missed the gate's clock-gating setup at the slow corner, since the tree clocks a gate ahead of its
+  // registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_enable_q <= '0;
+    end else begin
+      for (int g = 0; g < BUNDLES / 8; g++) begin
+        group_enable_q[g] <= clear_every
+                           | (bundle_clear & (bundle_clear_index[6:3] == 4'(g)))
+                           | ((accept | set_valid) & (parser_bundle[6:3] == 4'(g)))
+                           | (retire & (retire_bundle[6:3] == 4'(g)));
+      end
+    end
+  end
+
   // one clock gate per eight bundles; a gate per entry made the sign-off simulator 25 times slower
   for (genvar g = 0; g < BUNDLES / 8; g++) begin : gen_group
     clock_gate u_group_gate (
       .clk         (clk),
-      .enable      (|bundle_enable[8*g+7:8*g]),
+      .enable      (group_enable_q[g]),
       .test_enable (scan_en),
       .gated_clk   (group_clk[g])
     );
@@ -120,7 +139,6 @@ module reorder_table #(
     logic       set_here;
     logic       retire_here;
     logic       valid_enable;
-    logic [REORDER_WINDOW-1:0] entry_enables;
     logic [7:0] valid_bits;
     logic [7:0] valid_next;
 
@@ -153,7 +171,6 @@ module reorder_table #(
     end
 
     assign pair_valid[b] = valid_bits;
-    assign bundle_enable[b] = valid_enable | (|entry_enables);
 
     // entries
     for (genvar e = 0; e < REORDER_WINDOW; e++) begin : gen_entry
@@ -167,7 +184,6 @@ module reorder_table #(
       assign write_here   = accept_here & (choice_q == 3'(e));
       assign retire_match = retire_here & (pair == retire_pair_q);
       assign entry_enable = write_here | retire_match | clear_here;
-      assign entry_enables[e] = entry_enable;
 
       always_ff @(posedge group_clk[b/8] or negedge rst_n) begin
         if (!rst_n) begin
