@@ -6,7 +6,7 @@ work began, and each fault below was shown by a case in which it fails. Cases
 R1 to R11 come from the first pass, R12 to R17 from a second pass over the
 corrected plan, R18 from the first bench run on the full RTL, which changed
 the clock gating, and R19 and R20 from the first clock tree and global route
-of the frozen RTL. R19 is open and R20 is reduced. The specification carries every fix. Bench runs are named with
+of the frozen RTL. R20 is reduced. The specification carries every fix. Bench runs are named with
 the scenario that covers the case.
 
 .. list-table::
@@ -219,12 +219,14 @@ the scenario that covers the case.
        ORed over eight bundles, and misses the gate's clock-gating setup
        check by 1.5 ns at the slow corner after the tree.
      - serious
-     - Open. Register each group's enable one cycle ahead from the update
-       before its own register, so that the gate's enable leaves a
-       flip-flop placed beside it. This is an RTL change after the freeze,
-       with run 8 as its reason.
-     - * clock-tree timing in mode func, slow corner (runs/, run 8)
-       * bench runs, mutants and coverage after the change
+     - Fixed after the freeze, with run 8 as the reason. Each group's
+       enable is a flip-flop loaded from the update inputs in the cycle
+       before the update lands, and opens the gate for any update of a
+       bundle in the group. The flip-flops keep their own enables. After the
+       tree of run 9 the sixteen gates meet the check with 4.94 ns or more
+       at the slow corner (1.51 ns short before).
+     - * clock-tree timing in mode func, slow corner (runs/, runs 8 and 9)
+       * bench runs and coverage after the change (run 9)
    * - R20
      - Every net between the north-west and south-east arms of the L turns at
        the keep-out's north-east corner, and nets cross the banks on Metal5

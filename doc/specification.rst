@@ -68,7 +68,12 @@ the edge that starts phase 0. ``tb_clk`` is high for three core cycles and low
 for three.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper,
-with the test enable on ``scan_en``. The reorder table is gated per bundle.
+with the test enable on ``scan_en``. The reorder table is gated per eight
+bundles. Each group's enable is a flip-flop, loaded from the same update
+inputs as the table's update registers, so it opens the gate for any update
+of a bundle in the group and the flip-flops' own enables decide what changes.
+An enable decoded after the update registers missed the gate's setup check,
+because the tree clocks a gate ahead of its registers (design review R19).
 Both clock pins of every SRAM macro (``A_CLK`` and ``A_BIST_CLK``) hang on one
 ungated branch of ``core_clk``, and each macro gates itself with its enables.
 A gate on that branch would cost delay and skew that the read budget under
