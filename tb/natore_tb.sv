@@ -893,13 +893,14 @@ module natore_tb;
   endtask
 
   // hold the datapath, so no count moves while the counters are read
+  bit [63:0] frozen_globals[$];
+
   task automatic freeze_and_read(int first, int last, output bit [63:0] words[$]);
-    bit [63:0] global_words[$];
     wait_rx_idle();
     write_word_in_gap(ADDR_CONTROL, {62'b0, bench_ds1, 1'b1});
     wait_bus_cycles(40);
     read_counters(first, last, words);
-    spi_read(ADDR_GLOBAL_COUNTERS, 2, global_words);
+    spi_read(ADDR_GLOBAL_COUNTERS, 2, frozen_globals);
   endtask
 
   task automatic configure_held(int first, int last);
@@ -913,7 +914,6 @@ module natore_tb;
 
   task automatic test_workload();
     bit [63:0] words[$];
-    bit [63:0] global_words[$];
     int frame_length[BUNDLES];
     bit [30:0] first_pair[BUNDLES];
     bit [15:0] first_sequence[BUNDLES];
@@ -1002,15 +1002,14 @@ module natore_tb;
 
     frozen = $realtime;
     freeze_and_read(0, BUNDLES - 1, words);
-    spi_read(ADDR_GLOBAL_COUNTERS, 2, global_words);
     foreach (plan[bundle]) begin
       int received = words[2 * bundle][15:0];
       if (received < rounds || words[2 * bundle][31:16] != 0 || words[2 * bundle][63:48] != 0)
         bench_error($sformatf("bundle %0d: counters %016h after %0d frames", bundle, words[2 * bundle], rounds));
       taken += (received < rounds ? received : rounds) * frame_length[bundle];
     end
-    if (global_words[0][63:32] != 0 || global_words[1][47:0] != 0)
-      bench_error($sformatf("receive frames were dropped: %016h %016h", global_words[0], global_words[1]));
+    if (frozen_globals[0][63:32] != 0 || frozen_globals[1][47:0] != 0)
+      bench_error($sformatf("receive frames were dropped: %016h %016h", frozen_globals[0], frozen_globals[1]));
     $display("FIGURE rx_bytes_per_cycle %0.4f", real'(taken) / cycles);
 
     for (int i = 0; i + 1 < pair_time_marks.size(); i++) begin
@@ -1115,12 +1114,14 @@ module natore_tb;
         read_word(ADDR_BIST_RESULT, value);
       end
       // memories are zero after the run, so the map and bundle words are written again without a hold;
-      // the transmit words stay clear of a pair start, where the packetizer reads them
+      // the transmit words stay clear of a frame start, where the packetizer reads them
       foreach (map_image[i]) map_image[i] = 0;
       write_map();
-      if (model.frame[0] ? model.byte_time > BYTE_TIMES - 400 : model.byte_time < 400) begin
-        do wait_byte_time(400); while (model.frame[0]);
-      end
+      if (model.byte_time < 400 || model.byte_time > BYTE_TIMES - 530) wait_byte_time(400);
+
+      // bundle 0 comes back with the delay whose played frame is the second of its pair, so that the
+      // next pair, which the far end sends, starts playing at the next frame start
+      plan[0].delay = model.frame[0] ? 4 : 5;
       write_bundles(0, 1);
       expect_data(0, $sformatf("after the BIST started in wheel cycle %0d", phase));
     end
@@ -1466,6 +1467,7 @@ module natore_tb;
     int windows[4] = '{ADDR_BUNDLE_STATE, ADDR_SLOT_MAP, ADDR_COUNTERS, ADDR_TEMPLATES};
     int sizes[4] = '{256, 256, 256, 512};
     int bundle_offset = 0;
+    int fault_time;
 
     // a write during rst_n is ignored, and reads return zero during the zero pass
     set_resets(0, 0);
@@ -1484,9 +1486,11 @@ module natore_tb;
     write_word(ADDR_IRQ_STATUS, 64'h7);
     #1500;
     check_irq_pin();
-    wait_byte_time(100);
-    tb_parity_fault[fault_key(model.frame, 777)] = 1;
-    wait_byte_time(900);
+    wait_bus_cycles(1);
+    if (model.byte_time > BYTE_TIMES - 200) wait_byte_time(0);
+    fault_time = model.byte_time + 50;
+    tb_parity_fault[fault_key(model.frame, fault_time)] = 1;
+    wait_byte_time(fault_time + 123);
     check_irq_pin();
     read_word(ADDR_IRQ_STATUS, value);
     write_word(ADDR_IRQ_MASK, 64'h5);
@@ -1670,7 +1674,7 @@ module natore_tb;
     write_bundles(0, 62);
     write_bundles(100, 100);
     write_word_in_gap(ADDR_CONTROL, 64'h0);
-    wait_frames(5);
+    wait_frames(4);
     freeze_and_read(0, 62, words);
     read_counters(100, 100, words);
     report_counts(0, 62);
