@@ -84,10 +84,9 @@ the scenario that covers the case.
        ``A_MEN`` low, and ``A_BIST_EN`` rises two cycles later. Exit mirrors
        it around the zero pass. Both clock pins of every macro on one ungated
        branch.
-     - * bist_traffic run, BIST started during traffic at each phase of the
+     - * bist run, BIST started during traffic at each phase of the
          wheel, ``tb_out`` idle and transmit idle during BIST, clean traffic
          after reconfiguration
-       * bist run
        * BIST simulation on the final netlist
    * - R7
      - A delay rewritten from 10 to 4 frames skips three pairs. Their entries
@@ -97,7 +96,7 @@ the scenario that covers the case.
      - One valid bit per buffered pair (eight, indexed by pair modulo 8). A
        write of the receive word clears the bundle's bits, and a load of the
        reference time clears all of them.
-     - reorder run, delay rewrite and reference-time load in mid-traffic with
+     - playout run, delay rewrite and reference-time load in mid-traffic with
        the gap playing all ones, reference time started near its wrap
    * - R8
      - The parser marks the entry at byte 34, and the write engine writes
@@ -106,7 +105,7 @@ the scenario that covers the case.
      - serious
      - Valid bit set when the last bank write of a packet that ended without
        error is granted. A packet for the pair being played is late.
-     - * reorder run, packets arriving during the first frame of their own pair
+     - * playout run, packets arriving during the first frame of their own pair
          and packets ending in error
        * the write-engine model in the Protocol models chapter, whose
          counterexamples become bench scenarios
@@ -117,8 +116,9 @@ the scenario that covers the case.
      - moderate
      - Playout owns a read phase and a write phase of the counters wheel, the
        parser a second pair, and the packetizer and SPI share the third.
-     - missing run, 63 whole-line E1 bundles and then 84 whole-line DS1
-       bundles with the far end silent, every counter matching the model
+     - silent run, 63 whole-line E1 bundles with the far end silent, every
+       counter matching the model. No run has 84 whole-line DS1 bundles
+       with the far end silent, so that case is not covered.
    * - R10
      - A whole-line DS1 bundle of 24 timeslots carries 192 bits per frame. The
        framing bit is never sent, and the far end loses frame alignment.
@@ -134,7 +134,7 @@ the scenario that covers the case.
      - moderate
      - Valid bits cover all eight buffered pairs. ``REORDER_WINDOW`` limits
        only how far out of order a packet may arrive.
-     - reorder run, a delay of 15 frames playing in-order packets, and
+     - playout run, a delay of 15 frames playing in-order packets, and
        reordering beyond the window counted and dropped
    * - R12
      - ``pkt_rst_n`` falls just before a ``core_clk`` edge and clears the
@@ -157,7 +157,7 @@ the scenario that covers the case.
      - An entry ends when the playout leaves its pair, and with no live entry
        any sequence number starts a new window. A restart then costs at most
        the 2 ms that the banks hold.
-     - reorder run, far-end restart with a backward sequence jump
+     - playout run, far-end restart with a backward sequence jump
    * - R14
      - Pair p + 8 uses the bank words of pair p. A packet accepted eight pairs
        ahead overwrites the pair being played, and the playout sends the newer
@@ -165,7 +165,7 @@ the scenario that covers the case.
      - serious
      - Packets accepted for pairs p + 1 to p + 7 only. Eight or more ahead is
        counted as out of window.
-     - reorder run, packets seven and eight pairs ahead of the playout pair
+     - playout run, packets seven and eight pairs ahead of the playout pair
    * - R15
      - During a soft reset ``pkt_rx`` keeps writing the receive FIFO while
        the parser is held. The FIFO fills in 0.32 us, and after the release
