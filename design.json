@@ -80,7 +80,8 @@
       "+test=resets",
       "+test=spi",
       "+test=playout",
-      "+test=silent"
+      "+test=silent",
+      "+test=bist_fault +sram_fault=templates,bank_6:300:12:1,bundle_state:130:63,pkt_buffer_1:77:50:1+counters:200:20"
     ]
   },
   "spec": "doc/specification.rst",

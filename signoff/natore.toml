@@ -22,9 +22,11 @@ sdc = ["constraints/bist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # scan chains are stitched after placement; only the five scan ports stand in the RTL
 [[inserted]]

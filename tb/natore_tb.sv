@@ -1129,6 +1129,108 @@ module natore_tb;
     report_counts(0, 1);
   endtask
 
+  // test=bist_fault: stuck cells planted by the SRAM models, one entry of +sram_fault per March in
+  // the same form as the models read it, and a clean March after the last entry
+
+  string bist_macro_names[14] = '{"u_core.u_bank_0.u_macro", "u_core.u_bank_1.u_macro", "u_core.u_bank_2.u_macro",
+                                  "u_core.u_bank_3.u_macro", "u_core.u_bank_4.u_macro", "u_core.u_bank_5.u_macro",
+                                  "u_core.u_bank_6.u_macro", "u_core.u_bank_7.u_macro", "u_core.u_pkt_buffer_0.u_macro",
+                                  "u_core.u_pkt_buffer_1.u_macro", "u_core.u_templates.u_macro",
+                                  "u_core.u_bundle_state.u_macro", "u_core.u_slot_map.u_macro",
+                                  "u_core.u_counters.u_macro"};
+
+  function automatic bit text_contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
+
+  // expected BIST_RESULT of each March: fail bits, and the address planted in each memory
+  function automatic void plan_bist_faults(string plan, ref bit [13:0] fails[$], ref int addresses[$][14]);
+    int march = 0;
+    int start = 0;
+    int none[14];
+    foreach (none[m]) none[m] = 0;
+    fails.delete();
+    addresses.delete();
+    fails.push_back('0);
+    addresses.push_back(none);
+    for (int i = 0; i <= plan.len(); i++) begin
+      if (i == plan.len() || plan.getc(i) == "," || plan.getc(i) == "+") begin
+        string entry = plan.substr(start, i - 1);
+        string fields[4] = '{"", "", "", ""};
+        int field = 0;
+        for (int j = 0; j < entry.len(); j++) begin
+          if (entry.getc(j) == ":") begin
+            if (field < 3) field++;
+          end else begin
+            fields[field] = {fields[field], entry.substr(j, j)};
+          end
+        end
+        for (int m = 0; m < 14; m++) begin
+          if (fields[0].len() > 0 && text_contains(bist_macro_names[m], fields[0])) begin
+            fails[march][m] = 1;
+            addresses[march][m] = fields[1].len() > 0 ? fields[1].atoi() : 3;
+          end
+        end
+        if (i < plan.len() && plan.getc(i) == ",") begin
+          march++;
+          fails.push_back('0);
+          addresses.push_back(none);
+        end
+        start = i + 1;
+      end
+    end
+    if (plan.len() > 0) begin
+      fails.push_back('0);
+      addresses.push_back(none);
+    end
+  endfunction
+
+  task automatic test_bist_fault();
+    string plan = "";
+    bit [13:0] fails[$];
+    int addresses[$][14];
+    bit [63:0] words[$];
+    bit [63:0] status;
+    bit [63:0] value;
+    void'($value$plusargs("sram_fault=%s", plan));
+    plan_bist_faults(plan, fails, addresses);
+    chip_reset(200.0, 1);
+    bring_up(32'h0700_0000);
+    read_word(ADDR_BIST_RESULT, value);
+
+    foreach (fails[k]) begin
+      bit [63:0] expected = {50'd0, fails[k]};
+      realtime start;
+      for (int m = 0; m < 14; m++) begin
+        if (fails[k][m]) begin
+          expected[31:28] = 4'(m);
+          expected[24:16] = 9'(addresses[k][m]);
+          break;
+        end
+      end
+      write_word(ADDR_CONTROL, 64'h4);
+      start = $realtime;
+      read_word(ADDR_STATUS, status, 0);
+      if (!status[1]) bench_error($sformatf("March %0d: STATUS %016h after bist_start, expected bist_busy", k, status));
+      while (status[1] && $realtime - start < 80000.0) read_word(ADDR_STATUS, status, 0);
+
+      // the last March is clean, so the model checks it as well
+      read_word(ADDR_STATUS, status, k == fails.size() - 1);
+      read_word(ADDR_BIST_RESULT, value, k == fails.size() - 1);
+      $display("March %0d: STATUS %016h BIST_RESULT %016h, expected %016h", k, status, value, expected);
+      if (status !== {60'd0, |fails[k], 3'b101})
+        bench_error($sformatf("March %0d: STATUS %016h, expected %016h", k, status, {60'd0, |fails[k], 3'b101}));
+      if (value !== expected)
+        bench_error($sformatf("March %0d: BIST_RESULT %016h, expected %016h", k, value, expected));
+
+      // the zero pass clears a memory whose cell failed
+      if (k == 0) spi_read(ADDR_TEMPLATES, 8, words);
+    end
+  endtask
+
   // test=loopback: E1 loopback with impairments, every counter against the model
 
   task automatic test_loopback();
@@ -1704,6 +1806,7 @@ module natore_tb;
       "spi": test_spi();
       "playout": test_playout();
       "silent": test_silent();
+      "bist_fault": test_bist_fault();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
