@@ -123,14 +123,16 @@ set decap(cells) {sg13g2_decap_8 sg13g2_decap_4}
 set decap(gap_cells) {sg13g2_fill_2 sg13g2_fill_1}
 set decap(share) 0.75
 
-# ECO: a round of repair on the routed database. Off while the route itself is bounded, since each round
-# reruns the detailed router; the stage then reports the routed timing and the test-mode hold misses.
+# ECO: a round of repair on the routed database. Off while the route itself is bounded and far from
+# clean, since each round reruns the detailed router; the stage then reports the routed timing and the
+# test-mode hold misses.
 set eco(repair) 0
 
 # detailed routing
-# Bounded, so that a congested route ends in a known time with its markers reported. On the present
-# floorplan the first iteration alone runs for over an hour at eight threads.
-set drt(end_iteration) 1
+# Bounded, so that a congested route ends in a known time with its markers reported. Each of the first
+# iterations takes over half an hour at eight threads, and the second still left 66,000 violations at
+# 70% (run 9), so the pass stops after the first.
+set drt(end_iteration) 0
 set drt(antenna_rounds) 0
 
 # fill
