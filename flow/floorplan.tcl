@@ -49,6 +49,17 @@ set core_x [expr {floor(($die - $core_width) / 2.0 / $floorplan(site_width)) * $
 set core_y [expr {floor(($die - $core_height) / 2.0 / $floorplan(row_height)) * $floorplan(row_height)}]
 set core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 
+# the frozen outline
+if {[info exists floorplan(die)]} {
+  utl::report [format "derived die %.0f um, core %.2f x %.2f um; the frozen outline stands" $die $core_width \
+    $core_height]
+  set die $floorplan(die)
+  set core_area $floorplan(core)
+  lassign $core_area core_x core_y core_right core_top
+  set core_width [expr {$core_right - $core_x}]
+  set core_height [expr {$core_top - $core_y}]
+}
+
 utl::report [format "macros %.0f um2, cells %.0f um2, core square %.1f um, utilization over the L %.3f" \
   $macro_area $cell_area $core_side \
   [expr {($macro_area + $cell_area) / ($floorplan(core_fraction) * $core_width * $core_height)}]]

@@ -31,6 +31,10 @@ set synth(buffer) {sg13g2_buf_1 A X}
 
 # floorplan
 set floorplan(utilization) 0.52
+# The outline is fixed at the RTL freeze. The flow derived it from each synthesis until the first change
+# after the freeze, which took the die from 3,690 to 3,686 um, so it now stands here.
+set floorplan(die) 3686.0
+set floorplan(core) {370.08 370.44 3315.36 3315.06}
 set floorplan(core_fraction) 0.75
 set floorplan(site_width) 0.48
 set floorplan(row_height) 3.78
