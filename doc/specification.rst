@@ -654,10 +654,13 @@ The longest side of the pad ring is the south, 29 pads of 80 um, which needs
 = 2.96 mm. The core therefore sets the die. The first synthesis fixes the cell
 area, runs/ records ``S`` and ``D``, and the outline is frozen at RTL freeze.
 
-At RTL freeze the synthesized cell area is 1.459 mm\ :sup:`2`, so ``S`` is
-2.948 mm and the die is 3.690 mm square. The core spans 2948.16 x 2948.40 um
-with its south-west corner at (370.56, 370.44) um, and the keep-out is its
-south-west quarter. This outline is fixed.
+At RTL freeze the synthesized cell area was 1.459 mm\ :sup:`2`, so ``S`` was
+2.948 mm and the die 3.690 mm square. The flow still derived the outline from
+each synthesis, and the first change after the freeze (design review R19,
+1.452 mm\ :sup:`2`) took it to a die of 3.686 mm square and a core of
+2945.28 x 2944.62 um with its south-west corner at (370.08, 370.44) um. That
+outline is now fixed in the flow's settings, and the keep-out is its
+south-west quarter.
 
 Regions
 ^^^^^^^
