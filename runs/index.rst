@@ -112,8 +112,18 @@ Area is standard-cell area without pads and macros.
      - not run
      - 85,260
      - 1.459
+   * - 9
+     - ee86cb5 RTL, 12eefc3 flow
+     - GDS, hand-off and the whole sign-off; detailed route bounded to its first iteration
+     - -1.35 (tree), -5.85 (sign-off)
+     - -5.64 (tree)
+     - -0.74 (shift, slow, sign-off)
+     - 3,635
+     - 101,307 router violations
+     - 84,409
+     - 1.452
 
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
 r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst, run 6 in
 r06_bench_passes.rst, run 7 in r07_retimed_rtl.rst, run 8 in
-r08_clock_tree_and_global_route.rst.
+r08_clock_tree_and_global_route.rst, run 9 in r09_first_full_pass.rst.

@@ -10,50 +10,73 @@ The chip is one flat level in IHP SG13G2 (`natore_chip`: a 94-pad ring around
 an SPI control port, 14 single-port SRAM macros, full scan, clock gating and
 a March BIST.
 
-![placed layout](doc/images/natore_placed.png)
+![routed layout](doc/images/natore_routed.png)
 
-The picture is the placed design of run 8 with the stacked map pair (the
-floorplan of commit 6ab7116, `make place`, drawn by `flow/picture.py`): the
-playout banks in the north-east, bundle state and map stacked below the east
-bank column, the south-east column of memories 100 um east of the keep-out,
-and the south-west quarter kept empty for the next revision's PLL.
+The picture is the routed design of run 9 (RTL ee86cb5, flow 12eefc3,
+`make gds`, drawn by `flow/layout_picture.py` from the streamed GDS before
+fill): the playout banks in the north-east, bundle state and map stacked
+below the east bank column, the south-east column of memories 100 um east of
+the keep-out, and the south-west quarter kept empty for the next revision's
+PLL. The dense horizontal bands across the banks are the nets between the
+north-west logic and the south-east memories. The placed picture of run 8 is
+in doc/images/natore_placed.png.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and flow
-are in place at full size. The bench passes every run, and coverage and
-mutants pass and run in CI. Placement meets setup on every register path.
-The clock tree misses setup only at the reorder table's sixteen group clock
-gates (run 8). Global routing does not converge yet: 14,874 overflow with the
-map pair side by side under the banks, 2,033 with the pair stacked, which is
-now the floorplan. Detailed routing, GDS and the whole sign-off run had not
-finished on the frozen RTL when this was written. signoff/pending lists open
-sign-off items once the whole run has been made.
+The design is **not signed off**. Run 9 took the full-size design through
+every stage to a filled and sealed GDS and hand-off views, and the whole
+sign-off ran on it. Lock, design, size, placement, structure, bench,
+coverage, equivalence, gate-level simulation, grid, parasitics, corners,
+crossings, macros, exceptions, constraints and power pass; antenna,
+electrical, slack, clocks and sdc fail. DRC, LVS, routing, IR drop, mutants
+and the RTL comparison had not finished when this was written. The route is the main
+miss. Detailed routing was bounded to its first iteration, which left 101,307
+violations and 935 nets over the antenna rule, so the layout checks and the
+timing after extraction judge an unfinished route. Each router iteration
+takes about half an hour here, and the second still held 66,073 violations
+at 70%. signoff/pending lists every failing item with its figure, and
+runs/r09_first_full_pass.rst gives the cause of each.
 
-**RTL freeze:** the RTL is frozen at commit 38acfb4. At 52% starting
-utilization it gives a die of 3.690 mm square and a core of 2948.16 x 2948.40
-um at (370.56, 370.44) um, with the keep-out in its south-west quarter; this
-outline is fixed. Later RTL changes need a reason from a report, a review or
-a failing test. The first one is due: the clock-gating check of the reorder
-table's group gates (run 8).
+The bench passes all nine runs, also on the synthesized and the final
+netlists from random starts (gatesim), and coverage (98.8% of lines, 98.1% of
+branches) and mutants (26 of 30, 18 of 20 in control) pass and run in CI. The
+bench takes 51 s at one job against its 40 s budget; most of that is SPI
+configuration at 20 MHz and frame-paced scenarios. The project's own checks
+pass on the final layout and each fails on its bad case: scan shift through
+all five chains, BIST on the final netlist, four-state after reset, starting
+utilization, decap share, spare groups and TopMetal2 spacing.
+
+**RTL freeze:** the RTL was frozen at commit 38acfb4. One change has been
+made since, with run 8 as its reason: the reorder table's group clock-gate
+enables are registered (design review R19, commit ee86cb5), which met the
+gates' check by 4.94 ns. The flow derived the outline from each synthesis,
+so that change moved the die from 3.690 to 3.686 mm. The outline is now
+fixed in flow/settings.tcl: a die of 3.686 mm square and a core of 2945.28 x
+2944.62 um at (370.08, 370.44) um, with the keep-out in its south-west
+quarter. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 | Target (specification) | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Cells at synthesis | planned 80,000; locked 60,000, of which 1.5 times may stand | 85,260 | 38acfb4, run 7 |
-| Starting utilization over the L-shaped core | 52% | 52.0% | 38acfb4, run 7 |
-| Die | square, from 52% | 3.690 mm | 38acfb4, run 7 |
-| Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | 708dd75, run 6 |
-| Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | 708dd75, run 6 |
-| Bench | every run passes, all runs under 40 s | 8 of 8 pass; 59 s (not met) | 5741209, run 6 |
-| Coverage, lines and branches | 90% each | 98.6%, 97.9% | 708dd75, run 6 |
-| Gate-level bench on the synthesized netlist | every run, from random starts | 8 of 8, from three seeds and all ones | 38acfb4 RTL, run 8 |
-| Mutants caught | 26 of 30 overall, 14 of 20 in control | 26 of 30, 18 of 20 | 5741209, run 6; CI at 826351c |
-| Placed setup, func, slow corner | within about 5% of the period | register paths met; ports to forwarded clocks -3.22 ns with ideal clocks | 9f98787, run 7 |
-| Setup after the clock tree, func, slow | WNS >= 0 at sign-off | -1.51 ns (clock-gating checks only) | 38acfb4 RTL, run 8 |
-| Hold after the clock tree, fast | WNS >= 0 | +0.032 ns (func); -0.112 ns (shift) | 38acfb4 RTL, run 8 |
-| Global route overflow | none | 2,033 (map pair stacked; 14,874 side by side) | 38acfb4 RTL, flow of 6ab7116, run 8 |
-| Decap share of free row sites | at least 70% | 75.0% | 38acfb4 RTL, run 8 |
-| IR drop, DRC, LVS, antenna, density, spares | see specification | not reached yet | |
+| Cells at synthesis | planned 80,000; locked 60,000, of which 1.5 times may stand | 84,409 | ee86cb5, run 9 |
+| Starting utilization over the L-shaped core | 52% | 52.0% | ee86cb5, run 9 |
+| Die | square, from 52% | 3.686 mm | ee86cb5, run 9 |
+| Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | ba7e356, run 9 |
+| Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | ba7e356, run 9 |
+| Bench | every run passes, all runs under 40 s | 9 of 9 pass; 51 s at one job (not met) | ba7e356, run 9 |
+| Coverage, lines and branches | 90% each | 98.8%, 98.1% | ba7e356, run 9 |
+| Gate-level bench, synthesized and final netlists | every run, from random starts | every run, from three seeds and all ones | ee86cb5 RTL, run 9 |
+| Mutants caught | 26 of 30 overall, 14 of 20 in control | 26 of 30, 18 of 20 | ba7e356, run 9 |
+| Placed setup, func, slow corner | within about 5% of the period | register paths within 0.14 ns; ports to forwarded clocks -3.24 ns with ideal clocks | ee86cb5, run 9 |
+| Setup after the clock tree, func, slow | WNS >= 0 at sign-off | -1.35 ns (frame counter increment) | ee86cb5, run 9 |
+| Hold after the clock tree, fast | WNS >= 0 | -0.128 ns (func); -0.263 ns (shift) | ee86cb5, run 9 |
+| Global route overflow | none | 3,635 | ee86cb5, run 9 |
+| Detailed route violations | none | 101,307 after the first iteration (not met) | ee86cb5, run 9 |
+| Setup and hold at sign-off | WNS >= 0 in every mode and corner | setup -5.85 ns (func, slow); hold -0.32 ns (func, fast), -0.74 ns (shift, slow); recovery -1.92 ns | ee86cb5, run 9 |
+| Decap share of free row sites | at least 70% | 75.0% | ee86cb5, run 9 |
+| Spare groups | at least 2% of instances, one within 150 um of every cell | 2.04%, 118.1 um | ee86cb5, run 9 |
+| TopMetal2 spacing beside wide lines | 5 um | 0 runs closer | ee86cb5, run 9 |
+| DRC, LVS, antenna, IR drop, power | see specification | antenna: 935 nets over the rule; DRC, LVS, IR drop: run not finished; power: passes | ee86cb5, run 9 |
 
 ## Use
 
