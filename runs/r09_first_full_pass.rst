@@ -153,6 +153,10 @@ databases the run reads were not touched, and the run was started again.
    fail port_skew/func/slow_1p08V_125C/pkt_rx_clk: 1.1909 ns (at most 0.5), u_core.u_pkt_tx.pkt_tx_data[7]/CLK
    fail input_delay/func: pkt_rx_data[0] ... [4.074, 7.574] ns against the pin edge (min at most 1, max at least 4.5)
 
+DRC (the kit's decks had run for 50 minutes), LVS, routing, IR drop,
+mutants and the RTL comparison had not reported when this was written, so
+the run's verdict and its runs/signoff.csv are not in this record.
+
 Setup, slew and capacitance misses follow the unfinished route: the worst
 paths run from the playout's byte select and the write engine to the banks
 over detoured wires. Two findings stand apart from the route. The sign-off
