@@ -187,6 +187,45 @@ and every check fails on its bad case.
    PASS  topmetal2: runs of over 50 um closer than 5 um to a wide line: 0
    PASS  clock_slew: not applicable, no set_max_transition -clock_path in the SDC files
 
+Bench and mutants
+-----------------
+
+The R19 change moved the mutant draw, and 25 of 30 were caught. A new run,
+``bist_fault``, plants stuck cells through the project's own SRAM models in
+five macros in turn and checks BIST_RESULT exactly, which covers the
+collars' failure branch and catches mutant 13: 26 of 30 overall and 18 of 20
+in control logic. The survivors were traced through the RTL and are not
+seen at the chip's ports under the interface manual:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - 10, ``u_pkt_rx.val_q`` never reset
+     - the packet-side datapath reset masks the byte until the fourth
+       ``pkt_rx_clk`` edge, where ``val_q`` is first read; it differs only
+       with ``test_mode`` high
+   * - 16, a group gate's test enable stuck at 1
+     - the registered group enable already covers every register's own
+       enable, so an open gate changes no register
+   * - 17, a packetizer read during the datapath reset
+     - the word it loads is never used before the next real read
+   * - 29, a memory read also loads the register word
+     - the SPI side reads the word only after the response toggle, which
+       needs an SPI clock above 20 MHz to overtake
+   * - 94 and 107, decodes loaded every cycle
+     - their inputs hold for the cycles in which they are loaded
+
+Shortening waits that the manual allows took the bench from 61 s to 51 s at
+one job. The rest is SPI configuration at 20 MHz and scenarios paced by
+frame pairs, so 40 s is not met. The manual says a read word is the content
+of its location when its first bit is driven, while the RTL fetches it one
+field earlier (16 SPI bits for the first word of a burst, 64 for later
+ones), and the bench's model accepts reads up to 1.6 us early. No run writes
+a location inside that window during a burst read, so the difference is not
+tested; the manual or the RTL must be brought into line.
+
 Next
 ----
 
