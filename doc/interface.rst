@@ -125,7 +125,8 @@ Every signal passes through a kit pad (``sg13g2_IOPadIn`` for inputs,
      - in
      - west
      - static
-     - scan shift enable; 0 in operation
+     - scan shift enable; 0 in operation. While it is 1, ingress reads
+       ``tb_in`` as all zeros.
    * - ``scan_in[4:0]``, ``scan_out[4:0]``
      - in, out
      - west

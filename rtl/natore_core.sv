@@ -651,6 +651,7 @@ module natore_core #(
   tdm_ingress u_tdm_ingress (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .datapath_reset (datapath_reset),
     .phase          (phase),
     .play_bt        (play_bt),

@@ -1,6 +1,7 @@
 module tdm_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        datapath_reset,
   input  logic [2:0]  phase,
   input  logic [11:0] play_bt,
@@ -32,13 +33,23 @@ module tdm_ingress (
   logic       bus_is_fbit;
   logic [5:0] bus_bit;
   logic       sample;
+  logic [7:0] bus_data;
+  logic       bus_c1j1;
+  logic       bus_par;
+
+  // Scan shift keeps the bus inputs off the capture registers. The tester may change them at the core
+  // clock's edge at the pin while the tree clocks these registers about 4 ns later, and without the gate
+  // shift's hold repair puts about 6 ns of delay on paths that need it in operation (design review R21).
+  assign bus_data = tb_in_data & {8{!scan_en}};
+  assign bus_c1j1 = tb_in_c1j1 & !scan_en;
+  assign bus_par = tb_in_par & !scan_en;
 
   // capture at the edge that starts phase 4
   always_ff @(posedge clk) begin
     if (phase == 3'd3) begin
-      data_q <= tb_in_data;
-      c1j1_q <= tb_in_c1j1;
-      par_q <= tb_in_par;
+      data_q <= bus_data;
+      c1j1_q <= bus_c1j1;
+      par_q <= bus_par;
     end
   end
 
