@@ -171,12 +171,13 @@ module tdm_timing (
     end
   end
 
-  // frame count of the pipeline byte, with the increment registered ahead of the frame end
+  // frame count of the pipeline byte, with the increment registered ahead of the frame end. It is taken
+  // from the count being loaded, so it stays on the ungated clock and off play_frame's wide fanout.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_following <= 32'd1;
-    end else begin
-      frame_following <= play_frame + 32'd1;
+    end else if (frame_advance) begin
+      frame_following <= next_frame + 32'd1;
     end
   end
 
