@@ -6,9 +6,10 @@ work began, and each fault below was shown by a case in which it fails. Cases
 R1 to R11 come from the first pass, R12 to R17 from a second pass over the
 corrected plan, R18 from the first bench run on the full RTL, which changed
 the clock gating, and R19 and R20 from the first clock tree and global route
-of the frozen RTL, R21 from the port budgets counted from the pin (run 10).
-R20 is reduced and R21 is open. The specification carries every fix made. Bench runs are named with
-the scenario that covers the case.
+of the frozen RTL, R21 from the port budgets counted from the pin (run 10),
+R22 from the global route of run 12. R20 is reduced and still open. The
+specification carries every fix made. Bench runs are named with the scenario
+that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -249,9 +250,29 @@ the scenario that covers the case.
        operation has about 3 ns to spare after the 24 ns budget and the
        10.2 ns of ``tb_clk``'s own pad latency: setup misses by 3.14 ns.
      - serious
-     - Open. An exception on the shift hold was refused by the sign-off's
-       constrained check (a port timed for setup must keep its hold). A
-       gate of ``tb_in`` with ``scan_en`` ahead of the capture registers
-       takes the path out of shift timing without an exception; it is an
-       RTL change and has not been made.
-     - * timing after the shift hold stage (runs/, run 10)
+     - An exception on the shift hold was refused by the sign-off's
+       constrained check (a port timed for setup must keep its hold).
+       Ingress now gates ``tb_in`` with ``scan_en`` ahead of the capture
+       registers, so shift times no path from those pins and no exception
+       is needed. In run 12, without the gate, global route read -5.71 ns
+       on ``tb_in_par`` behind nine delay cells; in run 13, with it, no
+       ``tb_in`` path is among the misses after the shift hold stage.
+     - * timing after the shift hold stage (runs/, runs 10, 12 and 13)
+       * bench runs, coverage and mutants after the change (scan_en is 0
+         in every operating run)
+   * - R22
+     - In ``test_mode`` the reset pins reach the flip-flops' reset pins
+       through the synchronizers' bypass, and removal in shift needs about
+       the tree's latency of delay (-3.37 ns before repair). Hold repair
+       put that delay after the bypass, on the reset tree that the
+       synchronizers drive in operation: in run 12 the BIST collars'
+       recovery missed by 2.54 ns at global route, behind 2.1 ns of shift
+       delay cells.
+     - serious
+     - The shift hold stage puts a chain of delay cells behind each reset
+       pad first, until removal in shift is met at both corners (eight
+       cells each in run 13); the pads' own paths in operation are bounded
+       by the tester's 20 ns. The stage's repair then found 27 hold
+       endpoints instead of 3,137, and the asynchronous group in operation
+       met with 0.59 ns after the stage.
+     - * timing after the shift hold stage (runs/, runs 12 and 13)

@@ -615,8 +615,13 @@ tester. No chain ends on the first stage of a synchronizer. That stage may be
 left unresolved by the capture cycle, and the register after it gives it a full
 shift period before the value reaches ``scan_out``. In ``test_mode`` the reset
 synchronizers pass the reset pin straight through, and every clock gate opens
-with ``scan_en``. Shift runs at 20 MHz, so a load takes 50 ns times the
-longest chain. The first synthesis gives the chain lengths, and runs/ records
+with ``scan_en``. The delay that the reset pins' removal needs in shift sits
+behind each reset pad, ahead of the bypass, so that it does not slow the reset
+tree that the synchronizers drive in operation. While ``scan_en`` is 1, ingress reads ``tb_in`` as all
+zeros: the tester may change those pins at the core clock's edge in shift, and
+the capture registers are clocked about 4 ns after it, so without the gate the
+hold repair of shift would delay an input that operation needs early. Shift
+runs at 20 MHz, so a load takes 50 ns times the longest chain. The first synthesis gives the chain lengths, and runs/ records
 them.
 
 The scan shift simulation runs through every chain on the final netlist, and

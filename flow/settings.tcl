@@ -109,6 +109,11 @@ set cts(forwarded_buffer) u_core.u_pkt_tx.u_clk_fwd.u_buf
 set cts(forwarded_registers) {u_core.u_pkt_tx.pkt_tx_*}
 set cts(shift_inputs) {pkt_rx_data* pkt_rx_prty pkt_rx_sop pkt_rx_eop pkt_rx_err pkt_rx_val}
 set cts(shift_input_delay) sg13g2_dlygate4sd1_1
+# reset pins: delay cells behind the pad until removal in shift is met (test_hold.tcl); 16 of the
+# longest delay cell reach well past the tree's latency at either corner
+set cts(reset_inputs) {rst_n pkt_rst_n}
+set cts(reset_chain_cell) sg13g2_dlygate4sd3_1
+set cts(reset_chain_limit) 16
 set cts(unclocked_ports) {core_clk pkt_rx_clk spi_sclk pkt_tx_clk tb_clk rst_n pkt_rst_n scan_en test_mode}
 set cts(port_offset) 0.25
 set cts(skew_buffer) sg13g2_buf_2
