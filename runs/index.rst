@@ -142,8 +142,19 @@ Area is standard-cell area without pads and macros.
      - 100,538 after the first iteration, 9,798 after the fourth, 7,190 after the tenth
      - 84,409
      - 1.452
+   * - 13
+     - changed RTL and shift hold stage on 0066a51
+     - shift hold stage (trial, four threads)
+     - -0.72 (after the shift hold stage; run 12: -4.80)
+     - -7.79
+     - +0.050 (func, fast); +0.041 (shift, fast)
+     - not run
+     - not run
+     - 84,346
+     - 1.453
 
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
 r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst, run 6 in
 r06_bench_passes.rst, run 7 in r07_retimed_rtl.rst, run 8 in
-r08_clock_tree_and_global_route.rst, run 9 in r09_first_full_pass.rst, run 10 in r10_pin_budgets_and_blocked_channels.rst, run 11 in r11_route_iterations.rst.
+r08_clock_tree_and_global_route.rst, run 9 in r09_first_full_pass.rst, run 10 in r10_pin_budgets_and_blocked_channels.rst, run 11 in r11_route_iterations.rst, run 13 in
+r13_scan_gate_and_reset_chains.rst.
