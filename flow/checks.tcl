@@ -56,6 +56,21 @@ proc check_supplies {} {
   }
 }
 
+# A written netlist holds instances and nets in one scope, so a net that shares an instance's name makes
+# it unreadable (run 12: every clock branch buffer of the tree stage named its own output net).
+proc check_names {} {
+  set block [ord::get_db_block]
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes]} {
+    utl::error FLW 12 "[llength $clashes] nets share their names with instances, first [lindex $clashes 0]"
+  }
+}
+
 # the keep-out is the one hard placement blockage of the floorplan
 proc check_macros {} {
   set block [ord::get_db_block]

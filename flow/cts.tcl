@@ -35,7 +35,7 @@ proc clock_branches {source pins index cell limit prefix} {
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     set buffer [odb::dbInst_create $block $master ${prefix}_$group]
-    set branch [odb::dbNet_create $block ${prefix}_$group]
+    set branch [odb::dbNet_create $block ${prefix}_${group}_clk]
     $branch setSigType CLOCK
     set sum_x 0
     set sum_y 0
@@ -337,6 +337,7 @@ check_placement -verbose
 global_connect
 check_supplies
 check_macros
+check_names
 
 # reports. With both corners loaded the port paths of pkt_tx_clk and tb_clk read wrong here, and make
 # timing gives every mode one corner at a time.

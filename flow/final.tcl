@@ -11,6 +11,7 @@ global_connect
 check_placement -verbose
 check_supplies
 check_macros
+check_names
 
 # figures of the layout
 set site_width [[lindex [$block getRows] 0] getSpacing]
