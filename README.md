@@ -12,68 +12,64 @@ a March BIST.
 
 ![routed layout](doc/images/natore_routed.png)
 
-The picture is the routed design of run 9 (RTL ee86cb5, flow 12eefc3,
-`make gds`, drawn by `flow/layout_picture.py` from the streamed GDS before
-fill): the playout banks in the north-east, bundle state and map stacked
-below the east bank column, the south-east column of memories 100 um east of
-the keep-out, and the south-west quarter kept empty for the next revision's
-PLL. The dense horizontal bands across the banks are the nets between the
-north-west logic and the south-east memories. The placed picture of run 8 is
-in doc/images/natore_placed.png.
+The picture is the routed design of run 12 (``make signoff`` on a clean
+checkout of 0066a51, drawn by `flow/layout_picture.py` from the streamed GDS
+before fill): the playout banks in the north-east, bundle state and map
+stacked below the east bank column, the south-east column of memories 100 um
+east of the keep-out, and the south-west quarter kept empty for the next
+revision's PLL. The dense horizontal bands across the banks are the nets
+between the north-west logic and the south-east memories. The placed picture
+of run 8 is in doc/images/natore_placed.png.
 
 ## Status
 
-The design is **not signed off**. Run 9 took the full-size design through
-every stage to a filled and sealed GDS and hand-off views, and the whole
-sign-off ran on it. Lock, design, size, placement, structure, bench,
-coverage, equivalence, gate-level simulation, grid, parasitics, corners,
-crossings, macros, exceptions, constraints and power pass; antenna,
-electrical, slack, clocks and sdc fail. DRC, LVS, routing, IR drop, mutants
-and the RTL comparison had not finished when the session that ran it ended,
-so they have no verdict yet. The route is the main miss. Detailed routing
-was bounded to its first iteration, which left 101,307 violations and 935
-nets over the antenna rule, so the layout checks and the timing after
-extraction judge an unfinished route. signoff/pending lists every failing
-item with its figure, and runs/r09_first_full_pass.rst gives the cause of
-each.
+The design is **not signed off**. Run 12 ran `make signoff` on a clean
+checkout of 0066a51: the flow to a filled and sealed GDS and hand-off views
+in 3 h 5 min at eleven threads, then the whole sign-off in every mode and
+corner, then the project's own checks. runs/r12_clean_checkout_signoff.rst
+gives every figure, and signoff/pending lists every failing item with it.
 
-Since run 9 (runs/r10_pin_budgets_and_blocked_channels.rst and
-runs/r11_route_iterations.rst):
+* Pass: lock, design, size, placement, bench, coverage, mutants, grid,
+  macros, corners, exceptions, constrained, and sdc (31 of 31; its only
+  failure was its pending row, now removed).
+* Route: detailed routing is bounded to four iterations, which left 9,301
+  violations and 417 shorts, and 961 nets over the antenna rule with antenna
+  repair off; the ECO stage's repair is off too. Slew, capacitance and setup
+  misses follow from that: setup -4.92 ns (the playout's byte select,
+  whose register drives 768 fF unbuffered), recovery -4.25 ns, hold -0.46 ns (slow) and -0.38 ns
+  (fast).
+* A flow fault stopped six checks: the tree stage named six clock branch
+  nets after their buffers, so the layout's netlist could not be read (rtl,
+  structure, crossings, equiv, gatesim, power, ir) and those nets got no
+  parasitics. 0faeebe fixes it and checks for it. On a copy with the six
+  nets renamed, rtl, structure, crossings, equiv, gatesim (18 of 18) and
+  power (265.9 mW) passed and IR drop missed (2.24% against 1.6%).
+* The routing check counts the chip's 71 signal ports, which are bond pads
+  on TopMetal2, as nets above Metal5. The specification limits routing to
+  Metal2 to Metal5, which the routing itself keeps (the floorplan check's
+  routing:layers); the limit as applied to ports misstates it, and the item
+  stands in signoff/pending.
+* Since run 12 (run 13, runs/r13_scan_gate_and_reset_chains.rst): ingress
+  ignores ``tb_in`` while ``scan_en`` is 1 (design review R21), the shift
+  hold stage puts the reset pins' removal delay in front of the
+  synchronizers' bypass (R22), and the frame count increment runs off the
+  ungated clock. After the shift hold stage, func at the slow corner went
+  from -4.80 ns (TNS -81.82) to -0.72 ns (TNS -7.79), and global-route
+  overflow from 3,569 to 2,466. Not yet confirmed by a routed run.
 
-* The SDC of every mode times the pad ports from the clock at the pin, as
-  the specification does; the early sign-off on run 10's placement passes
-  its sdc check (31 of 31 items, 25 in run 9). A new flow stage after the
-  tree (``5_1_test_hold``) repairs hold in scan shift.
-* The tree stage splits clock roots over the fanout limit (16 sinks on two
-  packetizer gates in run 9), brings the telecom frame gate to its unit's
-  mean, and clocks the transmit output registers from the forwarded clock
-  buffer's input (within 0.15 ns of pkt_rx_clk's mean on run 11's
-  placement, an estimate from placement parasitics; 1.19 ns after it in
-  run 9's sign-off).
-* Wider bank channels kept free of logic (run 10) moved the congestion into
-  the rest of the L and left more router violations (145,546 against
-  101,307 after the first iteration), so the bank block stays as in run 9.
-* Open: with the ports timed from the pin, the shift hold repair puts about
-  6 ns of delay behind ``tb_in``, which misses that input's setup in
-  operation by 3.14 ns; the two cannot both hold without a change such as
-  gating ``tb_in`` with ``scan_en`` ahead of its capture registers (an RTL
-  change, not made). The route is not clean: run 11's router left 9,798
-  violations after four iterations and 7,190 after ten; the flow now stops
-  after the fourth.
+The bench passes all runs, also on the synthesized and the final netlists
+from random starts (gatesim, on the renamed copy for run 12), and coverage
+(98.8% of lines, 98.1% of branches) and mutants (26 of 30, 18 of 20 in
+control) pass and run in CI. The bench takes 50 s against its 40 s budget;
+most of that is SPI configuration at 20 MHz and frame-paced scenarios.
 
-The bench passes all nine runs, also on the synthesized and the final
-netlists from random starts (gatesim), and coverage (98.8% of lines, 98.1% of
-branches) and mutants (26 of 30, 18 of 20 in control) pass and run in CI. The
-bench takes 51 s at one job against its 40 s budget; most of that is SPI
-configuration at 20 MHz and frame-paced scenarios. The project's own checks
-pass on the final layout and each fails on its bad case: scan shift through
-all five chains, BIST on the final netlist, four-state after reset, starting
-utilization, decap share, spare groups and TopMetal2 spacing.
-
-**RTL freeze:** the RTL was frozen at commit 38acfb4. One change has been
-made since, with run 8 as its reason: the reorder table's group clock-gate
-enables are registered (design review R19, commit ee86cb5), which met the
-gates' check by 4.94 ns. The flow derived the outline from each synthesis,
+**RTL freeze:** the RTL was frozen at commit 38acfb4. Three changes have
+been made since, each with its reason: the reorder table's group clock-gate
+enables are registered (run 8, design review R19, commit ee86cb5), which met
+the gates' check by 4.94 ns; ingress reads ``tb_in`` as zeros while
+``scan_en`` is 1 (run 10, design review R21, f836052); and the frame count
+increment is loaded at the frame advance on the ungated clock (run 11's
+second worst path, 433506a). The flow derived the outline from each synthesis,
 so that change moved the die from 3.690 to 3.686 mm. The outline is now
 fixed in flow/settings.tcl: a die of 3.686 mm square and a core of 2945.28 x
 2944.62 um at (370.08, 370.44) um, with the keep-out in its south-west
@@ -87,21 +83,21 @@ failing test.
 | Die | square, from 52% | 3.686 mm | ee86cb5, run 9 |
 | Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | ba7e356, run 9 |
 | Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | ba7e356, run 9 |
-| Bench | every run passes, all runs under 40 s | 9 of 9 pass; 51 s at one job (not met) | ba7e356, run 9 |
+| Bench | every run passes, all runs under 40 s | 14 of 14 items pass; the runs take 50 s in all (not met) | 0066a51, run 12 |
 | Coverage, lines and branches | 90% each | 98.8%, 98.1% | ba7e356, run 9 |
-| Gate-level bench, synthesized and final netlists | every run, from random starts | every run, from three seeds and all ones | ee86cb5 RTL, run 9 |
-| Mutants caught | 26 of 30 overall, 14 of 20 in control | 26 of 30, 18 of 20 | ba7e356, run 9 |
+| Gate-level bench, synthesized and final netlists | every run, from random starts | 18 of 18 items (final netlist read from a copy with six clock nets renamed; the flow's own netlist could not be read) | 0066a51, run 12 |
+| Mutants caught | 26 of 30 overall, 14 of 20 in control | 26 of 30, 18 of 20 | 0066a51, run 12; c9ff907, CI |
 | Placed setup, func, slow corner | within about 5% of the period | register paths within 0.14 ns; ports to forwarded clocks -3.24 ns with ideal clocks | ee86cb5, run 9 |
-| Setup after the clock tree, func, slow | WNS >= 0 at sign-off | -3.14 ns (tb_in behind the shift hold cells; the frame counter increment, -1.35 ns in run 9, is no longer the worst path) | 8831603, run 10 |
-| Hold after the clock tree, fast | WNS >= 0 | +0.050 ns (func); -0.051 ns (shift) | 8831603, run 10 |
-| Port budgets counted from the pin (sdc check) | every item | 31 of 31 in the early run on the placement | 8831603, run 10 |
+| Setup after the clock tree, func, slow | WNS >= 0 at sign-off | -0.72 ns after the shift hold stage (the playout's byte select; run 12 -4.80 ns on tb_in) | c9ff907, run 13 |
+| Hold after the clock tree, fast | WNS >= 0 | +0.050 ns (func); +0.041 ns (shift) | c9ff907, run 13 |
+| Port budgets counted from the pin (sdc check) | every item | 31 of 31 at sign-off | 0066a51, run 12 |
 | Fanout of gated clock roots | at most 8 | 8 after the split (16 in run 9) | 8831603, run 10 |
-| Global route overflow | none | 3,794 (not met) | d38a1c5 flow with run 9's bank block, run 11 |
-| Detailed route violations | none | 100,538 after the first iteration, 9,798 after the fourth, 7,190 after the tenth (not met) | d38a1c5 flow with run 9's bank block, run 11 |
-| Setup and hold at sign-off | WNS >= 0 in every mode and corner | setup -5.85 ns (func, slow); hold -0.32 ns (func, fast), -0.74 ns (shift, slow); recovery -1.92 ns | ee86cb5, run 9 |
-| Decap share of free row sites | at least 70% | 75.0% | ee86cb5, run 9 |
-| Spare groups | at least 2% of instances, one within 150 um of every cell | 2.04%, 118.1 um | ee86cb5, run 9 |
-| TopMetal2 spacing beside wide lines | 5 um | 0 runs closer | ee86cb5, run 9 |
+| Global route overflow | none | 3,569 (not met); 2,466 with run 13's changes | 0066a51, run 12; c9ff907, run 13 |
+| Detailed route violations | none | 9,301 after the four iterations the flow allows, 417 shorts (not met); 7,190 after ten in run 11 | 0066a51, run 12 |
+| Setup and hold at sign-off | WNS >= 0 in every mode and corner | setup -4.92 ns (slow); hold -0.46 ns (slow), -0.38 ns (fast); recovery -4.25 ns (not met) | 0066a51, run 12 |
+| Decap share of free row sites | at least 70% | 75.0% | 0066a51, run 12 |
+| Spare groups | at least 2% of instances, one within 150 um of every cell | 2.03%, 118.6 um | 0066a51, run 12 |
+| TopMetal2 spacing beside wide lines | 5 um | 0 runs closer | 0066a51, run 12 |
 | DRC, LVS, antenna, IR drop, power | see specification | antenna: 935 nets over the rule; DRC, LVS, IR drop: run not finished; power: passes | ee86cb5, run 9 |
 
 ## Use
