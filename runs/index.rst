@@ -142,6 +142,16 @@ Area is standard-cell area without pads and macros.
      - 100,538 after the first iteration, 9,798 after the fourth, 7,190 after the tenth
      - 84,409
      - 1.452
+   * - 12
+     - 0066a51, clean checkout
+     - make signoff: GDS, hand-off views, whole sign-off, own checks
+     - -4.92 (sign-off)
+     - -279.8 (sign-off)
+     - -0.38 (fast, sign-off)
+     - 3,569
+     - 9,301 router violations, 417 shorts
+     - 84,409
+     - 1.452
    * - 13
      - changed RTL and shift hold stage on 0066a51
      - shift hold stage (trial, four threads)
@@ -156,5 +166,6 @@ Area is standard-cell area without pads and macros.
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
 r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst, run 6 in
 r06_bench_passes.rst, run 7 in r07_retimed_rtl.rst, run 8 in
-r08_clock_tree_and_global_route.rst, run 9 in r09_first_full_pass.rst, run 10 in r10_pin_budgets_and_blocked_channels.rst, run 11 in r11_route_iterations.rst, run 13 in
+r08_clock_tree_and_global_route.rst, run 9 in r09_first_full_pass.rst, run 10 in r10_pin_budgets_and_blocked_channels.rst, run 11 in r11_route_iterations.rst, run 12 in
+r12_clean_checkout_signoff.rst, run 13 in
 r13_scan_gate_and_reset_chains.rst.
