@@ -116,7 +116,28 @@ The sdc check passes all 31 of its items; its only failure is that the
 pending row for it has nothing left under it, so the row goes.
 
 DRC, levels, goals, faults and record had not reported when this record was
-written; the section on them below is added when they have.
+committed: one of the kit's DRC decks (the maximal runset's first part, deep
+mode) was still running after more than two hours, and the own checks of
+``make signoff`` come after the sign-off. The decks that had ended left
+4,926 markers in 24 rules:
+
+.. code-block:: text
+
+   NW.b1 2328   Pad.fR_M2 606   M4.b 587   M2.b 290   M5.b 207   M4.e 191
+   Pad.fR_TM2 127   Pad.fR_M3/M4/M5/TM1 94 each   V4.b 88   TV2.b 36   TV2.a 25
+   M2Fil.h 13   M3.b 12   M5Fil.h 9   M4Fil.h 8   Slt.c.TM2 7   GFil.d 6
+   M5.e 4   Slt.c.TM1 3   AFil.c1 2   M3Fil.h 1
+
+The metal spacing markers (M2.b to M5.b, M4.e, V4.b) sit with the router's
+markers; NW.b1 and the pad-ring rules (Pad.fR) have not been traced to their
+cells yet.
+
+The project's own checks were run on the renamed copy too (``make own-checks
+own-checks-cases`` with the copy as FINAL_DB): all pass, scan shift through
+the five chains (18,082 flops), BIST on the final netlist, four-state after
+reset, utilization 52.0%, decap 75.0% of free row sites, spares 2.03% with
+every cell within 118.6 um of a group, TopMetal2 spacing (0 close runs), and
+each fails on its bad case.
 
 Timing at sign-off
 ------------------

@@ -31,7 +31,9 @@ gives every figure, and signoff/pending lists every failing item with it.
 
 * Pass: lock, design, size, placement, bench, coverage, mutants, grid,
   macros, corners, exceptions, constrained, and sdc (31 of 31; its only
-  failure was its pending row, now removed).
+  failure was its pending row, now removed). LVS matches in 25 of 26 items
+  (140 shorts). DRC had not ended when this was written: the decks that had
+  ended left 4,926 markers.
 * Route: detailed routing is bounded to four iterations, which left 9,301
   violations and 417 shorts, and 961 nets over the antenna rule with antenna
   repair off; the ECO stage's repair is off too. Slew, capacitance and setup
@@ -98,7 +100,7 @@ failing test.
 | Decap share of free row sites | at least 70% | 75.0% | 0066a51, run 12 |
 | Spare groups | at least 2% of instances, one within 150 um of every cell | 2.03%, 118.6 um | 0066a51, run 12 |
 | TopMetal2 spacing beside wide lines | 5 um | 0 runs closer | 0066a51, run 12 |
-| DRC, LVS, antenna, IR drop, power | see specification | antenna: 935 nets over the rule; DRC, LVS, IR drop: run not finished; power: passes | ee86cb5, run 9 |
+| DRC, LVS, antenna, IR drop, power | see specification | DRC: 4,926 markers in the decks that ended, one deck unfinished; LVS: 25 of 26 items, 140 shorts; antenna: 961 nets over the rule; IR drop 2.24% against 1.6% and power 265.9 mW (on the renamed copy) | 0066a51, run 12 |
 
 ## Use
 
