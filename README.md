@@ -12,7 +12,7 @@ a March BIST.
 
 ![routed layout](doc/images/natore_routed.png)
 
-The picture is the routed design of run 12 (``make signoff`` on a clean
+The picture is the routed design of run 12 (`make signoff` on a clean
 checkout of 0066a51, drawn by `flow/layout_picture.py` from the streamed GDS
 before fill): the playout banks in the north-east, bundle state and map
 stacked below the east bank column, the south-east column of memories 100 um
@@ -38,21 +38,24 @@ gives every figure, and signoff/pending lists every failing item with it.
   violations and 417 shorts, and 961 nets over the antenna rule with antenna
   repair off; the ECO stage's repair is off too. Slew, capacitance and setup
   misses follow from that: setup -4.92 ns (the playout's byte select,
-  whose register drives 768 fF unbuffered), recovery -4.25 ns, hold -0.46 ns (slow) and -0.38 ns
-  (fast).
-* A flow fault stopped six checks: the tree stage named six clock branch
+  whose register drives 768 fF unbuffered), recovery -4.25 ns, hold
+  -0.46 ns (slow) and -0.38 ns (fast).
+* A flow fault stopped seven checks: the tree stage named six clock branch
   nets after their buffers, so the layout's netlist could not be read (rtl,
   structure, crossings, equiv, gatesim, power, ir) and those nets got no
   parasitics. 0faeebe fixes it and checks for it. On a copy with the six
   nets renamed, rtl, structure, crossings, equiv, gatesim (18 of 18) and
-  power (265.9 mW) passed and IR drop missed (2.24% against 1.6%).
+  power (265.9 mW) passed and IR drop missed (2.24% against 1.6%); the
+  project's own checks all passed on that copy and each caught its bad
+  case. The own checks of run 12 itself come after the sign-off and had not
+  reported when this was written.
 * The routing check counts the chip's 71 signal ports, which are bond pads
   on TopMetal2, as nets above Metal5. The specification limits routing to
   Metal2 to Metal5, which the routing itself keeps (the floorplan check's
   routing:layers); the limit as applied to ports misstates it, and the item
   stands in signoff/pending.
 * Since run 12 (run 13, runs/r13_scan_gate_and_reset_chains.rst): ingress
-  ignores ``tb_in`` while ``scan_en`` is 1 (design review R21), the shift
+  ignores `tb_in` while `scan_en` is 1 (design review R21), the shift
   hold stage puts the reset pins' removal delay in front of the
   synchronizers' bypass (R22), and the frame count increment runs off the
   ungated clock. After the shift hold stage, func at the slow corner went
@@ -68,11 +71,11 @@ most of that is SPI configuration at 20 MHz and frame-paced scenarios.
 **RTL freeze:** the RTL was frozen at commit 38acfb4. Three changes have
 been made since, each with its reason: the reorder table's group clock-gate
 enables are registered (run 8, design review R19, commit ee86cb5), which met
-the gates' check by 4.94 ns; ingress reads ``tb_in`` as zeros while
-``scan_en`` is 1 (run 10, design review R21, f836052); and the frame count
+the gates' check by 4.94 ns; ingress reads `tb_in` as zeros while
+`scan_en` is 1 (run 10, design review R21, f836052); and the frame count
 increment is loaded at the frame advance on the ungated clock (run 11's
-second worst path, 433506a). The flow derived the outline from each synthesis,
-so that change moved the die from 3.690 to 3.686 mm. The outline is now
+second worst path, 433506a). The flow derived the outline from each
+synthesis, so the first of them moved the die from 3.690 to 3.686 mm. The outline is now
 fixed in flow/settings.tcl: a die of 3.686 mm square and a core of 2945.28 x
 2944.62 um at (370.08, 370.44) um, with the keep-out in its south-west
 quarter. Later RTL changes need a reason from a report, a review or a
