@@ -267,7 +267,7 @@ that covers the case.
        put that delay after the bypass, on the reset tree that the
        synchronizers drive in operation: in run 12 the BIST collars'
        recovery missed by 2.54 ns at global route, behind 2.1 ns of shift
-       delay cells.
+       delay cells, and by 4.25 ns at sign-off (718 endpoints).
      - serious
      - The shift hold stage puts a chain of delay cells behind each reset
        pad first, until removal in shift is met at both corners (eight
