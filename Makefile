@@ -31,14 +31,17 @@ early: $(BUILD_DIR)/4_place.odb
 
 check: bench place early check-floorplan check-floorplan-cases
 
-# Sign-off and the own checks both run whatever the other gives, and each prints its verdict. The target
-# fails when either does not pass.
+# Sign-off and the own checks both run whatever the other gives, side by side, since both only read the
+# flow's results, and each prints its verdict. The target fails when either does not pass.
 signoff: gds handoff
-	@mkdir -p build/signoff
-	@signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
+	@mkdir -p build/signoff && rm -f build/signoff/own_checks.status
+	@{ $(MAKE) --no-print-directory -k own-checks own-checks-cases > build/signoff/own_checks.log 2>&1; \
+	    echo $$? > build/signoff/own_checks.status; } & \
+	  signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
 	  signoff_status=$${PIPESTATUS[0]}; \
-	  $(MAKE) --no-print-directory -k own-checks own-checks-cases 2>&1 | tee build/signoff/own_checks.log; \
-	  own_status=$${PIPESTATUS[0]}; \
+	  wait; \
+	  cat build/signoff/own_checks.log; \
+	  own_status=$$(cat build/signoff/own_checks.status 2>/dev/null || echo 1); \
 	  echo "sign-off: $$(grep -E '^SIGNOFF ' build/signoff/full.log | tail -1) (exit $$signoff_status)"; \
 	  echo "own checks: $$(grep -hE '^(OWN CHECKS|NOT CAUGHT|every own check)' build/signoff/own_checks.log \
 	    | paste -sd ' ') (exit $$own_status)"; \

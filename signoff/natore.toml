@@ -101,3 +101,9 @@ reason = "rst_n resets the SPI logic directly; the specification releases it onl
 workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
+
+# The kit's main rules, density included, run on every sign-off. Its extra rules are left out, as a
+# release leaves them out at over 10,000 cells: on run 12 (135,092 cells) the first of their six decks
+# was still running after more than three hours, so the whole sign-off could not end within a session.
+[decks]
+extra_rules = false
