@@ -828,6 +828,16 @@ TopMetal2 straps over the core, and a core ring fed only from the ten core
 supply pads. TopMetal2 lines wider than 5 um keep 5 um apart where they run
 side by side for more than 50 um, in straps and rings alike.
 
+The top straps carry the supply current across the core. With 2.2 um straps
+every 75.6 um on both top layers, the static drop grew evenly from the pads to
+26.8 mV (2.24%) in the middle of the core (runs/, run 12). TopMetal2 straps are
+therefore 4.4 um wide every 37.8 um, four times the metal per unit width. The
+mesh's sheet resistance, the geometric mean of its two directions, falls from
+0.60 to 0.30 ohm per square, so a hand estimate puts the drop near 1.2% until a
+whole run measures it.
+TopMetal1 straps stay 2.2 um wide every 75.6 um, because each of their via
+stacks down to the Metal1 rails blocks the routing layers under the strap.
+
 The peak load is BIST on every macro. At about 75 pJ per access (69 pJ read and
 80 pJ write for the 512x64 at the typical corner), 14 macros at 116.64 MHz draw
 about 120 mW of SRAM power, against about 10 mW in traffic (about 1.1 accesses

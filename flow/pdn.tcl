@@ -23,10 +23,10 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $pdn(ring_width) -spacings $pdn(ring_spacing) \
   -core_offsets $pdn(ring_offset)
 add_pdn_stripe -grid core -layer Metal1 -width $pdn(rail_width) -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width $pdn(top_strap_width) -pitch $pdn(top_strap_pitch) \
-  -offset $pdn(top_strap_offset) -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width $pdn(top_strap_width) -pitch $pdn(top_strap_pitch) \
-  -offset $pdn(top_strap_offset) -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $pdn(top1_strap_width) -pitch $pdn(top1_strap_pitch) \
+  -offset $pdn(top1_strap_offset) -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $pdn(top2_strap_width) -pitch $pdn(top2_strap_pitch) \
+  -offset $pdn(top2_strap_offset) -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -69,9 +69,17 @@ set pdn(ring_offset) 5.0
 set pdn(rail_width) 0.44
 set pdn(sram_strap_width) 2.0
 set pdn(sram_strap_pitch) 20.0
-set pdn(top_strap_width) 2.2
-set pdn(top_strap_pitch) 75.6
-set pdn(top_strap_offset) 13.6
+# The static drop is spread over the whole core, from 0.1 mV beside the pads to 26.8 mV (2.24%) in its
+# middle, with 2.2 um straps every 75.6 um on both top layers (run 12). TopMetal2 is made four times as
+# wide per pitch, since nothing else uses it over the core. TopMetal1 stays narrow because each of its
+# via stacks down to the Metal1 rails blocks the routing layers under the strap.
+set pdn(top1_strap_width) 2.2
+set pdn(top1_strap_pitch) 75.6
+set pdn(top1_strap_offset) 13.6
+set pdn(top2_strap_width) 4.4
+set pdn(top2_strap_pitch) 37.8
+# a micron lower than TopMetal1's, so that the last strap keeps 5 um from the ring
+set pdn(top2_strap_offset) 12.6
 
 # placement
 set place(density) 0.60
