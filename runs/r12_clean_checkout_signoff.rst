@@ -115,11 +115,13 @@ one of them VDD to VSS at ``_065589_``.
 The sdc check passes all 31 of its items; its only failure is that the
 pending row for it has nothing left under it, so the row goes.
 
-DRC, levels, goals, faults and record had not reported when this record was
-committed: one of the kit's DRC decks (the maximal runset's first part, deep
-mode) was still running after more than two hours, and the own checks of
-``make signoff`` come after the sign-off. The decks that had ended left
-4,926 markers in 24 rules:
+DRC, levels, goals, faults and record never reported: the first of the kit's
+six extra-rule decks was still running when the session ended, over three
+hours after it started, and the own checks of ``make signoff`` came after the
+sign-off, so they never ran on run 12 itself. The sign-off now leaves the
+extra rules out, as a release does at over 10,000 cells, and ``make signoff``
+runs the own checks beside the sign-off (1fa598e). The decks that had ended
+left 4,926 markers in 24 rules:
 
 .. code-block:: text
 
@@ -129,8 +131,14 @@ mode) was still running after more than two hours, and the own checks of
    M5.e 4   Slt.c.TM1 3   AFil.c1 2   M3Fil.h 1
 
 The metal spacing markers (M2.b to M5.b, M4.e, V4.b) sit with the router's
-markers; NW.b1 and the pad-ring rules (Pad.fR) have not been traced to their
-cells yet.
+markers. Of the 2,328 NW.b1 markers, 2,316 lie in the six 512x64 memories
+that stand back to back with 1.44 um between them (banks 2 and 4, banks 3
+and 5, packet buffer 1 and the templates): 258 strips 1.66 um wide and 145.9
+um tall inside each of them, and 768 markers 1.44 um tall in the gaps, on the
+memories' 2.81 um column pitch. Two of these memories alone at the same gap,
+checked with the same deck, give no marker, so the cause lies in the chip
+around them and is not found yet. The other 12, and the pad-ring rules
+(Pad.fR), have not been traced.
 
 The project's own checks were run on the renamed copy too (``make own-checks
 own-checks-cases`` with the copy as FINAL_DB): all pass, scan shift through
