@@ -53,9 +53,9 @@ module natore_tb;
   string      test_name = "workload";
   int         seed = 1;
   realtime    core_period = 8.5734;
-  realtime    packet_period = 10.0;
-  realtime    spi_half = 25.0;
-  realtime    watchdog_ns = 30.0e6;
+  localparam realtime PACKET_PERIOD = 10.0;
+  localparam realtime SPI_HALF = 25.0;
+  localparam realtime WATCHDOG_NS = 30.0e6;
   natore_model model = new(8.5734, 0);
   rng         bench_rng = new(64'd1);
   bit [63:0]  pattern_seed = 0;
@@ -98,11 +98,32 @@ module natore_tb;
   bit started = 0;
   realtime core_half = 4.287;
 
+  // delays in the bench are constants, and longer waits are made of constant steps. A delay that the
+  // simulator cannot prove nonzero makes it evaluate most of the design's registers in its active
+  // region, and every run then takes about 1.4 times as long.
+  task automatic wait_ns(realtime duration);
+    longint left = longint'(duration * 1000.0);
+    if (left <= 0) return;
+    repeat (left >> 21) #2097.152;
+    repeat (left >> 18 & 7) #262.144;
+    repeat (left >> 15 & 7) #32.768;
+    repeat (left >> 12 & 7) #4.096;
+    repeat (left >> 9 & 7) #0.512;
+    repeat (left >> 6 & 7) #0.064;
+    repeat (left >> 3 & 7) #0.008;
+    repeat (left & 7) #0.001;
+  endtask
+
   // inputs change on edges of core_clk where the protocol allows, so they add no time steps
   initial begin
     wait (started);
     core_half = $rtoi(core_period * 500.0 + 0.5) / 1000.0;
-    forever #(core_half) core_clk = ~core_clk;
+    // the stated period runs on one constant delay, any other on the steps of wait_ns
+    if (core_half == 4.287) forever #4.287 core_clk = ~core_clk;
+    forever begin
+      wait_ns(core_half);
+      core_clk = ~core_clk;
+    end
   end
 
   function automatic realtime next_core_edge(realtime after);
@@ -111,14 +132,14 @@ module natore_tb;
 
   initial begin
     wait (started);
-    #(3.1 + (seed % 7) * 0.9);
-    forever #(packet_period / 2) pkt_rx_clk = ~pkt_rx_clk;
+    wait_ns(3.1 + (seed % 7) * 0.9);
+    forever #(PACKET_PERIOD / 2) pkt_rx_clk = ~pkt_rx_clk;
   end
 
   initial begin
     #1;
-    #(watchdog_ns);
-    bench_error($sformatf("watchdog: test %s did not finish within %0.1f ms", test_name, watchdog_ns / 1.0e6));
+    #(WATCHDOG_NS);
+    bench_error($sformatf("watchdog: test %s did not finish within %0.1f ms", test_name, WATCHDOG_NS / 1.0e6));
     finish_run();
   end
 
@@ -239,12 +260,12 @@ module natore_tb;
 
       // the previous byte is held past rise + 2 ns, noise follows, and the new byte is valid before rise + 24 ns
       noise = bench_rng.next();
-      #(core_half);
+      @(negedge core_clk);
       tb_in_data = noise[7:0];
       tb_in_c1j1 = noise[8];
       tb_in_spe = noise[9];
       tb_in_par = noise[10];
-      #(4 * core_half);
+      repeat (2) @(negedge core_clk);
       if (tb_locked) begin
         byte_time = model.byte_time;
         frame = model.frame;
@@ -355,8 +376,8 @@ module natore_tb;
     rx_eop_now = rx_index == rx_current.data.size() - 1 && !rx_current.no_eop;
     rx_err_now = rx_eop_now ? rx_current.error_flag : noise[10];
     rx_prty_now = odd_parity(rx_data_now) ^ rx_current.bad_parity.exists(rx_index);
-    if (rx_index == 0) rx_current.first_time = now + packet_period;
-    rx_current.last_time = now + packet_period;
+    if (rx_index == 0) rx_current.first_time = now + PACKET_PERIOD;
+    rx_current.last_time = now + PACKET_PERIOD;
     rx_bytes_sent++;
     rx_index++;
     if (rx_index == rx_current.data.size()) begin
@@ -368,6 +389,7 @@ module natore_tb;
   // one change per cycle, 1.0 to 4.5 ns after the edge; idle cycles carry noise on every pin but val
   initial begin
     realtime now;
+    realtime change;
     wait (started);
     forever begin
       @(posedge pkt_rx_clk);
@@ -377,8 +399,12 @@ module natore_tb;
       if (rx_val_now)
         model.rx_byte(now, rx_data_now, rx_sop_now, rx_eop_now, rx_err_now, rx_prty_now == odd_parity(rx_data_now));
       rx_step(now);
-      if (next_core_edge(now + 1.0) <= now + 4.5) #(next_core_edge(now + 1.0) - now);
-      else #(4.5);
+      change = next_core_edge(now + 1.0);
+      if (change <= now + 4.5) begin
+        while ($realtime < change - 0.0005) @(core_clk);
+      end else begin
+        #4.5;
+      end
       pkt_rx_data = rx_data_now;
       pkt_rx_prty = rx_prty_now;
       pkt_rx_sop = rx_sop_now;
@@ -440,7 +466,7 @@ module natore_tb;
   always @(pkt_tx_data or pkt_tx_prty or pkt_tx_sop or pkt_tx_eop or pkt_tx_err or pkt_tx_val) begin
     realtime since;
     since = $realtime - tx_rise_time;
-    if (rst_n && pkt_rst_n && $realtime > 100.0 && since >= 4.99 && since < packet_period - 0.01)
+    if (rst_n && pkt_rst_n && $realtime > 100.0 && since >= 4.99 && since < PACKET_PERIOD - 0.01)
       bench_error($sformatf("packet transmit output changed %0.2f ns after pkt_tx_clk rose", since));
   end
 
@@ -470,7 +496,7 @@ module natore_tb;
     repeat (short_bits) void'(frame_bits.pop_back());
     spi_cs_n = 0;
     spi_mosi = frame_bits[0];
-    #(spi_half);
+    #(SPI_HALF);
     for (int n = 0; n < frame_bits.size(); n++) begin
       if (spi_miso !== 1'b0) bench_error("spi_miso is not 0 during a write");
       spi_sclk = 1;
@@ -481,17 +507,17 @@ module natore_tb;
       if (n == frame_bits.size() - 1 && early_release) begin
         #2.0;
         spi_cs_n = 1;
-        #(spi_half - 2.0);
+        #(SPI_HALF - 2.0);
         spi_sclk = 0;
       end else begin
-        #(spi_half);
+        #(SPI_HALF);
         spi_sclk = 0;
         if (n + 1 < frame_bits.size()) spi_mosi = frame_bits[n + 1];
-        #(spi_half);
+        #(SPI_HALF);
       end
     end
     spi_cs_n = 1;
-    #(4 * spi_half);
+    #(4 * SPI_HALF);
   endtask
 
   task automatic spi_read(int address, int count, output bit [63:0] words[$], input bit check = 1);
@@ -506,7 +532,7 @@ module natore_tb;
     while (frame_bits.size() < total) frame_bits.push_back(1'b0);
     spi_cs_n = 0;
     spi_mosi = frame_bits[0];
-    #(spi_half);
+    #(SPI_HALF);
     for (int n = 0; n < total; n++) begin
       bit sample = spi_miso;
       if (n < 40 && sample !== 1'b0) bench_error("spi_miso is not 0 before the read data");
@@ -517,13 +543,13 @@ module natore_tb;
         words.push_back(word);
         if (check) void'(model.read_check(address + (n - 40) / 64, word, launch, launch + 100.0));
       end
-      #(spi_half);
+      #(SPI_HALF);
       spi_sclk = 0;
       if (n + 1 < total) spi_mosi = frame_bits[n + 1];
-      #(spi_half);
+      #(SPI_HALF);
     end
     spi_cs_n = 1;
-    #(4 * spi_half);
+    #(4 * SPI_HALF);
   endtask
 
   task automatic write_word(int address, bit [63:0] value, bit early_release = 0);
@@ -540,8 +566,8 @@ module natore_tb;
 
   // a one-word write lands at the last rising edge, 4375 ns after the transaction starts
   task automatic write_word_landing_at(int address, bit [63:0] value, realtime landing);
-    realtime start = landing - (spi_half + 87 * 2 * spi_half);
-    if (start > $realtime) #(start - $realtime);
+    realtime start = landing - (SPI_HALF + 87 * 2 * SPI_HALF);
+    if (start > $realtime) wait_ns(start - $realtime);
     else bench_error("bench: write scheduled too late");
     write_word(address, value);
   endtask
@@ -613,7 +639,7 @@ module natore_tb;
 
   task automatic chip_reset(realtime low_time, bit with_packet);
     set_resets(0, with_packet ? 1'b0 : pkt_rst_n);
-    #(low_time);
+    wait_ns(low_time);
     set_resets(1, 1);
   endtask
 
@@ -979,10 +1005,10 @@ module natore_tb;
       rounds++;
     end
     wait_rx_idle();
-    cycles = (last_item.last_time - first_item.first_time) / packet_period + 1.0;
+    cycles = (last_item.last_time - first_item.first_time) / PACKET_PERIOD + 1.0;
     if (longint'(cycles) != window_bytes)
       bench_error($sformatf("bench: %0d bytes took %0.1f cycles, the receive bus was not full", window_bytes, cycles));
-    $display("full receive bus: %0d rounds, %0d bytes in %0.1f us", rounds, window_bytes, cycles * packet_period / 1000.0);
+    $display("full receive bus: %0d rounds, %0d bytes in %0.1f us", rounds, window_bytes, cycles * PACKET_PERIOD / 1000.0);
 
     // one receive word written again while the pairs play clears that bundle and no other
     write_word_in_gap(ADDR_BUNDLE_STATE + 2 * 57, receive_word(57));
@@ -1440,7 +1466,7 @@ module natore_tb;
 
   // a frame of bundle 7 without eop whose bytes are taken at the rising edges from first_edge on
   function automatic rx_item filler_frame(realtime first_edge, int length);
-    rx_item item = far_frame(7, filler_sequence, playout_pair(7) + 3, first_edge - packet_period - 5.0);
+    rx_item item = far_frame(7, filler_sequence, playout_pair(7) + 3, first_edge - PACKET_PERIOD - 5.0);
     filler_sequence += 16'd1;
     item.no_eop = 1;
     while (item.data.size() > length) void'(item.data.pop_back());
@@ -1458,25 +1484,25 @@ module natore_tb;
     wait_pair_start();
     wait_bus_cycles(20 + 9 * index);
     @(posedge pkt_rx_clk);
-    first_edge = rx_edge_time + 3 * packet_period;
+    first_edge = rx_edge_time + 3 * PACKET_PERIOD;
     item = filler_frame(first_edge, 60);
     rx_push(item);
 
     // the release falls between the filler's last byte and the next edge; the first release lies
     // 0.5 ns before that edge, inside its setup window
-    release_at = first_edge + (item.data.size() - 1) * packet_period + release_offset[index];
+    release_at = first_edge + (item.data.size() - 1) * PACKET_PERIOD + release_offset[index];
     assert_at = release_at - 200.0;
 
     // after the release, sop on the first edge and on the third is dropped without a count; the next frame is
     // taken, and would be a duplicate of the second if that were taken too
-    item = far_frame(6, probe_sequence, playout_pair(6) + 2, first_edge - packet_period - 5.0);
+    item = far_frame(6, probe_sequence, playout_pair(6) + 2, first_edge - PACKET_PERIOD - 5.0);
     item.no_eop = 1;
     while (item.data.size() > 2) void'(item.data.pop_back());
     rx_push(item);
-    rx_push(far_frame(6, probe_sequence + 1, playout_pair(6) + 3, first_edge - packet_period - 4.0));
-    rx_push(far_frame(6, probe_sequence + 2, playout_pair(6) + 3, first_edge - packet_period - 3.0));
+    rx_push(far_frame(6, probe_sequence + 1, playout_pair(6) + 3, first_edge - PACKET_PERIOD - 4.0));
+    rx_push(far_frame(6, probe_sequence + 2, playout_pair(6) + 3, first_edge - PACKET_PERIOD - 3.0));
     probe_sequence += 16'd3;
-    #(assert_at - $realtime);
+    wait_ns(assert_at - $realtime);
     set_resets(1, 0);
     #200.0;
     set_resets(1, 1);
@@ -1493,11 +1519,11 @@ module natore_tb;
     bit [63:0] value;
     do wait_byte_time(BYTE_TIMES - 200); while (!model.frame[0]);
     landing = model.cycle_start + 240 * model.bus_period + index * core_period / 3.0 + 0.3;
-    first_edge = rx_edge_time + packet_period * $ceil((landing - 500.0 - rx_edge_time) / packet_period);
+    first_edge = rx_edge_time + PACKET_PERIOD * $ceil((landing - 500.0 - rx_edge_time) / PACKET_PERIOD);
     rx_push(filler_frame(first_edge, 98));
     write_word_landing_at(ADDR_CONTROL, 64'h1, landing);
     if (with_packet) begin
-      #(3000.0 + 2.3 * index);
+      wait_ns(3000.0 + 2.3 * index);
       set_resets(1, 0);
       #200.0;
       set_resets(1, 1);
@@ -1526,9 +1552,9 @@ module natore_tb;
       wait_bus_cycles(20);
     end
     @(posedge pkt_rx_clk);
-    first_edge = rx_edge_time + 3 * packet_period;
+    first_edge = rx_edge_time + 3 * PACKET_PERIOD;
     rx_push(filler_frame(first_edge, 98));
-    #(first_edge + 30 * packet_period + 3.3 * kind - $realtime);
+    wait_ns(first_edge + 30 * PACKET_PERIOD + 3.3 * kind - $realtime);
     rx_queue.delete();
     held_back.delete();
     set_resets(0, kind == 0);
