@@ -145,12 +145,16 @@ if {$eco(repair) && ($setup_miss || $hold_miss || [dict size $mode_misses])} {
   foreach line [corner_figures {slow fast}] {
     utl::report "after eco: $line"
   }
-} elseif {!$eco(repair)} {
-  utl::report "eco: repair off, the routed database passes unchanged"
-  file copy -force $build/7_route.odb $build/8_eco.odb
 } else {
-  utl::report "eco: nothing to repair"
+  if {$eco(repair)} {
+    utl::report "eco: nothing to repair"
+  } else {
+    utl::report "eco: repair off, the routed database passes unchanged"
+  }
+  # the copy keeps the routed database's date, older than the stage's checksum, which would make every
+  # later make run the stage again
   file copy -force $build/7_route.odb $build/8_eco.odb
+  file mtime $build/8_eco.odb [clock seconds]
 }
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
