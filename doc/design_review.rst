@@ -256,8 +256,12 @@ that covers the case.
        registers, so shift times no path from those pins and no exception
        is needed. In run 12, without the gate, global route read -5.71 ns
        on ``tb_in_par`` behind nine delay cells; in run 13, with it, no
-       ``tb_in`` path is among the misses after the shift hold stage.
+       ``tb_in`` path is among the misses after the shift hold stage. At
+       sign-off in run 14, five of the ten ``tb_in`` setup paths still miss
+       at the slow corner, by up to 0.64 ns (``tb_in_data[1]``), in func
+       and bist.
      - * timing after the shift hold stage (runs/, runs 10, 12 and 13)
+       * sign-off timing of run 14
        * bench runs, coverage and mutants after the change (scan_en is 0
          in every operating run)
    * - R22
@@ -274,5 +278,7 @@ that covers the case.
        cells each in run 13); the pads' own paths in operation are bounded
        by the tester's 20 ns. The stage's repair then found 27 hold
        endpoints instead of 3,137, and the asynchronous group in operation
-       met with 0.59 ns after the stage.
+       met with 0.59 ns after the stage. At sign-off in run 14 no
+       recovery or removal check misses in any mode or corner.
      - * timing after the shift hold stage (runs/, runs 12 and 13)
+       * sign-off timing of run 14

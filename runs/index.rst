@@ -162,10 +162,21 @@ Area is standard-cell area without pads and macros.
      - not run
      - 84,346
      - 1.453
+   * - 14
+     - 1fa598e, clean checkout
+     - make signoff: GDS, hand-off views, whole sign-off, own checks beside it
+     - -3.73 (sign-off)
+     - -269.8 (sign-off)
+     - -0.43 (slow), -0.27 (fast, sign-off)
+     - 2,466
+     - 6,945 router violations, 359 shorts
+     - 84,346
+     - 1.453
 
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
 r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst, run 6 in
 r06_bench_passes.rst, run 7 in r07_retimed_rtl.rst, run 8 in
 r08_clock_tree_and_global_route.rst, run 9 in r09_first_full_pass.rst, run 10 in r10_pin_budgets_and_blocked_channels.rst, run 11 in r11_route_iterations.rst, run 12 in
 r12_clean_checkout_signoff.rst, run 13 in
-r13_scan_gate_and_reset_chains.rst.
+r13_scan_gate_and_reset_chains.rst, run 14 in
+r14_clean_checkout_after_name_fix.rst.

@@ -12,61 +12,72 @@ a March BIST.
 
 ![routed layout](doc/images/natore_routed.png)
 
-The picture is the routed design of run 12 (`make signoff` on a clean
-checkout of 0066a51, drawn by `flow/layout_picture.py` from the streamed GDS
+The picture is the routed design of run 14 (`make signoff` on a clean
+checkout of 1fa598e, drawn by `flow/layout_picture.py` from the streamed GDS
 before fill): the playout banks in the north-east, bundle state and map
 stacked below the east bank column, the south-east column of memories 100 um
 east of the keep-out, and the south-west quarter kept empty for the next
 revision's PLL. The dense horizontal bands across the banks are the nets
-between the north-west logic and the south-east memories. The placed picture
+between the north-west logic and the memories; most of the router's
+remaining violations lie under them, over the two bank pairs that stand back
+to back. The placed picture
 of run 8 is in doc/images/natore_placed.png.
 
 ## Status
 
-The design is **not signed off**. Run 12 ran `make signoff` on a clean
-checkout of 0066a51: the flow to a filled and sealed GDS and hand-off views
-in 3 h 5 min at eleven threads, then the whole sign-off in every mode and
-corner, then the project's own checks. runs/r12_clean_checkout_signoff.rst
-gives every figure, and signoff/pending lists every failing item with it.
+The design is **not signed off**. Run 14 ran `make signoff` on a clean
+checkout of 1fa598e: the flow to a filled and sealed GDS and hand-off views
+in about 2 h 55 min at eleven threads, then the whole sign-off in every mode
+and corner with the project's own checks beside it.
+runs/r14_clean_checkout_after_name_fix.rst gives every figure, and
+signoff/pending lists every failing item with it.
 
 * Pass: lock, design, size, placement, bench, coverage, mutants, grid,
-  macros, corners, exceptions, constrained, and sdc (31 of 31; its only
-  failure was its pending row, now removed). LVS matches in 25 of 26 items
-  (140 shorts). DRC had not ended when this was written: the decks that had
-  ended left 4,926 markers.
-* Route: detailed routing is bounded to four iterations, which left 9,301
-  violations and 417 shorts, and 961 nets over the antenna rule with antenna
-  repair off; the ECO stage's repair is off too. Slew, capacitance and setup
-  misses follow from that: setup -4.92 ns (the playout's byte select,
-  whose register drives 768 fF unbuffered), recovery -4.25 ns, hold
-  -0.46 ns (slow) and -0.38 ns (fast).
-* A flow fault stopped seven checks: the tree stage named six clock branch
-  nets after their buffers, so the layout's netlist could not be read (rtl,
-  structure, crossings, equiv, gatesim, power, ir) and those nets got no
-  parasitics. 0faeebe fixes it and checks for it. On a copy with the six
-  nets renamed, rtl, structure, crossings, equiv, gatesim (18 of 18) and
-  power (265.9 mW) passed and IR drop missed (2.24% against 1.6%); the
-  project's own checks all passed on that copy and each caught its bad
-  case. The own checks of run 12 itself come after the sign-off and had not
-  reported when this was written.
+  macros, corners, exceptions, constrained, sdc (31 of 31), and now rtl,
+  structure, crossings, equiv, gatesim, parasitics and power, which run 12
+  could not judge because of the clock branch names (fixed in 0faeebe,
+  confirmed by run 14). The own checks all pass on the run's own database
+  and each fails on its bad case. LVS matches in 25 of 26 items (167
+  shorts). DRC passes 3 of its 21 items and finds 1,958 markers in 18
+  rules, most of them metal spacing beside the router's own markers and
+  780 NW.b1 between memories that stand back to back. The record check has
+  no runs/signoff.csv yet, which the sign-off writes when run with
+  `--record`.
+* Route: detailed routing is bounded to four iterations, which left 6,945
+  violations (run 12: 9,301) and 359 shorts, and 946 nets over the antenna
+  rule with antenna repair off. 5,586 of the violations lie over the
+  memories: the global router crosses the stacked banks on Metal2 to Metal4
+  because their obstructions are drawn shape by shape, and the detailed
+  router cannot finish those wires beside the memories' own supply shapes.
+  A blockage over the memories, with channels that carry what it moves, is
+  the next floorplan change.
+* Timing: the recovery miss of run 12 is gone (design review R22). Setup
+  misses by 3.73 ns (the bank read registers through the playout's byte
+  select, over long unrepaired wires) and hold by 0.43 ns (slow) to 0.27 ns
+  (fast) on the scan hops out of the bank read registers; five `tb_in`
+  inputs miss setup by up to 0.64 ns at the slow corner. The ECO stage's
+  repair stays off: on a copy of run 14's routed database its timing repair
+  ran without parasitics for the new nets and its hold repair stopped the
+  tool (runs/r14).
+* IR drop misses (2.35% on VDD against 1.6%) on run 14's grid. The TopMetal2
+  straps are now 4.4 um every 37.8 um (67e9c6a), estimated by hand to halve
+  the drop, not yet measured by a whole run.
 * The routing check counts the chip's 71 signal ports, which are bond pads
   on TopMetal2, as nets above Metal5. The specification limits routing to
   Metal2 to Metal5, which the routing itself keeps (the floorplan check's
   routing:layers); the limit as applied to ports misstates it, and the item
   stands in signoff/pending.
-* Since run 12 (run 13, runs/r13_scan_gate_and_reset_chains.rst): ingress
-  ignores `tb_in` while `scan_en` is 1 (design review R21), the shift
-  hold stage puts the reset pins' removal delay in front of the
-  synchronizers' bypass (R22), and the frame count increment runs off the
-  ungated clock. After the shift hold stage, func at the slow corner went
-  from -4.80 ns (TNS -81.82) to -0.72 ns (TNS -7.79), and global-route
-  overflow from 3,569 to 2,466. Not yet confirmed by a routed run.
+* The sign-off leaves out the kit's extra DRC rules, as a release does at
+  over 10,000 cells: on run 12 the first of their six decks had not ended
+  after more than three hours.
 
 The bench passes all runs, also on the synthesized and the final netlists
-from random starts (gatesim, on the renamed copy for run 12), and coverage
+from random starts (gatesim, run 14), and coverage
 (98.8% of lines, 98.1% of branches) and mutants (26 of 30, 18 of 20 in
-control) pass and run in CI. The bench takes 50 s against its 40 s budget;
-most of that is SPI configuration at 20 MHz and frame-paced scenarios.
+control) pass and run in CI. The bench's runs take 32.6 s in all (CI on
+45c63c5), within their 40 s budget, since every delay in the testbench is
+now a constant, which lets the simulator keep the design's registers out of
+its active region.
 
 **RTL freeze:** the RTL was frozen at commit 38acfb4. Three changes have
 been made since, each with its reason: the reorder table's group clock-gate
@@ -83,27 +94,27 @@ failing test.
 
 | Target (specification) | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Cells at synthesis | planned 80,000; locked 60,000, of which 1.5 times may stand | 84,409 | ee86cb5, run 9 |
+| Cells at synthesis | planned 80,000; locked 60,000, of which 1.5 times may stand | 84,346 | 1fa598e, run 14 |
 | Starting utilization over the L-shaped core | 52% | 52.0% | ee86cb5, run 9 |
 | Die | square, from 52% | 3.686 mm | ee86cb5, run 9 |
 | Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | ba7e356, run 9 |
 | Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | ba7e356, run 9 |
-| Bench | every run passes, all runs under 40 s | 14 of 14 items pass; the runs take 50 s in all (not met) | 0066a51, run 12 |
+| Bench | every run passes, all runs under 40 s | 14 of 14 items pass (run 14); the runs take 32.6 s in all | 1fa598e, run 14; 45c63c5, CI |
 | Coverage, lines and branches | 90% each | 98.8%, 98.1% | ba7e356, run 9 |
-| Gate-level bench, synthesized and final netlists | every run, from random starts | 18 of 18 items (final netlist read from a copy with six clock nets renamed; the flow's own netlist could not be read) | 0066a51, run 12 |
-| Mutants caught | 26 of 30 overall, 14 of 20 in control | 26 of 30, 18 of 20 | 0066a51, run 12; c9ff907, CI |
+| Gate-level bench, synthesized and final netlists | every run, from random starts | 18 of 18 items on the run's own final netlist | 1fa598e, run 14 |
+| Mutants caught | 26 of 30 overall, 14 of 20 in control | 26 of 30, 18 of 20 | 1fa598e, run 14; 45c63c5, CI |
 | Placed setup, func, slow corner | within about 5% of the period | register paths within 0.14 ns; ports to forwarded clocks -3.24 ns with ideal clocks | ee86cb5, run 9 |
 | Setup after the clock tree, func, slow | WNS >= 0 at sign-off | -0.72 ns after the shift hold stage (the playout's byte select; run 12 -4.80 ns on tb_in) | c9ff907, run 13 |
 | Hold after the clock tree, fast | WNS >= 0 | +0.050 ns (func); +0.041 ns (shift) | c9ff907, run 13 |
-| Port budgets counted from the pin (sdc check) | every item | 31 of 31 at sign-off | 0066a51, run 12 |
+| Port budgets counted from the pin (sdc check) | every item | 31 of 31 at sign-off | 1fa598e, run 14 |
 | Fanout of gated clock roots | at most 8 | 8 after the split (16 in run 9) | 8831603, run 10 |
-| Global route overflow | none | 3,569 (not met); 2,466 with run 13's changes | 0066a51, run 12; c9ff907, run 13 |
-| Detailed route violations | none | 9,301 after the four iterations the flow allows, 417 shorts (not met); 7,190 after ten in run 11 | 0066a51, run 12 |
-| Setup and hold at sign-off | WNS >= 0 in every mode and corner | setup -4.92 ns (slow); hold -0.46 ns (slow), -0.38 ns (fast); recovery -4.25 ns (not met) | 0066a51, run 12 |
-| Decap share of free row sites | at least 70% | 75.0% | 0066a51, run 12 |
-| Spare groups | at least 2% of instances, one within 150 um of every cell | 2.03%, 118.6 um | 0066a51, run 12 |
-| TopMetal2 spacing beside wide lines | 5 um | 0 runs closer | 0066a51, run 12 |
-| DRC, LVS, antenna, IR drop, power | see specification | DRC: 4,926 markers in the decks that ended, one deck unfinished; LVS: 25 of 26 items, 140 shorts; antenna: 961 nets over the rule; IR drop 2.24% against 1.6% and power 265.9 mW (on the renamed copy) | 0066a51, run 12 |
+| Global route overflow | none | 2,466 (not met; run 12: 3,569) | 1fa598e, run 14 |
+| Detailed route violations | none | 6,945 after the four iterations the flow allows, 5,586 of them over the memories, 359 shorts (not met); run 12: 9,301 | 1fa598e, run 14 |
+| Setup and hold at sign-off | WNS >= 0 in every mode and corner | setup -3.73 ns (slow); hold -0.43 ns (slow), -0.27 ns (fast); recovery met (not met) | 1fa598e, run 14 |
+| Decap share of free row sites | at least 70% | 75.0% | 1fa598e, run 14 |
+| Spare groups | at least 2% of instances, one within 150 um of every cell | 2.04%, 117.6 um | 1fa598e, run 14 |
+| TopMetal2 spacing beside wide lines | 5 um | 0 runs closer | 1fa598e, run 14 |
+| DRC, LVS, antenna, IR drop, power | see specification | DRC: 1,958 markers in 18 rules (3 of 21 items pass); LVS: 25 of 26 items, 167 shorts; antenna: 946 nets over the rule; IR drop 2.35% against 1.6%; power 263.8 mW | 1fa598e, run 14 |
 
 ## Use
 
