@@ -122,8 +122,11 @@ The test command is `make check`, which CI runs through `.ci/run`: the
 sign-off's lock, design, bench, coverage and mutants checks, the flow through
 placement, the sign-off's early checks on the placed database and the
 floorplan check with its three failing cases. `make signoff` rebuilds
-everything to GDS and hand-off views, then runs the whole sign-off and the
-project's own checks (`make own-checks own-checks-cases`). `make model` runs the Murphi protocol models (outside CI).
+everything to GDS and hand-off views, then runs the whole sign-off with the
+project's own checks (`make own-checks own-checks-cases`) beside it. `make
+model` runs the Murphi protocol models (outside CI). `runs/signoff.csv`,
+when present, is written by `signoff run signoff/natore.toml --record` over
+a whole sign-off, and the sign-off's record check holds later runs to it.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus,
