@@ -146,8 +146,8 @@ The verdict line reads failed for rtl, structure, crossings, equiv,
 gatesim, parasitics and power only because their pending rows had nothing
 left under them; the rows are removed. The record check needs
 runs/signoff.csv, which the sign-off writes with ``--record``. A second
-whole sign-off of this run's build with ``--record`` was started after it
-for that file.
+whole sign-off of this run's build with ``--record`` (88 min at eleven
+threads) wrote its 19 main figures there, the same verdicts as the first.
 
 Not run or not reached
 ----------------------

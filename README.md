@@ -40,9 +40,9 @@ signoff/pending lists every failing item with it.
   and each fails on its bad case. LVS matches in 25 of 26 items (167
   shorts). DRC passes 3 of its 21 items and finds 1,958 markers in 18
   rules, most of them metal spacing beside the router's own markers and
-  780 NW.b1 between memories that stand back to back. The record check has
-  no runs/signoff.csv yet, which the sign-off writes when run with
-  `--record`.
+  780 NW.b1 between memories that stand back to back. runs/signoff.csv
+  holds run 14's 19 main figures, written by a second whole sign-off of
+  its build with `--record`; later runs are held to them.
 * Route: detailed routing is bounded to four iterations, which left 6,945
   violations (run 12: 9,301) and 359 shorts, and 946 nets over the antenna
   rule with antenna repair off. 5,586 of the violations lie over the
