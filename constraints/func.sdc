@@ -60,11 +60,12 @@ set_multicycle_path 5 -setup -start -from [get_clocks core_clk] -to [get_ports t
 # hold against the rising edge before, one core cycle ahead of the launch
 set_multicycle_path 5 -hold -start -from [get_clocks core_clk] -to [get_ports tb_out_*]
 
-# tb_in is sampled on the core edge four cycles after the edge that raises tb_clk. The testbench checks
-# this phase at the pins.
-set_multicycle_path 4 -setup -end -from [get_ports tb_in_*] -to [get_clocks core_clk]
+# tb_in is sampled on the core edge five cycles after the edge that raises tb_clk (design review R23). The
+# testbench drives each tb_in byte only from 4.5 to 5.5 core cycles after that edge, with noise around it,
+# so its data checks hold the capture to that edge.
+set_multicycle_path 5 -setup -end -from [get_ports tb_in_*] -to [get_clocks core_clk]
 # hold against the launching edge
-set_multicycle_path 3 -hold -end -from [get_ports tb_in_*] -to [get_clocks core_clk]
+set_multicycle_path 4 -hold -end -from [get_ports tb_in_*] -to [get_clocks core_clk]
 
 # spi
 set_input_delay -clock spi_sclk -max 20.0 [get_ports {spi_cs_n spi_mosi}]

@@ -7,7 +7,7 @@ R1 to R11 come from the first pass, R12 to R17 from a second pass over the
 corrected plan, R18 from the first bench run on the full RTL, which changed
 the clock gating, and R19 and R20 from the first clock tree and global route
 of the frozen RTL, R21 from the port budgets counted from the pin (run 10),
-R22 from the global route of run 12. R20 is reduced and still open. The
+R22 from the global route of run 12, R23 from the sign-off of run 14. R20 is reduced and still open. The
 specification carries every fix made. Bench runs are named with the scenario
 that covers the case.
 
@@ -262,6 +262,23 @@ that covers the case.
        and bist.
      - * timing after the shift hold stage (runs/, runs 10, 12 and 13)
        * sign-off timing of run 14
+   * - R23
+     - ``tdm_ingress`` captured ``tb_in`` at the edge that starts phase 4,
+       34.29 ns after the edge that raises ``tb_clk``, which left 8.75 ns
+       for ``tb_clk``'s way out and ``tb_in``'s way back after the 24 ns
+       budget. At the slow corner ``tb_clk``'s own latency to its pin is
+       about 10 ns, and five ``tb_in`` setup paths missed by up to 0.64 ns
+       at sign-off in run 14, in func and bist.
+     - serious
+     - The capture moves to the edge that starts phase 5 (42.87 ns), which
+       leaves 17.3 ns for the round trip and 10.6 ns of hold margin; the
+       buffer write moves with it to phase 5, where the bus byte's address
+       registers still hold. The constraints' multicycle path is 5 for setup
+       and 4 for hold. The testbench drives each ``tb_in`` byte only from 4.5
+       to 5.5 core cycles after the rising edge, so its data checks fail on
+       a capture at any other edge (seen to fail on the phase 4 capture).
+     - * bench, every run that checks ``tb_out`` against ``tb_in``
+       * sign-off timing of the next whole run
        * bench runs, coverage and mutants after the change (scan_en is 0
          in every operating run)
    * - R22

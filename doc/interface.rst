@@ -198,7 +198,7 @@ and both directions carry the same byte time in the same bus cycle.
   The external device samples them on the next rising edge.
 * ``tb_in_*`` are launched by the external device from the rising edge of
   ``tb_clk``, must be valid 24 ns after it, and must be held 2 ns after the
-  next rising edge. The chip samples them four core cycles (34.3 ns) after
+  next rising edge. The chip samples them five core cycles (42.9 ns) after
   the rising edge.
 
 A frame is 2430 byte times (125 us): nine rows of 270 columns, byte time

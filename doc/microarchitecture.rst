@@ -42,7 +42,8 @@ Byte timing
 (0 to 5). Every unit that uses a memory wheel or the telecom bus works from
 ``phase``. The rising edge of ``tb_clk`` leaves the divider at the edge that
 starts phase 0. ``tb_out`` registers load at the edge that starts phase 1 and
-``tb_in`` is sampled at the edge that starts phase 4.
+``tb_in`` is sampled at the edge that starts phase 5, and the ingress writes
+its byte into the packetizer buffer in phase 5.
 
 Outputs of ``tdm_timing`` for the playout pipeline, which start a byte time
 (change at the start of phase 0) seven cycles before the byte is loaded into

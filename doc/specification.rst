@@ -131,7 +131,7 @@ with the board load given in the Integration chapter.
    * - ``tb_in_*``
      - rising ``tb_clk``
      - valid 24 ns after the edge, held 2 ns after the next one
-     - edge that starts phase 4 (four core cycles after ``tb_clk`` rises)
+     - edge that starts phase 5 (five core cycles after ``tb_clk`` rises)
    * - ``spi_*``
      - rising ``spi_sclk``
      - 20 ns
@@ -161,12 +161,16 @@ pad stands among the ``tb_out`` pads, and the divider sits beside the
 a multicycle path from ``core_clk`` to ``tb_clk``.
 
 ``tb_in`` is valid 24 ns after ``tb_clk`` rises at the pin. The round trip
-(``tb_clk`` out through its pad, ``tb_in`` back through an input pad) comes on
-top of the 24 ns, so the edge that starts phase 3 (25.72 ns) is too early. The
-edge that starts phase 4 (34.29 ns) leaves 34.29 - 24 - 1.54 = 8.75 ns for the
-round trip. The hold margin is 51.44 + 2 - 34.29 = 19.2 ns, so the ``tb_in``
-pads can stand beside the notch with long routes. The constraints give this as
-a multicycle path from ``tb_clk`` to ``core_clk``.
+(``tb_clk`` out through its divider, buffer and pad, ``tb_in`` back through an
+input pad) comes on top of the 24 ns, so the edge that starts phase 3
+(25.72 ns) is too early. The edge that starts phase 4 (34.29 ns) leaves
+34.29 - 24 - 1.54 = 8.75 ns for the round trip, which the slow corner
+exceeds: ``tb_clk``'s own latency to its pin is about 10 ns there (design
+review R21, R23). ``tdm_ingress`` therefore captures at the edge that starts
+phase 5 (42.87 ns), which leaves 42.87 - 24 - 1.54 = 17.3 ns for the round
+trip. The hold margin is 51.44 + 2 - 42.87 = 10.6 ns, so the ``tb_in`` pads
+can stand beside the notch with long routes. The constraints give this as a
+multicycle path from ``tb_clk`` to ``core_clk``.
 
 SPI allows 20 ns outside the chip in each direction. A ``spi_miso`` launch on
 the falling edge would leave 50 - 25 - 20 - 1.5 = 3.5 ns for the ``spi_sclk``
@@ -314,7 +318,7 @@ load). It drives the ``tb_clk`` divider and tells the playout pipeline which
 byte time it is working on, seven cycles ahead of the bus, and the slot that
 follows it one cycle earlier still.
 
-``tdm_ingress`` captures ``tb_in`` at the start of phase 4, checks parity and
+``tdm_ingress`` captures ``tb_in`` at the start of phase 5, checks parity and
 the C1J1 marker, and writes every slot byte and DS1 framing bit into the
 packetizer buffer of the current frame pair.
 

@@ -44,9 +44,10 @@ module tdm_ingress (
   assign bus_c1j1 = tb_in_c1j1 & !scan_en;
   assign bus_par = tb_in_par & !scan_en;
 
-  // capture at the edge that starts phase 4
+  // capture at the edge that starts phase 5, five core cycles after the edge that raises tb_clk, which leaves
+  // the round trip out through the tb_clk pad and back through the tb_in pads 17.3 ns (design review R23)
   always_ff @(posedge clk) begin
-    if (phase == 3'd3) begin
+    if (phase == 3'd4) begin
       data_q <= bus_data;
       c1j1_q <= bus_c1j1;
       par_q <= bus_par;
@@ -80,7 +81,7 @@ module tdm_ingress (
   end
 
   // checks
-  assign sample = (phase == 3'd4) && !datapath_reset;
+  assign sample = (phase == 3'd5) && !datapath_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

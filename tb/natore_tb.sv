@@ -224,9 +224,16 @@ module natore_tb;
     end
   endtask
 
+  task automatic drive_tb_in_noise();
+    bit [31:0] noise = bench_rng.next();
+    tb_in_data = noise[7:0];
+    tb_in_c1j1 = noise[8];
+    tb_in_spe = noise[9];
+    tb_in_par = noise[10];
+  endtask
+
   initial begin
     realtime now;
-    bit [31:0] noise;
     bit [7:0] data;
     bit c1j1;
     bit parity;
@@ -258,14 +265,12 @@ module natore_tb;
       end
       tb_last_rise = now;
 
-      // the previous byte is held past rise + 2 ns, noise follows, and the new byte is valid before rise + 24 ns
-      noise = bench_rng.next();
+      // The previous byte is held past rise + 2 ns and noise follows. The new byte stands only from 4.5 to
+      // 5.5 core cycles after rise, inside the window that the interface allows, so the data checks hold
+      // the chip's capture to the fifth core edge after rise, the multicycle path of the constraints.
       @(negedge core_clk);
-      tb_in_data = noise[7:0];
-      tb_in_c1j1 = noise[8];
-      tb_in_spe = noise[9];
-      tb_in_par = noise[10];
-      repeat (2) @(negedge core_clk);
+      drive_tb_in_noise();
+      repeat (4) @(negedge core_clk);
       if (tb_locked) begin
         byte_time = model.byte_time;
         frame = model.frame;
@@ -279,6 +284,8 @@ module natore_tb;
         tb_in_spe = byte_time % 270 >= 9;
         tb_in_par = parity;
         model.tb_in_byte($realtime, data, parity, c1j1);
+        @(negedge core_clk);
+        drive_tb_in_noise();
       end else begin
         tb_in_data = 8'h00;
         tb_in_c1j1 = 0;
