@@ -33,6 +33,7 @@ repair_tie_fanout [lindex $synth(tie_low) 0]/[lindex $synth(tie_low) 1]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
+set_max_transition $place(max_slew) [current_design]
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
@@ -69,6 +70,8 @@ foreach clock {tb_clk pkt_tx_clk} buffer $cts(clock_buffers) {
   if {[llength $register_clock] == 1} {
     set branch $register_clock
   }
+  # the clock net has no tree yet, and its slew of several ns would stretch the branch cell's own delay
+  set_assigned_transition $cts(sink_slew) $branch
   # a port carries no arrival, so the output pin of the pad on the port's net stands for it
   set pad_pin [get_pins -of_objects [get_nets $clock] -filter "direction==output"]
   set latency [expr {[get_property $pad_pin arrival_max_rise] - [get_property $branch arrival_max_rise]}]

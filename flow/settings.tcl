@@ -84,6 +84,11 @@ set pdn(top2_strap_offset) 12.6
 # placement
 set place(density) 0.60
 set place(slew_margin) 20
+# Many of the kit's complex gates come in one drive strength only, so the resizer cannot upsize one that
+# drives a long wire, and its rebuffering failed there. Holding every net to 1 ns of slew, well under the
+# Liberty limits, makes design repair buffer those wires: on run 14's placement it buffered 2,000 nets
+# (+1.2% area) and took the playout's byte select from -0.59 ns to met.
+set place(max_slew) 1.0
 set place(cap_margin) 20
 
 # scan
@@ -108,6 +113,9 @@ set cts(buffer_distance) 200
 set cts(hold_buffers) {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set cts(setup_margin) 0.1
 set cts(hold_margin) 0.05
+# slew that the tree gives its sinks, the sign-off's limit on clock pins at the typical corner; placement
+# assumes it where a forwarded clock leaves the register tree
+set cts(sink_slew) 0.15
 set cts(clock_buffers) {u_core.u_tdm_timing.u_tb_clk_buf.u_buf u_core.u_pkt_tx.u_clk_fwd.u_buf}
 set cts(clock_outputs) {pkt_tx_* tb_out_*}
 set cts(forwarded_data) {pkt_tx_data* pkt_tx_prty pkt_tx_sop pkt_tx_eop pkt_tx_err pkt_tx_val}
