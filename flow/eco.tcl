@@ -6,7 +6,10 @@ set flow_dir [file dirname [info script]]
 
 read_db $build/7_route.odb
 set block [ord::get_db_block]
-load_corners {slow fast}
+# One corner: with several in one session, a forwarded clock's latency mixes them (slow data against a fast
+# strobe at tb_out), and setup repair chased that. Hold is listed below at each corner in sessions of its own.
+set eco_corners {slow}
+load_corners $eco_corners
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -23,42 +26,50 @@ proc read_extracted {db name} {
   set env(EXTRACT_SPEF) $build/$name
   exec openroad -exit -no_init -threads $env(NUM_THREADS) $flow_dir/extract.tcl \
     > $build/logs/$name.extract.log 2>@1
-  foreach corner {slow fast} {
+  foreach corner $::eco_corners {
     read_spef -corner $corner $build/${name}_$corner.spef
   }
 }
 read_extracted $build/7_route.odb 7_route
 
-set figures [corner_figures {slow fast}]
+set figures [corner_figures $eco_corners]
 foreach line $figures {
   utl::report "routed: $line"
 }
 set setup_miss [expr {[sta::worst_slack -corner slow -max] < 0}]
-set hold_miss [expr {[sta::worst_slack -corner fast -min] < 0}]
+set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 
-# The repair below times the operating mode only. Hold misses of the test modes are listed in sessions
-# of their own, and each gets delay cells in front of it up to the margin, about 0.1 ns apiece at the
-# fast corner.
+# Hold misses of every mode at the slow and the fast corner, each listed in a session of its own on the
+# extracted parasitics. Each endpoint gets delay cells in front of it up to the margin, about 0.1 ns apiece
+# at the fast corner. The resizer's own hold repair stopped the tool on this design (RSZ-3009).
 set mode_misses {}
-foreach mode {shift bist} {
-  set env(HOLD_DB) $build/7_route.odb
-  set env(HOLD_MODE) $mode
-  set env(HOLD_SPEF) $build/7_route_fast.spef
-  set env(HOLD_LIST) $build/7_route_${mode}_hold.txt
-  exec openroad -exit -no_init -threads 1 $flow_dir/mode_hold.tcl > $build/logs/7_route_${mode}_hold.log 2>@1
-  set file [open $env(HOLD_LIST)]
-  foreach line [split [string trim [read $file]] \n] {
-    lassign $line pin slack
-    if {$pin ne "" && (![dict exists $mode_misses $pin] || $slack < [dict get $mode_misses $pin])} {
-      dict set mode_misses $pin $slack
+foreach mode {func shift bist} {
+  foreach corner {slow fast} {
+    set env(HOLD_DB) $build/7_route.odb
+    set env(HOLD_MODE) $mode
+    set env(HOLD_CORNER) $corner
+    set env(HOLD_SPEF) $build/7_route_$corner.spef
+    set env(HOLD_LIST) $build/7_route_${mode}_${corner}_hold.txt
+    exec openroad -exit -no_init -threads 1 $flow_dir/mode_hold.tcl > $build/logs/7_route_${mode}_${corner}_hold.log 2>@1
+    set file [open $env(HOLD_LIST)]
+    set count 0
+    foreach line [split [string trim [read $file]] \n] {
+      lassign $line pin slack
+      if {$pin ne ""} {
+        incr count
+        if {![dict exists $mode_misses $pin] || $slack < [dict get $mode_misses $pin]} {
+          dict set mode_misses $pin $slack
+        }
+      }
     }
+    close $file
+    utl::report "hold misses in $mode at the $corner corner: $count"
   }
-  close $file
 }
-utl::report "test-mode hold misses: [dict size $mode_misses]"
+utl::report "hold endpoints to mend: [dict size $mode_misses]"
 
 # a round of incremental repair on the routed database, only where a path fails
-if {$eco(repair) && ($setup_miss || $hold_miss || [dict size $mode_misses])} {
+if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses])} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -70,7 +81,7 @@ if {$eco(repair) && ($setup_miss || $hold_miss || [dict size $mode_misses])} {
   dict for {name slack} $mode_misses {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
-      utl::warn FLW 80 "test-mode hold endpoint $name is a port, left to the tree's delays"
+      utl::warn FLW 80 "hold endpoint $name is a port, left to the tree's delays"
       continue
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
@@ -82,11 +93,10 @@ if {$eco(repair) && ($setup_miss || $hold_miss || [dict size $mode_misses])} {
       incr delays
     }
   }
+  utl::report "eco: [expr {$delays}] delay cells in front of hold endpoints"
+  set_max_transition $place(max_slew) [current_design]
   repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
   repair_timing -setup -setup_margin $cts(setup_margin)
-  unset_dont_use $cts(hold_buffers)
-  repair_timing -hold -hold_margin $cts(hold_margin)
-  set_dont_use $cts(hold_buffers)
 
   # only new and resized cells move
   set locked {}
@@ -142,7 +152,7 @@ if {$eco(repair) && ($setup_miss || $hold_miss || [dict size $mode_misses])} {
   check_supplies
   write_db $build/8_eco.odb
   read_extracted $build/8_eco.odb 8_eco
-  foreach line [corner_figures {slow fast}] {
+  foreach line [corner_figures $eco_corners] {
     utl::report "after eco: $line"
   }
 } else {
@@ -158,7 +168,7 @@ if {$eco(repair) && ($setup_miss || $hold_miss || [dict size $mode_misses])} {
 }
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
-  -scenes slow > $build/8_eco_timing.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -scenes fast >> $build/8_eco_timing.rpt
+  > $build/8_eco_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build/8_eco_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/8_eco_timing.rpt
 

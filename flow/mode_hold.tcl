@@ -2,9 +2,9 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-# hold misses of one mode at the fast corner, on the extracted parasitics, in a session of its own
+# hold misses of one mode at one corner, on the extracted parasitics, in a session of its own
 read_db $::env(HOLD_DB)
-load_corners fast
+load_corners $::env(HOLD_CORNER)
 set ::clock_tree_built 1
 read_constraints constraints/$::env(HOLD_MODE).sdc
 set_propagated_clock [all_clocks]

@@ -157,10 +157,10 @@ set decap(cells) {sg13g2_decap_8 sg13g2_decap_4}
 set decap(gap_cells) {sg13g2_fill_2 sg13g2_fill_1}
 set decap(share) 0.75
 
-# ECO: a round of repair on the routed database, where a path still fails. Off while the route is bounded
-# and far from clean, since a round reruns the detailed router over the whole die; the stage then
-# reports the routed timing and the test-mode hold misses.
-set eco(repair) 0
+# ECO: a round of repair on the routed database, where a path, a slew or a capacitance still fails: delay
+# cells in front of hold endpoints, design repair, then setup repair at the slow corner. The round reruns
+# the detailed router, which also works on the violations that the route left.
+set eco(repair) 1
 
 # detailed routing
 # Bounded, so that the flow and the whole sign-off fit in one working session. At eight threads the
