@@ -111,3 +111,12 @@ proc check_macros {} {
     utl::error FLW 4 "illegal macro placement: [join $faults {; }]"
   }
 }
+
+# Design repair under the flow's slew target would buffer the nets into the forwarded clocks' buffers, which
+# are dont_touch as generated clock sources, and stop on RSZ-3006. Their input nets are held around it.
+proc hold_clock_buffer_inputs {state} {
+  global cts
+  foreach name $cts(clock_buffers) {
+    [[[[ord::get_db_block] findInst $name] findITerm A] getNet] setDoNotTouch $state
+  }
+}

@@ -77,6 +77,13 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
 
   remove_fillers
   global_route -start_incremental
+  set_max_transition $place(max_slew) [current_design]
+  hold_clock_buffer_inputs 1
+  repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+  hold_clock_buffer_inputs 0
+  repair_timing -setup -setup_margin $cts(setup_margin)
+
+  # the delay cells come after the repairs, which would stop on their dont_touch inputs
   set delays 0
   dict for {name slack} $mode_misses {
     set pin [get_pins -quiet $name]
@@ -93,10 +100,7 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
       incr delays
     }
   }
-  utl::report "eco: [expr {$delays}] delay cells in front of hold endpoints"
-  set_max_transition $place(max_slew) [current_design]
-  repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-  repair_timing -setup -setup_margin $cts(setup_margin)
+  utl::report "eco: $delays delay cells in front of hold endpoints"
 
   # only new and resized cells move
   set locked {}
