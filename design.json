@@ -5,6 +5,7 @@
     "rtl/reset_synchronizer.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_buffer.sv",
+    "rtl/scan_output_select.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_256x64.sv",
     "rtl/memory_wheel.sv",

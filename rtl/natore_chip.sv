@@ -66,6 +66,7 @@ module natore_chip (
   logic       tb_in_par_c;
   logic [7:0] tb_out_data_c;
   logic       tb_out_c1j1_c;
+  logic       tb_out_spe_core;
   logic       tb_out_spe_c;
   logic       tb_out_par_c;
   logic       spi_sclk_c;
@@ -103,7 +104,7 @@ module natore_chip (
     .tb_in_par   (tb_in_par_c),
     .tb_out_data (tb_out_data_c),
     .tb_out_c1j1 (tb_out_c1j1_c),
-    .tb_out_spe  (tb_out_spe_c),
+    .tb_out_spe  (tb_out_spe_core),
     .tb_out_par  (tb_out_par_c),
     .spi_sclk    (spi_sclk_c),
     .spi_cs_n    (spi_cs_n_c),
@@ -157,6 +158,15 @@ module natore_chip (
   for (genvar i = 0; i < 8; i++) begin : g_pkt_tx_data
     sg13g2_IOPadOut16mA u_pad (.pad(pkt_tx_data[i]), .c2p(pkt_tx_data_c[i]));
   end
+
+  // In test_mode tb_in_spe and tb_out_spe carry scan chain 5, since the west side has no pad left for it.
+  // The core reads no tb_in_spe. The stitcher replaces the tie on the select's scan input with the chain's end.
+  scan_output_select u_tb_out_spe_select (
+    .test_mode  (test_mode_c),
+    .functional (tb_out_spe_core),
+    .scan       (1'b0),
+    .pin        (tb_out_spe_c)
+  );
 
   // south: telecom bus
   sg13g2_IOPadOut16mA u_pad_tb_clk      (.pad(tb_clk),      .c2p(tb_clk_c));

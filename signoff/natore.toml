@@ -28,17 +28,18 @@ model = ["tb/sram_models.sv"]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tb/sram_models.sv"]
 
-# scan chains are stitched after placement; only the five scan ports stand in the RTL
+# scan chains are stitched after placement. Chain 5 shares tb_in_spe and tb_out_spe, and with test_mode
+# held low the select in front of tb_out_spe passes the core's output, so that port stays compared.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after placement; the RTL ties scan_out low"
+reason = "scan flops and chains are inserted after placement; the RTL ties scan_out and the scan input of the tb_out_spe select low"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*", "scan_end_*"]
-reason = "scan latches: lockups where a chain passes from one clock domain to the next, loading only a scan input, and one at each chain end, which test_mode holds in reset so that scan_out is 0 in operation"
+reason = "scan latches: lockups where a chain passes from one clock domain to the next, loading only a scan input, and one at each chain end, which test_mode holds in reset so that scan_out is 0 in operation and the tb_out_spe select passes the core's output"
 
 [[timing.macro_pin]]
 name = ["u_core.*.u_macro/A_DOUT*"]
