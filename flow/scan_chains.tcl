@@ -73,19 +73,19 @@ dict for {clock flops} $domains {
   utl::report "scan domain $clock [llength $flops] flops"
 }
 
-# the core clock fills whole chains in stripes from south to north. The smaller domains share the last
-# chain, in the north where most of their flops sit, between two core segments and through lockup latches,
-# so that every chain starts and ends in the core clock like its ports.
+# the core clock fills whole stripes from south to north. The smaller domains share the northern stripe,
+# where most of their flops sit, between two core segments and through lockup latches, so that every chain
+# starts and ends in the core clock like its ports.
 set core_flops {}
 foreach flop [dict get $domains core_clk] {
   lassign [centre $flop] x y
   lappend core_flops [list $y $x $flop]
 }
 set core_flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $core_flops]] { lindex $entry 2 }]
-set chains {}
-for {set chain 0} {$chain < $scan(chains) - 1} {incr chain} {
-  lappend chains [list [clear_end [serpentine [lrange $core_flops [expr {$chain * $length}] \
-    [expr {($chain + 1) * $length - 1}]]]]]
+set stripes {}
+for {set stripe 0} {$stripe < $scan(chains) - 1} {incr stripe} {
+  lappend stripes [list [clear_end [serpentine [lrange $core_flops [expr {$stripe * $length}] \
+    [expr {($stripe + 1) * $length - 1}]]]]]
 }
 set rest [serpentine [lrange $core_flops [expr {($scan(chains) - 1) * $length}] end]]
 set half [expr {[llength $rest] / 2}]
@@ -96,17 +96,28 @@ foreach clock [lsort [dict keys $domains]] {
   }
 }
 lappend segments [clear_end [lrange $rest $half end]]
-lappend chains $segments
+lappend stripes $segments
 
-# stitch: scan_in pad, flops by scan input and output, a lockup latch between segments, an end latch,
-# scan_out pad
+# chains take the stripes in the order of their input pads from south to north, so the chain that enters
+# on the south side starts in the southern stripe
+set heights {}
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+  lappend heights [list $chain [lindex [centre [[pad_net [lindex $scan(inputs) $chain] p2c] getInst]] 1]]
+}
+set chains [lrepeat $scan(chains) {}]
+foreach entry [lsort -integer -index 1 $heights] stripe $stripes {
+  lset chains [lindex $entry 0] $stripe
+}
+
+# stitch: input pad, flops by scan input and output, a lockup latch between segments, an end latch,
+# output pad or the select in front of it
 set test_mode [[pad_net test_mode p2c] getNet]
 set lockup_master [[ord::get_db] findMaster $scan(lockup)]
 set end_master [[ord::get_db] findMaster $scan(end_latch)]
 set tie_master [[ord::get_db] findMaster [lindex $scan(tie_high) 0]]
 set lockups 0
 for {set chain 0} {$chain < $scan(chains)} {incr chain} {
-  set from [pad_net scan_in\[$chain\] p2c]
+  set from [pad_net [lindex $scan(inputs) $chain] p2c]
   if {[$from getNet] eq "NULL"} {
     $from connect [odb::dbNet_create $block scan_in_core_$chain]
   }
@@ -149,9 +160,9 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     incr part
   }
 
-  # the end replaces the tie that held scan_out low. The end latch is open while the last flop's clock is
-  # high, so it passes that flop's new value at once, and test_mode holds it in reset outside test, so
-  # scan_out stays 0 in operation.
+  # the end replaces the tie that held scan_out or the select's scan input low. The end latch is open while
+  # the last flop's clock is high, so it passes that flop's new value at once, and test_mode holds it in
+  # reset outside test, so scan_out stays 0 in operation.
   set last [lindex $last_segment end]
   set latch [odb::dbInst_create $block $end_master scan_end_$chain]
   [$latch findITerm D] connect $net
@@ -162,7 +173,17 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   lassign [centre $last] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
-  set to [pad_net scan_out\[$chain\] c2p]
+  set port [lindex $scan(outputs) $chain]
+  if {[dict exists $scan(output_selects) $port]} {
+    lassign [split [dict get $scan(output_selects) $port] /] select_name select_pin
+    set select [$block findInst $select_name]
+    if {$select eq "NULL"} {
+      utl::error FLW 56 "no select $select_name in front of $port"
+    }
+    set to [$select findITerm $select_pin]
+  } else {
+    set to [pad_net $port c2p]
+  }
   set tie_net [$to getNet]
   $to disconnect
   $to connect $net
@@ -171,7 +192,7 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
-  utl::report "scan chain $chain: [llength [lindex $chains $chain]] segments, $flops flops,\
-    first [[lindex [lindex $chains $chain] 0 0] getName], last [[lindex $last_segment end] getName]"
+  utl::report "scan chain $chain: [lindex $scan(inputs) $chain] to $port, [llength [lindex $chains $chain]]\
+    segments, $flops flops, first [[lindex [lindex $chains $chain] 0 0] getName], last [[lindex $last_segment end] getName]"
 }
 utl::report "scan lockup latches $lockups"

@@ -91,7 +91,12 @@ set scan(flops) {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
 set scan(lockup) sg13g2_dllrq_1
 set scan(end_latch) sg13g2_dlhrq_1
 set scan(tie_high) {sg13g2_tiehi L_HI}
-set scan(chains) 5
+set scan(chains) 6
+# chain 5 shares the telecom pins tb_in_spe and tb_out_spe, since the west side has no pad left for it
+set scan(inputs) {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] tb_in_spe}
+set scan(outputs) {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] tb_out_spe}
+# a shared output ends its chain at the scan input of the select in front of its pad
+set scan(output_selects) {tb_out_spe u_tb_out_spe_select.u_mux/A1}
 set scan(band) 25.0
 
 # spare groups
