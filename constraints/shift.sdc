@@ -46,7 +46,8 @@ set_output_delay -clock pkt_tx_clk -min 0.0 $tx_outputs
 # telecom pins. The tester drives and strobes them in its own shift period, like the scan pins, so they
 # count from core_clk. tb_clk toggles once in six shift cycles, and its pad edges would otherwise set a
 # hold window on tb_out that no tester uses. scan_en gates tb_in ahead of its capture registers (design
-# review R21), so in this mode the input budget reaches no register.
+# review R21), so in this mode the input budget reaches only chain 5, which enters on tb_in_spe and
+# leaves on tb_out_spe through its select.
 set_input_delay -clock core_clk -max 20.0 [get_ports tb_in_*]
 set_input_delay -clock core_clk -min 0.0 [get_ports tb_in_*]
 set_output_delay -clock core_clk -max 20.0 [get_ports tb_out_*]
