@@ -204,8 +204,12 @@ $(BUILD_DIR)/cases/scan_chain_cut.odb: $(BUILD_DIR)/4_place.odb tests/cases/scan
 	@mkdir -p $(@D)
 	PLACED_DB=$< CASE_DB=$@ $(OPENROAD) tests/cases/scan_chain_cut.tcl > $(BUILD_DIR)/logs/scan_chain_cut.log 2>&1
 
+$(BUILD_DIR)/cases/scan_select_cut.odb: $(BUILD_DIR)/4_place.odb tests/cases/scan_select_cut.tcl
+	@mkdir -p $(@D)
+	PLACED_DB=$< CASE_DB=$@ $(OPENROAD) tests/cases/scan_select_cut.tcl > $(BUILD_DIR)/logs/scan_select_cut.log 2>&1
+
 check-floorplan-cases: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/cases/macro_in_keepout.odb \
-  $(BUILD_DIR)/cases/scan_chain_cut.odb
+  $(BUILD_DIR)/cases/scan_chain_cut.odb $(BUILD_DIR)/cases/scan_select_cut.odb
 	! $(call CHECK_FLOORPLAN,$(BUILD_DIR)/2_floorplan.odb,$(BUILD_DIR)/cases/macro_in_keepout.odb,flow/settings.tcl) \
 	  > $(BUILD_DIR)/logs/case_macro_in_keepout.log 2>&1
 	grep -q '^FAIL  keepout:cells' $(BUILD_DIR)/logs/case_macro_in_keepout.log
@@ -215,7 +219,10 @@ check-floorplan-cases: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/cases/macro_in_
 	! $(call CHECK_FLOORPLAN,$(BUILD_DIR)/2_floorplan.odb,$(BUILD_DIR)/cases/scan_chain_cut.odb,flow/settings.tcl) \
 	  > $(BUILD_DIR)/logs/case_scan_chain_cut.log 2>&1
 	grep -q '^FAIL  scan:flops' $(BUILD_DIR)/logs/case_scan_chain_cut.log
-	@echo "the floorplan check fails on all three cases"
+	! $(call CHECK_FLOORPLAN,$(BUILD_DIR)/2_floorplan.odb,$(BUILD_DIR)/cases/scan_select_cut.odb,flow/settings.tcl) \
+	  > $(BUILD_DIR)/logs/case_scan_select_cut.log 2>&1
+	grep -q '^FAIL  scan:chains: 5 of 6' $(BUILD_DIR)/logs/case_scan_select_cut.log
+	@echo "the floorplan check fails on all four cases"
 
 # hand-off views of the final layout
 HANDOFF_DIR := $(BUILD_DIR)/handoff

@@ -28,6 +28,14 @@ verdict settings:utilization [expr {$floorplan(utilization) == 0.52 && $floorpla
 verdict settings:layers [expr {$routing(min_layer) eq "Metal2" && $routing(max_layer) eq "Metal5"}] \
   "signals on $routing(min_layer) to $routing(max_layer)"
 verdict settings:keepout_band [expr {$floorplan(keepout_band) == 100.0}] "$floorplan(keepout_band) um"
+# chain 5 shares the telecom pins
+set chain_pins {
+  scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]
+  scan_in[4] scan_out[4] tb_in_spe tb_out_spe
+}
+set settings_pins [concat {*}[lmap input $scan(inputs) output $scan(outputs) { list $input $output }]]
+verdict settings:scan [expr {$scan(chains) == 6 && $settings_pins eq [concat {*}$chain_pins]}] \
+  "$scan(chains) chains, the last from [lindex $scan(inputs) end] to [lindex $scan(outputs) end]"
 
 # utilization over the L at the floorplan
 set floorplan_block [[[odb::read_db [odb::dbDatabase_create] $::env(FLOORPLAN_DB)] getChip] getBlock]
@@ -194,7 +202,7 @@ foreach net [$block getNets] {
 }
 verdict routing:layers [expr {$high_wires == 0}] "$high_wires signal wires above $routing(max_layer)"
 
-# scan chains, once stitched: follow each scan_in pad through scan flops, buffers and lockup latches
+# scan chains, once stitched: follow each input pad through scan flops, buffers and lockup latches
 set chains 0
 set chained 0
 set scan_flops 0
@@ -206,9 +214,27 @@ foreach inst [$block getInsts] {
 if {$scan_flops == 0} {
   puts "NOTE  scan:chains: no scan flops yet"
 } else {
-  # the next scan element behind a net, through any buffers that repair put on it: a scan input, a latch's
-  # data input or an output pad
-  proc scan_next {net} {
+  proc pad_of {block port} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isPad]} {
+        return [$iterm getInst]
+      }
+    }
+    return NULL
+  }
+
+  # the chains' output pads by name
+  set ends [dict create]
+  foreach {input output} $chain_pins {
+    set pad [pad_of $block $output]
+    if {$pad ne "NULL"} {
+      dict set ends [$pad getName] $output
+    }
+  }
+
+  # the next scan element behind a net, through any buffers that repair put on it and through a select's
+  # scan input: a scan input, a latch's data input or a chain's output pad
+  proc scan_next {net ends} {
     set pending [list $net]
     set seen [dict create]
     while {[llength $pending]} {
@@ -225,9 +251,11 @@ if {$scan_flops == 0} {
           return [list flop [[$inst findITerm Q] getNet]]
         } elseif {[regexp {^sg13g2_(dll|dlh)} $master] && $pin eq "D"} {
           return [list latch [[$inst findITerm Q] getNet]]
-        } elseif {[[$inst getMaster] isPad] && $pin eq "c2p" && [string match *scan_out* [$inst getName]]} {
-          return [list end NULL]
+        } elseif {[[$inst getMaster] isPad] && $pin eq "c2p" && [dict exists $ends [$inst getName]]} {
+          return [list end [dict get $ends [$inst getName]]]
         } elseif {[regexp {^sg13g2_buf} $master] && $pin eq "A"} {
+          lappend pending [[$inst findITerm X] getNet]
+        } elseif {[regexp {^sg13g2_mux2} $master] && $pin eq "A1"} {
           lappend pending [[$inst findITerm X] getNet]
         }
       }
@@ -235,31 +263,33 @@ if {$scan_flops == 0} {
     return [list open NULL]
   }
 
-  for {set chain 0} {$chain < 5} {incr chain} {
-    set pad_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set net NULL
-    foreach iterm [$pad_net getITerms] {
-      if {[[[$iterm getInst] getMaster] isPad]} {
-        set net [[[$iterm getInst] findITerm p2c] getNet]
-      }
-    }
+  set chain 0
+  foreach {input output} $chain_pins {
+    set pad [pad_of $block $input]
+    set net [expr {$pad eq "NULL" ? "NULL" : [[$pad findITerm p2c] getNet]}]
     set length 0
-    set ended 0
+    set end ""
     for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
-      lassign [scan_next $net] kind net
+      lassign [scan_next $net $ends] kind next
+      set net NULL
       if {$kind eq "flop"} {
         incr length
+        set net $next
+      } elseif {$kind eq "latch"} {
+        set net $next
       } elseif {$kind eq "end"} {
-        set ended 1
+        set end $next
       }
     }
-    if {$ended && $length > 0} {
+    if {$end eq $output && $length > 0} {
       incr chains
     }
     incr chained $length
-    puts "NOTE  scan:chain $chain: $length flops, [expr {$ended ? {ends at a scan_out pad} : {open}}]"
+    puts "NOTE  scan:chain $chain: $length flops from $input, [expr {$end ne {} ? "ends at $end" : {open}}]"
+    incr chain
   }
-  verdict scan:chains [expr {$chains == 5}] "$chains of 5 chains from scan_in to scan_out"
+  verdict scan:chains [expr {$chains == 6}] \
+    "$chains of 6 chains from scan_in and tb_in_spe to scan_out and tb_out_spe"
   verdict scan:flops [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains, spares aside"
 }
 
