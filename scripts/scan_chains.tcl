@@ -31,9 +31,17 @@ proc pad_port {pin} {
   return [get_full_name [get_nets -of_objects $pad]]
 }
 
-# from a driver's nets and their inversions, the next chain element, through buffers, inverters and delay
-# cells only
+# chain 5 shares the telecom pins
+set chain_pins {
+  scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]
+  scan_in[4] scan_out[4] tb_in_spe tb_out_spe
+}
+set chain_outputs [dict values $chain_pins]
+
+# from a driver's nets and their inversions, the next chain element, through buffers, inverters, delay
+# cells and a select's scan input only
 proc next_element {pending} {
+  global chain_outputs
   set found {}
   while {[llength $pending]} {
     set pending [lassign $pending entry]
@@ -43,9 +51,9 @@ proc next_element {pending} {
       set name [get_property $pin lib_pin_name]
       if {[regexp {^sg13g2_sdf} $cell] && $name eq "SCD"
           || [regexp {^sg13g2_dl[lh]} $cell] && $name eq "D"
-          || [regexp {^sg13g2_IOPadOut} $cell] && $name eq "c2p" && [string match scan_out* [pad_port $pin]]} {
+          || [regexp {^sg13g2_IOPadOut} $cell] && $name eq "c2p" && [pad_port $pin] in $chain_outputs} {
         lappend found [list $pin $parity]
-      } elseif {[regexp {^sg13g2_(buf|dlygate)} $cell]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $cell] || [regexp {^sg13g2_mux2} $cell] && $name eq "A1"} {
         lappend pending [list [output_of $pin] $parity]
       } elseif {[regexp {^sg13g2_inv} $cell]} {
         lappend pending [list [output_of $pin] [expr {!$parity}]]
@@ -76,13 +84,15 @@ foreach flop [get_cells -quiet -filter "ref_name =~ sg13g2_*df*" *] {
     incr scan_flops [string match sg13g2_sdf* [get_property $flop ref_name]]
   }
 }
-# each chain from its scan_in pad to a scan_out pad
+# each chain from its input pad to its output pad
 set on_chains 0
 set summary {}
-for {set chain 0} {$chain < 5} {incr chain} {
-  set pad [get_pins -of_objects [get_nets "scan_in\[$chain\]"]]
+set chain -1
+foreach {input output} $chain_pins {
+  incr chain
+  set pad [get_pins -of_objects [get_nets $input]]
   if {[llength $pad] != 1 || ![string match sg13g2_IOPadIn [cell_of $pad]]} {
-    verdict chain$chain 0 "scan_in\[$chain\] does not reach an input pad"
+    verdict chain$chain 0 "$input does not reach an input pad"
     continue
   }
   set from [list [list [output_of $pad] 0]]
@@ -118,9 +128,9 @@ for {set chain 0} {$chain < 5} {incr chain} {
       }
     }
   }
-  set ok [expr {$end eq "scan_out\[$chain\]" && $length > 0}]
+  set ok [expr {$end eq $output && $length > 0}]
   verdict chain$chain $ok \
-    "$length flops, $latches latches, [expr {$inverted ? {inverted} : {not inverted}}], ends at $end"
+    "$length flops, $latches latches, [expr {$inverted ? {inverted} : {not inverted}}], $input to $end"
   if {$ok} {
     incr on_chains $length
     lappend summary "+chain${chain}_length=$length +chain${chain}_inverted=$inverted"

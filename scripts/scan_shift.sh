@@ -19,8 +19,8 @@ NETLIST=$netlist CHAINS_OUT=$out/chains.args timeout 900 sta -no_init -exit scri
   > "$out/chains.log" 2>&1
 traced=$?
 grep -E '^(PASS|FAIL)  ' "$out/chains.log"
-[ -s "$out/chains.args" ] && [ "$(wc -l < "$out/chains.args")" -eq 5 ] \
-  || fail "the five chains do not trace from scan_in to scan_out (see $out/chains.log)"
+[ -s "$out/chains.args" ] && [ "$(wc -l < "$out/chains.args")" -eq 6 ] \
+  || fail "the six chains do not trace from their input pads to their output pads (see $out/chains.log)"
 
 # shift through every chain at 20 MHz
 scripts/verilate_netlist.sh scan_shift_tb tests/netlist/scan_shift_tb.sv "$netlist" "$out" \
@@ -31,4 +31,4 @@ grep -q '^SCAN PASS$' "$out/simulation.log" || fail "a pattern came out wrong or
 [ $traced -eq 0 ] || fail "the patterns came through, but a flip-flop is off the chains (see $out/chains.log)"
 
 flops=$(grep -oE '[0-9]+ of [0-9]+ flip-flops on the chains' "$out/chains.log" | cut -d' ' -f1)
-echo "PASS  scan_shift: a random pattern came through each of the five chains intact ($flops flops)"
+echo "PASS  scan_shift: a random pattern came through each of the six chains intact ($flops flops)"

@@ -4,17 +4,19 @@ module scan_shift_tb;
 
   localparam realtime PERIOD = 50.0;
   localparam int PATTERN = 512;
+  localparam int CHAINS = 6;
 
-  logic       test_clk = 0;
-  logic [4:0] scan_in = '0;
-  wire  [4:0] scan_out;
+  // chain 5 enters on tb_in_spe and leaves on tb_out_spe
+  logic              test_clk = 0;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire  [CHAINS-1:0] scan_out;
 
   // the operating inputs change at random with scan_in in every shift cycle: in shift no flip-flop
   // samples them, so the chains' patterns must come through unchanged
   logic [7:0] pkt_rx_data = '0;
   logic [4:0] pkt_rx_control = '0;
   logic [7:0] tb_in_data = '0;
-  logic [2:0] tb_in_control = '0;
+  logic [1:0] tb_in_control = '0;
   logic [1:0] spi_inputs = 2'b01;
 
   wire        pkt_tx_clk;
@@ -27,7 +29,6 @@ module scan_shift_tb;
   wire        tb_clk;
   wire  [7:0] tb_out_data;
   wire        tb_out_c1j1;
-  wire        tb_out_spe;
   wire        tb_out_par;
   wire        spi_miso;
   wire        irq_n;
@@ -54,11 +55,11 @@ module scan_shift_tb;
     .tb_clk      (tb_clk),
     .tb_in_data  (tb_in_data),
     .tb_in_c1j1  (tb_in_control[0]),
-    .tb_in_spe   (tb_in_control[1]),
-    .tb_in_par   (tb_in_control[2]),
+    .tb_in_spe   (scan_in[5]),
+    .tb_in_par   (tb_in_control[1]),
     .tb_out_data (tb_out_data),
     .tb_out_c1j1 (tb_out_c1j1),
-    .tb_out_spe  (tb_out_spe),
+    .tb_out_spe  (scan_out[5]),
     .tb_out_par  (tb_out_par),
     .spi_sclk    (test_clk),
     .spi_cs_n    (spi_inputs[0]),
@@ -67,14 +68,14 @@ module scan_shift_tb;
     .irq_n       (irq_n),
     .test_mode   (1'b1),
     .scan_en     (1'b1),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
+    .scan_in     (scan_in[4:0]),
+    .scan_out    (scan_out[4:0])
   );
 
-  int length [5];
-  bit inverted [5];
-  bit [PATTERN-1:0] sent [5];
-  int errors [5];
+  int length [CHAINS];
+  bit inverted [CHAINS];
+  bit [PATTERN-1:0] sent [CHAINS];
+  int errors [CHAINS];
 
   initial begin
     int longest;
@@ -82,7 +83,7 @@ module scan_shift_tb;
     int wrong;
 
     longest = 0;
-    for (int chain = 0; chain < 5; chain++) begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
       int value;
       if (!$value$plusargs($sformatf("chain%0d_length=%%d", chain), value)) begin
         $display("FAIL  scan_shift:chain%0d: no length given", chain);
@@ -105,7 +106,7 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < longest + PATTERN; cycle++) begin
       #(PERIOD / 2.0) test_clk = 0;
       #(PERIOD * 0.3) ;
-      for (int chain = 0; chain < 5; chain++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
         int index;
         index = cycle - length[chain];
         if (index >= 0 && index < PATTERN && scan_out[chain] !== (sent[chain][index] ^ inverted[chain])) begin
@@ -115,7 +116,7 @@ module scan_shift_tb;
           errors[chain]++;
         end
       end
-      for (int chain = 0; chain < 5; chain++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = 1'($urandom);
         if (cycle < PATTERN) begin
           sent[chain][cycle] = scan_in[chain];
@@ -124,13 +125,13 @@ module scan_shift_tb;
       pkt_rx_data = 8'($urandom);
       pkt_rx_control = 5'($urandom);
       tb_in_data = 8'($urandom);
-      tb_in_control = 3'($urandom);
+      tb_in_control = 2'($urandom);
       spi_inputs = 2'($urandom);
       #(PERIOD * 0.2) test_clk = 1;
     end
 
     wrong = 0;
-    for (int chain = 0; chain < 5; chain++) begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
       $display("%s  scan_shift:chain%0d: %0d of %0d bits wrong after %0d cycles",
         errors[chain] ? "FAIL" : "PASS", chain, errors[chain], PATTERN, length[chain]);
       wrong += errors[chain];
