@@ -194,11 +194,12 @@ that covers the case.
        ``pkt_rx_val`` had no pad. With 14 on the north and 22 on the west
        (six scan chains) the ring needs 95 pads against 94.
      - serious
-     - Five scan chains (20 west signals), ``pkt_rx_clk`` and ``pkt_rx_val``
-       on the north, and a second IO ground on the west, so 71 signal and 23
-       supply pads.
-     - * CI floorplan check (pin sides)
-       * scan shift simulation through all five chains
+     - Five dedicated scan chains (20 west signals) and a sixth on the
+       shared telecom pins ``tb_in_spe`` and ``tb_out_spe``, ``pkt_rx_clk``
+       and ``pkt_rx_val`` on the north, and a second IO ground on the west, so
+       71 signal and 23 supply pads.
+     - * CI floorplan check (pin sides, six chains)
+       * scan shift simulation through all six chains
        * sign-off LVS
    * - R18
      - A clock gate on every entry of the reorder table, the FIFOs and the

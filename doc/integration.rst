@@ -187,10 +187,12 @@ low-active level from ``core_clk`` for the processor to read asynchronously.
 Scan and BIST
 -------------
 
-On the card, ``test_mode`` and ``scan_en`` are tied low, and ``scan_out[4:0]``
-then stay 0. For scan test the tester sets both to 1 and drives every clock pin
-at up to 20 MHz. It drives and strobes every pin within 20 ns of the 50 ns
-shift period. The five chains run from ``scan_in[4:0]`` to ``scan_out[4:0]``.
+On the card, ``test_mode`` and ``scan_en`` are tied low, ``scan_out[4:0]``
+then stay 0 and ``tb_out_spe`` carries the telecom bus. For scan test the
+tester sets both to 1 and drives every clock pin at up to 20 MHz. It drives and strobes every pin within 20 ns of the 50 ns
+shift period. Five chains run from ``scan_in[4:0]`` to ``scan_out[4:0]``, and
+the sixth from ``tb_in_spe`` to ``tb_out_spe``, so the tester must reach those
+two telecom pins as well.
 In ``test_mode`` the reset pins act on the flip-flops directly. runs/ records
 the chain lengths.
 

@@ -131,7 +131,12 @@ Every signal passes through a kit pad (``sg13g2_IOPadIn`` for inputs,
      - in, out
      - west
      - shift clock
-     - five scan chains; ``scan_out`` is 0 in operation
+     - scan chains 0 to 4; ``scan_out`` is 0 in operation
+   * - ``tb_in_spe``, ``tb_out_spe``
+     - in, out
+     - south
+     - shift clock
+     - also scan chain 5 in and out while ``test_mode`` is 1
 
 The remaining 23 pads are supplies: five core VDD and five core VSS pads
 (one pair on each side and a second pair on the north) and thirteen IO supply
@@ -204,7 +209,8 @@ and both directions carry the same byte time in the same bus cycle.
 A frame is 2430 byte times (125 us): nine rows of 270 columns, byte time
 ``bt = 270 x row + column``. ``c1j1`` is 1 in byte time 0 only. ``spe`` is 1
 in columns 9 to 269. ``par`` makes the number of ones in ``data`` and ``par``
-odd.
+odd. The chip takes the frame position from its own byte time count and does
+not read ``tb_in_spe``, which carries scan chain 5 in test mode.
 
 Byte times that carry tributary timeslots are columns 46 to 269 of every row:
 2016 slots, numbered ``s = 224 x row + column - 46``. The line type

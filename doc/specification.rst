@@ -611,14 +611,19 @@ zeros.
 Test
 ----
 
-Every flip-flop is on one of five scan chains, which start at ``scan_in[4:0]``
-and end at ``scan_out[4:0]`` on the west side. The chains are balanced in
-length. A chain stays in one clock domain or passes into another through a
-lockup latch, because in shift mode each clock pin is driven separately by the
-tester. No chain ends on the first stage of a synchronizer. That stage may be
-left unresolved by the capture cycle, and the register after it gives it a full
-shift period before the value reaches ``scan_out``. In ``test_mode`` the reset
-synchronizers pass the reset pin straight through, and every clock gate opens
+Every flip-flop is on one of six scan chains. Chains 0 to 4 start at
+``scan_in[4:0]`` and end at ``scan_out[4:0]`` on the west side, where no pad is
+left for a sixth pair. Chain 5 shares two telecom pins on the south side. It
+starts at ``tb_in_spe``, which the core does not read, and ends at
+``tb_out_spe``, where a select in front of the pad passes the chain's end while
+``test_mode`` is 1 and the core's ``tb_out_spe`` otherwise. The chains are
+balanced in length, and each takes a stripe of the core in the order of its
+input pad from south to north. A chain stays in one clock domain or passes
+into another through a lockup latch, because in shift mode each clock pin is
+driven separately by the tester. No chain ends on the first stage of a
+synchronizer. That stage may be left unresolved by the capture cycle, and the
+register after it gives it a full shift period before the value reaches the
+chain's output pin. In ``test_mode`` the reset synchronizers pass the reset pin straight through, and every clock gate opens
 with ``scan_en``. The delay that the reset pins' removal needs in shift sits
 behind each reset pad, ahead of the bypass, so that it does not slow the reset
 tree that the synchronizers drive in operation. While ``scan_en`` is 1, ingress reads ``tb_in`` as all
@@ -807,7 +812,8 @@ Pads
      - core 1 each, IO 2 each
      - 20
    * - south
-     - 23 telecom (``tb_clk``, ``tb_in_*`` 11, ``tb_out_*`` 11)
+     - 23 telecom (``tb_clk``, ``tb_in_*`` 11, ``tb_out_*`` 11, with
+       ``tb_in_spe`` and ``tb_out_spe`` also scan chain 5)
      - core 1 each, IO 2 each
      - 29
    * - west
