@@ -34,7 +34,7 @@ set chain_pins {
   scan_in[4] scan_out[4] tb_in_spe tb_out_spe
 }
 set settings_pins [concat {*}[lmap input $scan(inputs) output $scan(outputs) { list $input $output }]]
-verdict settings:scan [expr {$scan(chains) == 6 && $settings_pins eq [concat {*}$chain_pins]}] \
+verdict settings:scan [expr {$scan(chains) == 6 && [join $settings_pins] eq [join $chain_pins]}] \
   "$scan(chains) chains, the last from [lindex $scan(inputs) end] to [lindex $scan(outputs) end]"
 
 # utilization over the L at the floorplan

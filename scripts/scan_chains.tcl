@@ -88,11 +88,11 @@ foreach flop [get_cells -quiet -filter "ref_name =~ sg13g2_*df*" *] {
 set on_chains 0
 set summary {}
 set chain -1
-foreach {input output} $chain_pins {
+foreach {input_port output_port} $chain_pins {
   incr chain
-  set pad [get_pins -of_objects [get_nets $input]]
+  set pad [get_pins -of_objects [get_nets $input_port]]
   if {[llength $pad] != 1 || ![string match sg13g2_IOPadIn [cell_of $pad]]} {
-    verdict chain$chain 0 "$input does not reach an input pad"
+    verdict chain$chain 0 "$input_port does not reach an input pad"
     continue
   }
   set from [list [list [output_of $pad] 0]]
@@ -128,9 +128,9 @@ foreach {input output} $chain_pins {
       }
     }
   }
-  set ok [expr {$end eq $output && $length > 0}]
+  set ok [expr {$end eq $output_port && $length > 0}]
   verdict chain$chain $ok \
-    "$length flops, $latches latches, [expr {$inverted ? {inverted} : {not inverted}}], $input to $end"
+    "$length flops, $latches latches, [expr {$inverted ? {inverted} : {not inverted}}], $input_port to $end"
   if {$ok} {
     incr on_chains $length
     lappend summary "+chain${chain}_length=$length +chain${chain}_inverted=$inverted"
