@@ -80,9 +80,9 @@ set_output_delay -clock core_clk -max 20.0 [get_ports scan_out[*]]
 set_output_delay -clock core_clk -min 0.0 [get_ports scan_out[*]]
 
 # scan_in reaches only the scan inputs of the first flops, which scan_en deselects outside shift, so the
-# tester's 20 ns have no core cycle to fit in. The core reads no tb_in_spe, whose only load is the scan
-# input at the start of chain 5. Hold stays checked.
-set_false_path -setup -from [get_ports {scan_in[*] tb_in_spe}]
+# tester's 20 ns have no core cycle to fit in. Hold stays checked. tb_in_spe, which starts chain 5, keeps
+# the telecom budget and its multicycle path, which it meets.
+set_false_path -setup -from [get_ports scan_in[*]]
 # test_mode holds the latches at the chain ends in reset outside test, so scan_out stays 0, but the timer
 # does not carry that constant through a latch. Hold stays checked. The end of chain 5 needs no exception,
 # since test_mode also holds the tb_out_spe select on the core's output.
