@@ -79,13 +79,18 @@ control) pass and run in CI. The bench's runs take 32.6 s in all (CI on
 now a constant, which lets the simulator keep the design's registers out of
 its active region.
 
-**RTL freeze:** the RTL was frozen at commit 38acfb4. Three changes have
+**RTL freeze:** the RTL was frozen at commit 38acfb4. Five changes have
 been made since, each with its reason: the reorder table's group clock-gate
 enables are registered (run 8, design review R19, commit ee86cb5), which met
 the gates' check by 4.94 ns; ingress reads `tb_in` as zeros while
-`scan_en` is 1 (run 10, design review R21, f836052); and the frame count
+`scan_en` is 1 (run 10, design review R21, f836052); the frame count
 increment is loaded at the frame advance on the ungated clock (run 11's
-second worst path, 433506a). The flow derived the outline from each
+second worst path, 433506a); ingress captures `tb_in` one core cycle later,
+at the edge that starts phase 5 (run 14's sign-off, five `tb_in` setup
+misses, design review R23, e9d585c); and a select in front of the
+`tb_out_spe` pad carries a sixth scan chain on the telecom pins in test mode
+(the scan target of six chains against the five west pad pairs, design
+review R17, e08e493). The flow derived the outline from each
 synthesis, so the first of them moved the die from 3.690 to 3.686 mm. The outline is now
 fixed in flow/settings.tcl: a die of 3.686 mm square and a core of 2945.28 x
 2944.62 um at (370.08, 370.44) um, with the keep-out in its south-west
@@ -121,7 +126,7 @@ failing test.
 The test command is `make check`, which CI runs through `.ci/run`: the
 sign-off's lock, design, bench, coverage and mutants checks, the flow through
 placement, the sign-off's early checks on the placed database and the
-floorplan check with its three failing cases. `make signoff` rebuilds
+floorplan check with its four failing cases. `make signoff` rebuilds
 everything to GDS and hand-off views, then runs the whole sign-off with the
 project's own checks (`make own-checks own-checks-cases`) beside it. `make
 model` runs the Murphi protocol models (outside CI). `runs/signoff.csv`,
