@@ -85,6 +85,7 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
 
   # the delay cells come after the repairs, which would stop on their dont_touch inputs
   set delays 0
+  set delay_cells {}
   dict for {name slack} $mode_misses {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
@@ -94,11 +95,15 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
     set inst [sta::sta_to_db_inst [$pin instance]]
     set cells [expr {min(4, int(ceil(($cts(hold_margin) - $slack) / 0.1)))}]
     for {set step 0} {$step < $cells} {incr step} {
-      set buffer [insert_buffer -buffer_cell [lindex $cts(hold_buffers) 0] -load_pins $pin \
+      lappend delay_cells [insert_buffer -buffer_cell [lindex $cts(hold_buffers) 0] -load_pins $pin \
         -location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] -buffer_name test_hold_$delays]
-      [sta::sta_to_db_inst $buffer] setDoNotTouch 1
       incr delays
     }
+  }
+  # supplies before dont_touch, since global_connect leaves dont_touch cells alone
+  global_connect
+  foreach cell $delay_cells {
+    [sta::sta_to_db_inst $cell] setDoNotTouch 1
   }
   utl::report "eco: $delays delay cells in front of hold endpoints"
 
