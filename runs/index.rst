@@ -172,6 +172,16 @@ Area is standard-cell area without pads and macros.
      - 6,945 router violations, 359 shorts
      - 84,346
      - 1.453
+   * - 15
+     - 62e1dc9, clean checkout; ECO again on 2d5e7d5
+     - make signoff to the ECO, whose first pass stopped at its supply check; ECO, GDS and hand-off views again
+     - 0.000 (placement); -4.33 (routed, before the ECO)
+     - 0.00 (placement)
+     - -0.63 (slow, routed, before the ECO)
+     - 2,718
+     - 6,924 router violations; 4,902 after the ECO's route
+     - 84,561
+     - 1.453
 
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
 r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst, run 6 in
@@ -179,4 +189,5 @@ r06_bench_passes.rst, run 7 in r07_retimed_rtl.rst, run 8 in
 r08_clock_tree_and_global_route.rst, run 9 in r09_first_full_pass.rst, run 10 in r10_pin_budgets_and_blocked_channels.rst, run 11 in r11_route_iterations.rst, run 12 in
 r12_clean_checkout_signoff.rst, run 13 in
 r13_scan_gate_and_reset_chains.rst, run 14 in
-r14_clean_checkout_after_name_fix.rst.
+r14_clean_checkout_after_name_fix.rst, run 15 in
+r15_slew_target_eco_six_chains.rst.

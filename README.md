@@ -25,7 +25,14 @@ of run 8 is in doc/images/natore_placed.png.
 
 ## Status
 
-The design is **not signed off**. Run 14 ran `make signoff` on a clean
+The design is **not signed off**. Run 15 (runs/r15_slew_target_eco_six_chains.rst,
+a clean checkout of 62e1dc9) carries the changes since run 14: `tb_in`
+captured one core cycle later (design review R23), the forwarded clocks'
+own latency in placed timing, a flow slew target of 1 ns for design
+repair, the ECO stage's repair and six scan chains. Placed setup is met
+(0.000 ns), and the ECO's route left 4,902 violations against 6,924 before
+it. Its first ECO pass stopped at its supply check (fixed in 2d5e7d5), and
+its sign-off has not run yet; the figures below are run 14's. Run 14 ran `make signoff` on a clean
 checkout of 1fa598e: the flow to a filled and sealed GDS and hand-off views
 in about 2 h 55 min at eleven threads, then the whole sign-off in every mode
 and corner with the project's own checks beside it.
@@ -46,19 +53,19 @@ signoff/pending lists every failing item with it.
 * Route: detailed routing is bounded to four iterations, which left 6,945
   violations (run 12: 9,301) and 359 shorts, and 946 nets over the antenna
   rule with antenna repair off. 5,586 of the violations lie over the
-  memories: the global router crosses the stacked banks on Metal2 to Metal4
-  because their obstructions are drawn shape by shape, and the detailed
-  router cannot finish those wires beside the memories' own supply shapes.
-  A blockage over the memories, with channels that carry what it moves, is
-  the next floorplan change.
+  memories. The global router already counts the memories as blocked on
+  Metal2 to Metal4 (an added obstruction changed nothing, runs/r15); the
+  wires across the two bank rows that stand back to back are its overflow,
+  and wider channels alone made it worse (4,735 against 2,718). The bank
+  block needs another arrangement.
 * Timing: the recovery miss of run 12 is gone (design review R22). Setup
   misses by 3.73 ns (the bank read registers through the playout's byte
   select, over long unrepaired wires) and hold by 0.43 ns (slow) to 0.27 ns
   (fast) on the scan hops out of the bank read registers; five `tb_in`
-  inputs miss setup by up to 0.64 ns at the slow corner. The ECO stage's
-  repair stays off: on a copy of run 14's routed database its timing repair
-  ran without parasitics for the new nets and its hold repair stopped the
-  tool (runs/r14).
+  inputs miss setup by up to 0.64 ns at the slow corner, which the later
+  capture of design review R23 leaves 17.3 ns for the round trip against
+  8.75. The ECO stage's repair was off in run 14; it now repairs on one
+  corner and mends hold with delay cells (runs/r15).
 * IR drop misses (2.35% on VDD against 1.6%) on run 14's grid. The TopMetal2
   straps are now 4.4 um every 37.8 um (67e9c6a), estimated by hand to halve
   the drop, not yet measured by a whole run.
@@ -99,7 +106,7 @@ failing test.
 
 | Target (specification) | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Cells at synthesis | planned 80,000; locked 60,000, of which 1.5 times may stand | 84,346 | 1fa598e, run 14 |
+| Cells at synthesis | planned 80,000; locked 60,000, of which 1.5 times may stand | 84,561 | 62e1dc9, run 15 |
 | Starting utilization over the L-shaped core | 52% | 52.0% | ee86cb5, run 9 |
 | Die | square, from 52% | 3.686 mm | ee86cb5, run 9 |
 | Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | ba7e356, run 9 |
@@ -108,7 +115,7 @@ failing test.
 | Coverage, lines and branches | 90% each | 98.8%, 98.1% | ba7e356, run 9 |
 | Gate-level bench, synthesized and final netlists | every run, from random starts | 18 of 18 items on the run's own final netlist | 1fa598e, run 14 |
 | Mutants caught | 26 of 30 overall, 14 of 20 in control | 26 of 30, 18 of 20 | 1fa598e, run 14; 45c63c5, CI |
-| Placed setup, func, slow corner | within about 5% of the period | register paths within 0.14 ns; ports to forwarded clocks -3.24 ns with ideal clocks | ee86cb5, run 9 |
+| Placed setup, func, slow corner | within about 5% of the period (WNS no worse than -0.43 ns) | 0.000 ns, ports to the forwarded clocks with their own latency to the pin | 62e1dc9, run 15 and CI |
 | Setup after the clock tree, func, slow | WNS >= 0 at sign-off | -0.72 ns after the shift hold stage (the playout's byte select; run 12 -4.80 ns on tb_in) | c9ff907, run 13 |
 | Hold after the clock tree, fast | WNS >= 0 | +0.050 ns (func); +0.041 ns (shift) | c9ff907, run 13 |
 | Port budgets counted from the pin (sdc check) | every item | 31 of 31 at sign-off | 1fa598e, run 14 |
