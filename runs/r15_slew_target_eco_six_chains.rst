@@ -149,3 +149,12 @@ global_connect leaves dont_touch cells alone. ``2d5e7d5`` connects their
 supplies first. The clone took that commit and ran ``make gds handoff`` at
 fourteen threads from the ECO stage on, the earlier stages' results
 standing, since none of their inputs changed.
+
+End of the run
+--------------
+
+The machine was replaced while that second ECO pass ran, and the clone
+with every result of this run went with it: the ECO's outcome, the final
+database, the GDS and the sign-off of this run were never produced. Run 16
+(r16_clean_checkout_six_chains.rst) repeats the whole ``make signoff`` on
+a clean clone of ``c5ef4ea``, which holds the supply fix.
