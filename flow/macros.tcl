@@ -49,11 +49,11 @@ set small_height [ord::dbu_to_microns [[[ord::get_db] findMaster $small] getHeig
 
 # playout banks: two columns by four rows in the north-east corner, with a gap between the columns
 # that opens the channels to the south
-set east_x [site_left [expr {$core_right - $width}]]
+set east_x [site_left [expr {$core_right - $floorplan(bank_east_strip) - $width}]]
 set west_x [site_left [expr {$east_x - $width - $floorplan(bank_column_gap)}]]
 set row_y(1) [row_below [expr {$core_top - $large_height}]]
 set row_y(2) [row_below [expr {$row_y(1) - $floorplan(bank_channel) - $large_height}]]
-set row_y(3) [row_below [expr {$row_y(2) - $large_height}]]
+set row_y(3) [row_below [expr {$row_y(2) - $floorplan(bank_pair_gap) - $large_height}]]
 set row_y(4) [row_below [expr {$row_y(3) - $floorplan(bank_channel) - $large_height}]]
 foreach row {1 2 3 4} orient {R0 MX R0 MX} {
   set bank [expr {2 * ($row - 1)}]
@@ -61,11 +61,11 @@ foreach row {1 2 3 4} orient {R0 MX R0 MX} {
   place_on_grid [find_macro u_core.u_bank_[expr {$bank + 1}].* $large] $east_x $row_y($row) $orient
 }
 
-# timeslot map and bundle state: stacked under the east bank column against the east edge, pins facing across
+# timeslot map and bundle state: stacked under the east bank column, pins facing across
 # a channel. Side by side they made a 1.57 mm wall under the banks, and global routing left 14,874 overflow
 # at it and at the keep-out's corner, against 2,033 stacked.
 set pair_y [row_below [expr {$row_y(4) - $floorplan(macro_halo) - $small_height}]]
-set state_x [site_left [expr {$core_right - $width}]]
+set state_x $east_x
 place_on_grid [find_macro u_core.u_bundle_state.* $small] $state_x $pair_y R0
 place_on_grid [find_macro u_core.u_slot_map.* $small] $state_x \
   [row_below [expr {$pair_y - $floorplan(column_channel) - $small_height}]] MX

@@ -49,7 +49,14 @@ set floorplan(macro_halo) 20.0
 # that logic into the rest of the L: global route overflow went from 3,635 to 15,924, the first router
 # iteration from 101,307 to 145,546 violations, and the bank reads lost 0.8 ns at placement (run 10).
 set floorplan(bank_channel) 100.0
-set floorplan(bank_column_gap) 40.0
+# The bank block's only ways south are the gap between its columns and the strip along the east edge. With
+# a 40 um gap and the east column flush with the edge, the read words and the byte select's wires between
+# the two channels crossed the stacked rows, where the memories leave no vertical track: 2,587 of run 16's
+# 2,718 global route overflow was vertical over banks 2 to 7.
+set floorplan(bank_column_gap) 100.0
+set floorplan(bank_east_strip) 60.0
+# back to back, the rows' wells must stand 1.8 um apart (NW.b1); one row's rounding left 1.44 um
+set floorplan(bank_pair_gap) 2.0
 set floorplan(column_channel) 80.0
 # The column stands this far east of the keep-out. The keep-out's routing blockage would close the west ends
 # of its channels, and one 77 um mouth cannot carry the 550 to 620 nets that leave each channel.

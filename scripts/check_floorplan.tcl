@@ -164,7 +164,7 @@ set banks [lmap bank {0 1 2 3 4 5 6 7} { box [macro u_core.u_bank_$bank.u_macro]
 set bank_east [tcl::mathfunc::max {*}[lmap bbox $banks { lindex $bbox 2 }]]
 set bank_top [tcl::mathfunc::max {*}[lmap bbox $banks { lindex $bbox 3 }]]
 set bank_bottom [tcl::mathfunc::min {*}[lmap bbox $banks { lindex $bbox 1 }]]
-verdict macros:banks [expr {$core_x1 - $bank_east < 20.0 && $core_y1 - $bank_top < 20.0}] \
+verdict macros:banks [expr {abs($core_x1 - $bank_east - $floorplan(bank_east_strip)) < 1.0 && $core_y1 - $bank_top < 20.0}] \
   [format "block %.0f um from the east edge and %.0f um from the north edge" [expr {$core_x1 - $bank_east}] \
   [expr {$core_y1 - $bank_top}]]
 
@@ -173,7 +173,7 @@ set state [macro u_core.u_bundle_state.u_macro]
 lassign [box $map] map_x0 map_y0 map_x1 map_y1
 lassign [box $state] state_x0 state_y0 state_x1 state_y1
 facing $state $map 60.0 100.0
-verdict macros:map_and_state [expr {$core_x1 - $state_x1 < 20.0 && $bank_bottom - $state_y1 < 50.0
+verdict macros:map_and_state [expr {abs($core_x1 - $state_x1 - $floorplan(bank_east_strip)) < 1.0 && $bank_bottom - $state_y1 < 50.0
   && $state_y1 <= $bank_bottom}] [format "bundle state over the map, %.0f um under the banks, %.0f um from the east edge" \
   [expr {$bank_bottom - $state_y1}] [expr {$core_x1 - $state_x1}]]
 
