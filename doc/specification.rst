@@ -758,7 +758,7 @@ holds their registers. The bank block needs the largest free rectangle. With
 the notch in the south-west, the receive logic under the north-west pads and
 the packetizer buffers beside the telecom strip, only the north-east corner
 holds it, and because two columns are wider than a quarter the block reaches
-0.3 to 0.4 mm west of the centre line. The banks are then far from the telecom
+about 0.26 mm west of the centre line. The banks are then far from the telecom
 pads, which the egress pipeline pays for with the cycle between edges 7 and 8.
 Rows 1 and 2 face each other across one channel of about
 100 um, and rows 3 and 4 across another. Each channel holds the registered read
@@ -774,8 +774,21 @@ left more violations (145,546 against 101,307) and the bank reads lost 0.8 ns
 at placement (run 10), so the channels stay at 100 um and hold logic. The bank arbiter and the
 playout sit at the west mouths of the channels.
 
-The map and bundle state sit just below the east bank column, stacked against
-the east edge, near where the parser, the playout and the banks meet. Side by
+Synthesis builds the byte select as one tree over all 64 bytes, so its
+wires, and the read words into it, run between the two channels and south
+of the block. The memories leave no vertical track over them, so the
+block has two passages to the south: a gap of 100 um between the columns
+and a strip of 60 um between the east column and the core's east edge.
+With a 40 um gap and the east column flush with the edge, 2,587 of the
+2,718 global route overflow of run 16 was vertical, over the stacked
+rows and the bottom row, where the wires between the channels crossed the
+memories; with the two passages the same netlist ended at 78 (run 17, a
+trial to global route). Rows 2 and 3 stand back to back 5.2 um apart,
+more than the 1.8 um that their wells need (NW.b1); at 1.44 um, run 14's
+DRC found 780 markers there.
+
+The map and bundle state sit just below the east bank column, stacked in
+line with it, 60 um from the east edge, near where the parser, the playout and the banks meet. Side by
 side they formed a 1.57 mm wall under the bank block, so every net between the
 north-west and south-east arms squeezed through the band between that wall
 and the keep-out. The first global route of that floorplan ended at 14,874

@@ -182,6 +182,26 @@ Area is standard-cell area without pads and macros.
      - 6,924 router violations; 4,902 after the ECO's route
      - 84,561
      - 1.453
+   * - 16
+     - c5ef4ea, clean checkout
+     - make signoff (in progress; see r16)
+     - 
+     - 
+     - 
+     - 2,718
+     - 6,924 router violations
+     - 84,561
+     - 1.453
+   * - 17 (trial)
+     - c28a424, clean checkout
+     - global route: bank gap 100 um, east strip 60 um
+     - 0.000 (placement); -3.83 (global route, both corners)
+     - 0.00 (placement)
+     - 
+     - 78
+     - not run
+     - 84,561
+     - 1.453
 
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
 r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst, run 6 in
@@ -190,4 +210,5 @@ r08_clock_tree_and_global_route.rst, run 9 in r09_first_full_pass.rst, run 10 in
 r12_clean_checkout_signoff.rst, run 13 in
 r13_scan_gate_and_reset_chains.rst, run 14 in
 r14_clean_checkout_after_name_fix.rst, run 15 in
-r15_slew_target_eco_six_chains.rst.
+r15_slew_target_eco_six_chains.rst, run 16 in r16_clean_checkout_six_chains.rst, run 17 in
+r17_bank_passages.rst.
