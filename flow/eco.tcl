@@ -36,7 +36,9 @@ set figures [corner_figures $eco_corners]
 foreach line $figures {
   utl::report "routed: $line"
 }
-set setup_miss [expr {[sta::worst_slack -corner slow -max] < 0}]
+set routed_wns [sta::worst_slack -corner slow -max]
+set eco_note "the stage's result"
+set setup_miss [expr {$routed_wns < 0}]
 set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 
 # Hold misses of every mode at the slow and the fast corner, each listed in a session of its own on the
@@ -159,10 +161,26 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
   check_placement -verbose
   global_connect
   check_supplies
-  write_db $build/8_eco.odb
-  read_extracted $build/8_eco.odb 8_eco
+  write_db $build/8_eco_try.odb
+  read_extracted $build/8_eco_try.odb 8_eco
   foreach line [corner_figures $eco_corners] {
     utl::report "after eco: $line"
+  }
+  # The repairs are judged on the estimate, which does not see the detours that the reroute can take
+  # through crowded areas: in run 16 a 0.63 mm net came back 6.9 mm long, and setup went from -4.33 to
+  # -13.99 ns. A try that leaves setup worse than the routed database by more than the allowance is
+  # not kept, and the routed database goes on, as with repair off.
+  set eco_wns [sta::worst_slack -corner slow -max]
+  if {$eco_wns < $routed_wns - $eco(setup_allowance)} {
+    utl::warn FLW 81 [format "eco: not kept, setup %.3f ns against the routed %.3f ns; the routed database goes on" \
+      $eco_wns $routed_wns]
+    file copy -force $build/7_route.odb $build/8_eco.odb
+    file mtime $build/8_eco.odb [clock seconds]
+    set eco_note "the ECO's try below was not kept (setup [format %.3f $eco_wns] ns against the routed\
+      [format %.3f $routed_wns] ns); 8_eco.odb is the routed database"
+  } else {
+    utl::report [format "eco: kept, setup %.3f ns against the routed %.3f ns" $eco_wns $routed_wns]
+    file rename -force $build/8_eco_try.odb $build/8_eco.odb
   }
 } else {
   if {$eco(repair)} {
@@ -176,8 +194,11 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
   file mtime $build/8_eco.odb [clock seconds]
 }
 
+set report [open $build/8_eco_timing.rpt w]
+puts $report "# $eco_note"
+close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
-  > $build/8_eco_timing.rpt
+  >> $build/8_eco_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build/8_eco_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/8_eco_timing.rpt
 

@@ -173,6 +173,8 @@ set decap(share) 0.75
 # cells in front of hold endpoints, design repair, then setup repair at the slow corner. The round reruns
 # the detailed router, which also works on the violations that the route left.
 set eco(repair) 1
+# a try that leaves setup at the slow corner worse than the routed database by more than this is not kept
+set eco(setup_allowance) 0.1
 
 # detailed routing
 # Bounded, so that the flow and the whole sign-off fit in one working session. At eight threads the

@@ -25,3 +25,45 @@ Stages
 
 Every figure up to the detailed route equals run 15's, at the same thread
 count: the flow repeats.
+
+At global route, with both corners loaded, setup reads -4.13 ns at the slow
+corner; on the extracted route, with the slow corner alone, -4.33 ns, and
+hold -0.63 ns (slow). The router's four iterations left 99,790, 48,714,
+46,303 and 6,924 violations and 874 nets over the antenna rule.
+
+ECO
+---
+
+The ECO stage (3,035 s) listed 11 hold endpoints at the slow corner and 378
+at the fast one in each mode, repaired design rules and setup on the slow
+corner (887 buffers in 1,409 nets, 1,149 cells resized; the estimate read
+0.000 ns after it), put 410 delay cells in front of the hold endpoints and
+routed 5,171 nets again; the router's ECO pass ended at 4,902 violations
+(53,773, 12,196, 11,789) with 837 nets over the antenna rule. Its supply
+check passed, so ``2d5e7d5`` holds.
+
+On the extracted result the stage made setup much worse:
+
+.. code-block:: text
+
+   after eco: slow setup wns -13.992 ns tns -26399.64 ns
+   after eco: slow hold wns -0.049 ns tns -0.05 ns
+
+   nets over 0.5 pF (slow corner SPEF)   7_route: 8     8_eco: 122
+   nets over 1.0 pF                      7_route: 0     8_eco: 57
+   total wire length (um)                12,718,284     13,404,185
+   max slew misses at 1 ns (flow target)                2,303 (worst 19.3 ns)
+
+The worst endpoints are bank pins (``u_bank_4`` ``A_ADDR[4]``, -13.99 ns)
+behind wires that the ECO routed again. One of them, ``net69943``, from the
+repair buffer ``wire69944`` to two loads 0.63 mm apart, was routed 6.9 mm
+long: from (1,306, 2,344) um south through the band that the notch's
+routing blockage leaves along the core's west and south edges, down to
+(437, 461) um, and back, at 1.32 pF on a ``sg13g2_buf_1``. The incremental
+global route sees the routed wires' real use, and around the bank block,
+where the first global route already overflowed by 2,718, the nearest free
+tracks were in that band. The repairs themselves were judged on the
+estimate, which cannot see such detours. The cause is the same congestion
+as the router's violations; run 17's floorplan removes most of it (78
+overflow). The ECO's reroute should also be judged on extracted wires
+before it is kept, which the stage does not do yet.
