@@ -784,8 +784,9 @@ With a 40 um gap and the east column flush with the edge, 2,587 of the
 rows and the bottom row, where the wires between the channels crossed the
 memories; with the two passages the same netlist ended at 78 (run 17, a
 trial to global route). Rows 2 and 3 stand back to back 5.2 um apart,
-more than the 1.8 um that their wells need (NW.b1); at 1.44 um, run 14's
-DRC found 780 markers there.
+more than the 1.8 um that their wells need (NW.b1), and so do the packetizer
+buffer and the templates in the south-east column; at 1.44 um and less, the
+DRC of runs 14 and 16 found 780 markers in those two gaps.
 
 The map and bundle state sit just below the east bank column, stacked in
 line with it, 60 um from the east edge, near where the parser, the playout and the banks meet. Side by

@@ -53,7 +53,7 @@ set east_x [site_left [expr {$core_right - $floorplan(bank_east_strip) - $width}
 set west_x [site_left [expr {$east_x - $width - $floorplan(bank_column_gap)}]]
 set row_y(1) [row_below [expr {$core_top - $large_height}]]
 set row_y(2) [row_below [expr {$row_y(1) - $floorplan(bank_channel) - $large_height}]]
-set row_y(3) [row_below [expr {$row_y(2) - $floorplan(bank_pair_gap) - $large_height}]]
+set row_y(3) [row_below [expr {$row_y(2) - $floorplan(well_gap) - $large_height}]]
 set row_y(4) [row_below [expr {$row_y(3) - $floorplan(bank_channel) - $large_height}]]
 foreach row {1 2 3 4} orient {R0 MX R0 MX} {
   set bank [expr {2 * ($row - 1)}]
@@ -75,7 +75,7 @@ place_on_grid [find_macro u_core.u_slot_map.* $small] $state_x \
 set column_x [site_left [expr {$core_left + $half_x + $floorplan(column_corridor)}]]
 set column_y(0) [row_above [expr {$core_bottom + $floorplan(telecom_strip)}]]
 set column_y(1) [row_below [expr {$column_y(0) + $large_height + $floorplan(column_channel)}]]
-set column_y(2) [row_above [expr {$column_y(1) + $large_height}]]
+set column_y(2) [row_above [expr {$column_y(1) + $large_height + $floorplan(well_gap)}]]
 set column_y(3) [row_below [expr {$column_y(2) + $large_height + $floorplan(column_channel)}]]
 place_on_grid [find_macro u_core.u_pkt_buffer_0.* $large] $column_x $column_y(0) MX
 place_on_grid [find_macro u_core.u_pkt_buffer_1.* $large] $column_x $column_y(1) R0

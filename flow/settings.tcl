@@ -55,8 +55,10 @@ set floorplan(bank_channel) 100.0
 # 2,718 global route overflow was vertical over banks 2 to 7.
 set floorplan(bank_column_gap) 100.0
 set floorplan(bank_east_strip) 60.0
-# back to back, the rows' wells must stand 1.8 um apart (NW.b1); one row's rounding left 1.44 um
-set floorplan(bank_pair_gap) 2.0
+# Macros that stand back to back (bank rows 2 and 3, the packetizer buffer and the templates) must keep
+# their wells 1.8 um apart (NW.b1); the row grid's rounding alone left 1.44 um, and run 16's DRC found 780
+# markers in the two gaps.
+set floorplan(well_gap) 2.0
 set floorplan(column_channel) 80.0
 # The column stands this far east of the keep-out. The keep-out's routing blockage would close the west ends
 # of its channels, and one 77 um mouth cannot carry the 550 to 620 nets that leave each channel.
