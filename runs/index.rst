@@ -184,12 +184,12 @@ Area is standard-cell area without pads and macros.
      - 1.453
    * - 16
      - c5ef4ea, clean checkout
-     - make signoff (in progress; see r16)
-     - 
-     - 
-     - 
+     - make signoff: GDS, hand-off views, whole sign-off, own checks beside it
+     - -13.99 (sign-off, after the ECO; -4.33 routed)
+     - -25,950 (sign-off)
+     - -0.049 (slow), -0.169 (fast, shift, sign-off)
      - 2,718
-     - 6,924 router violations
+     - 1,707 DRC markers; 6,924 router violations, 4,902 after the ECO
      - 84,561
      - 1.453
    * - 17 (trial)

@@ -67,3 +67,65 @@ estimate, which cannot see such detours. The cause is the same congestion
 as the router's violations; run 17's floorplan removes most of it (78
 overflow). The ECO's reroute should also be judged on extracted wires
 before it is kept, which the stage does not do yet.
+
+Final, GDS and sign-off
+-----------------------
+
+The final stage, stream, seal ring, fill and hand-off views followed; the
+whole ``make signoff`` took 263 min 44 s. The sign-off (4,451 s at twelve
+jobs, with the own checks beside it) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL natore (not signed off): 21 passed; failed: record; open: routing,
+     antenna, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt,
+     levels, faults
+
+.. code-block:: text
+
+   setup   func/bist  slow -13.992 ns (11,779 endpoints)  typ -8.058  fast -4.053
+   setup   shift      0.000 at every corner
+   hold    func/bist  slow -0.049 (1)  typ -0.035 (1)  fast -0.092 (61)
+   hold    shift      slow -0.049 (1)  typ -0.054 (2)  fast -0.169 (62)
+   recovery func/bist slow -5.542 (92 endpoints)
+   electrical slow: 852 slew, 251 capacitance; typ: 509, 236; fast: 305, 212
+   clocks  pkt_rx_clk port skew 0.849 ns slow, 0.529 typ; clock slew 594 ps typ (21 pins)
+   ir      VDD 2.13% (25.5 mV), VSS within 1.6%
+   routing 5,036 violations by rule, 180 shorts, 71 ports on TopMetal2
+   lvs     68 shorts, 25 of 26 items pass
+   drc     1,707 markers in 18 rules (NW.b1 780)
+   antenna 837 nets
+   power   264.8 mW on the BIST pass (typical)
+   record  6 of 21 figures outside 2% of run 14's
+
+Every failing item stands in signoff/pending with its figure. The record
+check compares with run 14's figures: multicycles (14 against 17) and
+excepted endpoints (1,552 against 1,548) moved with the phase 5 capture of
+``tb_in`` and the sixth chain, on purpose; setup, hold, cell area and wire
+length moved with the ECO's detours, a regression that the check rightly
+shows. The NW.b1 markers lie in the two gaps between back-to-back memories
+(bank rows 2 and 3, and the packetizer buffer under the templates),
+which ``3caa43c`` and ``2adc78a`` widen.
+
+Own checks
+----------
+
+Scan shift through the six chains (3,012 to 3,014 flops each, 18,082 in
+all, 0 of 512 bits wrong), BIST over SPI on the final netlist, four-state
+after reset (10 of 10 control outputs), utilization 52.0%, decap 75.0%,
+spare distance 115.2 um and TopMetal2 spacing pass. The spare share
+misses: 2,800 spares are 1.99% of 141,027 instances once the ECO's 1,297
+cells are in (run 14: 2.04%); ``568e040`` puts the groups on a 105 um grid.
+Each check failed on its bad case but one: the TopMetal2 case stopped with
+"no free place for the lines", since the straps of 4.4 um every 37.8 um
+and the fill leave no 28 um clearing near the die's middle. ``61bcd54``
+cuts the other TopMetal2 away round the two lines; on this run's GDS the
+check then fails on the case as it should.
+
+Not run or not reached
+----------------------
+
+The kit's extra DRC rules were left out. The route stays bounded to four
+iterations with antenna repair off. The floorplan of ``3caa43c`` and
+``2adc78a``, the ECO guard of ``67cc7fb`` and the spare grid of
+``568e040`` came after this run and have not had a whole run.

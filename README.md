@@ -12,63 +12,62 @@ a March BIST.
 
 ![routed layout](doc/images/natore_routed.png)
 
-The picture is the routed design of run 14 (`make signoff` on a clean
-checkout of 1fa598e, drawn by `flow/layout_picture.py` from the streamed GDS
+The picture is the routed design of run 16 (`make signoff` on a clean
+checkout of c5ef4ea, drawn by `flow/layout_picture.py` from the streamed GDS
 before fill): the playout banks in the north-east, bundle state and map
 stacked below the east bank column, the south-east column of memories 100 um
 east of the keep-out, and the south-west quarter kept empty for the next
 revision's PLL. The dense horizontal bands across the banks are the nets
-between the north-west logic and the memories; most of the router's
-remaining violations lie under them, over the two bank pairs that stand back
-to back. The placed picture
-of run 8 is in doc/images/natore_placed.png.
+between the north-west logic and the memories. The thin wires that hug the
+notch's edges are nets that the ECO routed again round it (runs/r16). The
+placed picture in doc/images/natore_placed.png is run 17's: the same netlist
+on the floorplan of 3caa43c, with a 100 um gap between the bank columns and a
+60 um strip between the east column and the core's edge.
 
 ## Status
 
-The design is **not signed off**. Run 15 (runs/r15_slew_target_eco_six_chains.rst,
-a clean checkout of 62e1dc9) carries the changes since run 14: `tb_in`
-captured one core cycle later (design review R23), the forwarded clocks'
-own latency in placed timing, a flow slew target of 1 ns for design
-repair, the ECO stage's repair and six scan chains. Placed setup is met
-(0.000 ns), and the ECO's route left 4,902 violations against 6,924 before
-it. Its first ECO pass stopped at its supply check (fixed in 2d5e7d5), and
-its sign-off has not run yet; the figures below are run 14's. Run 14 ran `make signoff` on a clean
-checkout of 1fa598e: the flow to a filled and sealed GDS and hand-off views
-in about 2 h 55 min at eleven threads, then the whole sign-off in every mode
-and corner with the project's own checks beside it.
-runs/r14_clean_checkout_after_name_fix.rst gives every figure, and
-signoff/pending lists every failing item with it.
+The design is **not signed off**. Run 16 (runs/r16_clean_checkout_six_chains.rst)
+ran `make signoff` on a clean checkout of c5ef4ea at twelve threads: the flow
+to a filled and sealed GDS and hand-off views, then the whole sign-off in
+every mode and corner with the project's own checks beside it, in 4 h 24 min.
+It carries `tb_in` captured one core cycle later (design review R23), six
+scan chains, the flow's slew target and the ECO stage's repair. The
+sign-off's verdict is SIGNOFF FAIL: every failing item stands in
+signoff/pending with its figure, but for the record check (its figures
+moved; it is listed too), and the own checks miss the spare share (1.99%).
 
-* Pass: lock, design, size, placement, bench, coverage, mutants, grid,
-  macros, corners, exceptions, constrained, sdc (31 of 31), and now rtl,
-  structure, crossings, equiv, gatesim, parasitics and power, which run 12
-  could not judge because of the clock branch names (fixed in 0faeebe,
-  confirmed by run 14). The own checks all pass on the run's own database
-  and each fails on its bad case. LVS matches in 25 of 26 items (167
-  shorts). DRC passes 3 of its 21 items and finds 1,958 markers in 18
-  rules, most of them metal spacing beside the router's own markers and
-  780 NW.b1 between memories that stand back to back. runs/signoff.csv
-  holds run 14's 19 main figures, written by a second whole sign-off of
-  its build with `--record`; later runs are held to them.
-* Route: detailed routing is bounded to four iterations, which left 6,945
-  violations (run 12: 9,301) and 359 shorts, and 946 nets over the antenna
-  rule with antenna repair off. 5,586 of the violations lie over the
-  memories. The global router already counts the memories as blocked on
-  Metal2 to Metal4 (an added obstruction changed nothing, runs/r15); the
-  wires across the two bank rows that stand back to back are its overflow,
-  and wider channels alone made it worse (4,735 against 2,718). The bank
-  block needs another arrangement.
-* Timing: the recovery miss of run 12 is gone (design review R22). Setup
-  misses by 3.73 ns (the bank read registers through the playout's byte
-  select, over long unrepaired wires) and hold by 0.43 ns (slow) to 0.27 ns
-  (fast) on the scan hops out of the bank read registers; five `tb_in`
-  inputs miss setup by up to 0.64 ns at the slow corner, which the later
-  capture of design review R23 leaves 17.3 ns for the round trip against
-  8.75. The ECO stage's repair was off in run 14; it now repairs on one
-  corner and mends hold with delay cells (runs/r15).
-* IR drop misses (2.35% on VDD against 1.6%) on run 14's grid. The TopMetal2
-  straps are now 4.4 um every 37.8 um (67e9c6a), estimated by hand to halve
-  the drop, not yet measured by a whole run.
+* Pass: lock, design, size, placement, bench, structure, equiv, crossings,
+  coverage, grid, gatesim, macros, parasitics, constrained, exceptions,
+  sdc (31 of 31), corners, power (264.8 mW), mutants, rtl and goals. The
+  own checks pass but for the spare share: scan shift through the six
+  chains (18,082 flops), BIST on the final netlist over SPI, four-state
+  after reset, utilization 52.0%, decap 75.0%, spare distance 115.2 um,
+  TopMetal2 spacing. Each own check fails on its bad case; the TopMetal2
+  case could not be built on run 16's GDS, whose straps and fill left it no
+  free place, and 61bcd54 cuts room for it (it now fails as it should).
+* Route: placed setup is met (0.000 ns), but global routing left 2,718
+  overflow, 2,587 of it vertical over the stacked bank rows, where the
+  wires between the two bank channels cross memories that leave no
+  vertical track. The router's four iterations left 6,924 violations and
+  the ECO's route 4,902; LVS finds 68 shorts and DRC 1,707 markers in 18
+  rules (780 of them NW.b1 between back-to-back memories), and 837 nets
+  break the antenna rule.
+* The floorplan of 3caa43c and 2adc78a opens two passages south through
+  the bank block (a 100 um gap between the columns and a 60 um strip along
+  the east edge) and sets back-to-back memories 5.2 um apart: on the same
+  netlist global routing ends at 78 overflow instead of 2,718 (run 17, a
+  trial to global route). It has not had a whole run yet.
+* Timing: the ECO's repairs were judged on the estimate, and its reroute
+  took some nets round the notch (one of 0.63 mm came back 6.9 mm long),
+  so setup went from -4.33 ns on the route to -13.99 ns at sign-off, with
+  852 slew and 251 capacitance misses at the slow corner. 67cc7fb keeps an
+  ECO try only if it leaves setup no worse than the routed database. Hold
+  misses by 0.049 ns (slow) to 0.169 ns (fast, in shift); the `tb_in`
+  misses of run 14 are gone, and so is the core_clk port skew; three
+  pkt_rx_clk port registers sit up to 0.85 ns from their mean.
+* IR drop misses: 2.13% on VDD against 1.6% (VSS now passes) with the
+  TopMetal2 straps of 4.4 um every 37.8 um; the hand estimate that they
+  would halve run 14's 2.35% was wrong.
 * The routing check counts the chip's 71 signal ports, which are bond pads
   on TopMetal2, as nets above Metal5. The specification limits routing to
   Metal2 to Metal5, which the routing itself keeps (the floorplan check's
@@ -79,12 +78,12 @@ signoff/pending lists every failing item with it.
   after more than three hours.
 
 The bench passes all runs, also on the synthesized and the final netlists
-from random starts (gatesim, run 14), and coverage
-(98.8% of lines, 98.1% of branches) and mutants (26 of 30, 18 of 20 in
-control) pass and run in CI. The bench's runs take 32.6 s in all (CI on
-45c63c5), within their 40 s budget, since every delay in the testbench is
-now a constant, which lets the simulator keep the design's registers out of
-its active region.
+from random starts (gatesim, run 16), and coverage (98.8% of lines, 98.1%
+of branches) and mutants (27 of 30, 18 of 20 in control, run 16) pass and
+run in CI. The bench's runs take 32.6 s in all (CI on 45c63c5), within
+their 40 s budget, since every delay in the testbench is now a constant,
+which lets the simulator keep the design's registers out of its active
+region.
 
 **RTL freeze:** the RTL was frozen at commit 38acfb4. Five changes have
 been made since, each with its reason: the reorder table's group clock-gate
@@ -106,27 +105,28 @@ failing test.
 
 | Target (specification) | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Cells at synthesis | planned 80,000; locked 60,000, of which 1.5 times may stand | 84,561 | 62e1dc9, run 15 |
-| Starting utilization over the L-shaped core | 52% | 52.0% | ee86cb5, run 9 |
-| Die | square, from 52% | 3.686 mm | ee86cb5, run 9 |
-| Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | ba7e356, run 9 |
-| Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | ba7e356, run 9 |
-| Bench | every run passes, all runs under 40 s | 14 of 14 items pass (run 14); the runs take 32.6 s in all | 1fa598e, run 14; 45c63c5, CI |
-| Coverage, lines and branches | 90% each | 98.8%, 98.1% | ba7e356, run 9 |
-| Gate-level bench, synthesized and final netlists | every run, from random starts | 18 of 18 items on the run's own final netlist | 1fa598e, run 14 |
-| Mutants caught | 26 of 30 overall, 14 of 20 in control | 26 of 30, 18 of 20 | 1fa598e, run 14; 45c63c5, CI |
-| Placed setup, func, slow corner | within about 5% of the period (WNS no worse than -0.43 ns) | 0.000 ns, ports to the forwarded clocks with their own latency to the pin | 62e1dc9, run 15 and CI |
-| Setup after the clock tree, func, slow | WNS >= 0 at sign-off | -0.72 ns after the shift hold stage (the playout's byte select; run 12 -4.80 ns on tb_in) | c9ff907, run 13 |
-| Hold after the clock tree, fast | WNS >= 0 | +0.050 ns (func); +0.041 ns (shift) | c9ff907, run 13 |
-| Port budgets counted from the pin (sdc check) | every item | 31 of 31 at sign-off | 1fa598e, run 14 |
+| Cells at synthesis | planned 80,000; locked 60,000, of which 1.5 times may stand | 84,561 (the size check counts 84,557 without buffers and ties) | c5ef4ea, run 16 |
+| Starting utilization over the L-shaped core | 52% | 52.0% | c5ef4ea, run 16 |
+| Die | square, from 52% | 3.686 mm | ee86cb5, run 9; fixed since |
+| Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | c5ef4ea, run 16 |
+| Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | c5ef4ea, run 16 |
+| Bench | every run passes, all runs under 40 s | 14 of 14 items pass; the runs take 32.6 s in all | c5ef4ea, run 16; 45c63c5, CI |
+| Coverage, lines and branches | 90% each | 98.8%, 98.1% | c5ef4ea, run 16 |
+| Gate-level bench, synthesized and final netlists | every run, from random starts | 18 of 18 items on the run's own final netlist | c5ef4ea, run 16 |
+| Mutants caught | 26 of 30 overall, 14 of 20 in control | 27 of 30, 18 of 20 | c5ef4ea, run 16 |
+| Placed setup, func, slow corner | within about 5% of the period (WNS no worse than -0.43 ns) | 0.000 ns | c5ef4ea, run 16; 3caa43c, run 17 |
+| Port budgets counted from the pin (sdc check) | every item | 31 of 31 at sign-off | c5ef4ea, run 16 |
 | Fanout of gated clock roots | at most 8 | 8 after the split (16 in run 9) | 8831603, run 10 |
-| Global route overflow | none | 2,466 (not met; run 12: 3,569) | 1fa598e, run 14 |
-| Detailed route violations | none | 6,945 after the four iterations the flow allows, 5,586 of them over the memories, 359 shorts (not met); run 12: 9,301 | 1fa598e, run 14 |
-| Setup and hold at sign-off | WNS >= 0 in every mode and corner | setup -3.73 ns (slow); hold -0.43 ns (slow), -0.27 ns (fast); recovery met (not met) | 1fa598e, run 14 |
-| Decap share of free row sites | at least 70% | 75.0% | 1fa598e, run 14 |
-| Spare groups | at least 2% of instances, one within 150 um of every cell | 2.04%, 117.6 um | 1fa598e, run 14 |
-| TopMetal2 spacing beside wide lines | 5 um | 0 runs closer | 1fa598e, run 14 |
-| DRC, LVS, antenna, IR drop, power | see specification | DRC: 1,958 markers in 18 rules (3 of 21 items pass); LVS: 25 of 26 items, 167 shorts; antenna: 946 nets over the rule; IR drop 2.35% against 1.6%; power 263.8 mW | 1fa598e, run 14 |
+| Global route overflow | none | 2,718 (not met); 78 on the floorplan of 3caa43c (not met, trial) | c5ef4ea, run 16; 3caa43c, run 17 |
+| Detailed route violations | none | 6,924 after the four iterations the flow allows, 4,902 after the ECO's route; the routing check lists 5,036 and 180 shorts (not met) | c5ef4ea, run 16 |
+| Setup and hold at sign-off | WNS >= 0 in every mode and corner | setup -13.99 ns (slow, after the ECO's detours; -4.33 ns on the route before it); hold -0.049 ns (slow), -0.169 ns (fast, shift); recovery -5.54 ns (not met) | c5ef4ea, run 16 |
+| Port skew and clock slew | 0.5 ns; 150 ps | pkt_rx_clk port registers 0.85 ns (slow); clock slew 594 ps (typical) on 21 pins (not met) | c5ef4ea, run 16 |
+| Decap share of free row sites | at least 70% | 75.0% | c5ef4ea, run 16 |
+| Spare groups | at least 2% of instances, one within 150 um of every cell | 1.99% (not met; 105 um grid in 568e040), 115.2 um | c5ef4ea, run 16 |
+| TopMetal2 spacing beside wide lines | 5 um | 0 runs closer | c5ef4ea, run 16 |
+| DRC, LVS, antenna | see specification | DRC: 1,707 markers in 18 rules (3 of 21 items pass); LVS: 25 of 26 items, 68 shorts; antenna: 837 nets over the rule (not met) | c5ef4ea, run 16 |
+| IR drop, static, BIST pass | 1.6% | 2.13% on VDD (not met), VSS within | c5ef4ea, run 16 |
+| Power, BIST pass, typical | figure recorded | 264.8 mW | c5ef4ea, run 16 |
 
 ## Use
 
