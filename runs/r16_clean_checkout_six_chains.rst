@@ -103,7 +103,10 @@ check compares with run 14's figures: multicycles (14 against 17) and
 excepted endpoints (1,552 against 1,548) moved with the phase 5 capture of
 ``tb_in`` and the sixth chain, on purpose; setup, hold, cell area and wire
 length moved with the ECO's detours, a regression that the check rightly
-shows. The NW.b1 markers lie in the two gaps between back-to-back memories
+shows. ``signoff run --only exceptions --record`` on this run's build
+(815 s) renewed the exceptions figures in runs/signoff.csv (multicycles 14,
+excepted endpoints 1,552); the others stay run 14's, so that the next run
+is held to them. The NW.b1 markers lie in the two gaps between back-to-back memories
 (bank rows 2 and 3, and the packetizer buffer under the templates),
 which ``3caa43c`` and ``2adc78a`` widen.
 

@@ -57,6 +57,10 @@ Result
 Timing at global route is read with both corners loaded, where the
 forwarded clocks mix them, and no repair runs there; the routed figures
 come from the ECO stage. The 78 overflow left lies around the gap at the
-lower channel (y 2,600 um). The trial did not go on to detailed routing:
-run 16 held twelve of the fifteen cores. The floorplan of ``c28a424`` is
-the next whole run's.
+lower channel (y 2,600 um).
+
+The clone then went on to detailed routing at three threads, beside run
+16's sign-off. The router's first iteration left 86,200 violations, against
+run 16's 99,790 at twelve threads; later iterations had not ended when this
+record was written. The floorplan of ``c28a424`` (with ``2adc78a``'s well
+gap in the south-east column too) is the next whole run's.

@@ -7,11 +7,11 @@ natore,bench_tx_packets_per_frame_pair,128
 natore,cell_area_um2,2.31279e+06
 natore,core_area_um2,8.67273e+06
 natore,die_area_um2,1.35866e+07
-natore,excepted_endpoints,1548
+natore,excepted_endpoints,1552
 natore,exceptions,32
 natore,hold_slack_ns,-0.427391
 natore,max_delays_ns,28.5734
-natore,multicycles,17
+natore,multicycles,14
 natore,period_ns,8.5734
 natore,power_mw,263.764
 natore,setup_slack_ns,-3.73111
