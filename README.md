@@ -32,9 +32,10 @@ to a filled and sealed GDS and hand-off views, then the whole sign-off in
 every mode and corner with the project's own checks beside it, in 4 h 24 min.
 It carries `tb_in` captured one core cycle later (design review R23), six
 scan chains, the flow's slew target and the ECO stage's repair. The
-sign-off's verdict is SIGNOFF FAIL: every failing item stands in
-signoff/pending with its figure, but for the record check (its figures
-moved; it is listed too), and the own checks miss the spare share (1.99%).
+sign-off's verdict was SIGNOFF FAIL, since the record check failed and had
+no pending row; it now stands in signoff/pending beside every other failing
+item with its figure, and so does the own checks' one miss, the spare
+share (1.99%).
 
 * Pass: lock, design, size, placement, bench, structure, equiv, crossings,
   coverage, grid, gatesim, macros, parasitics, constrained, exceptions,
