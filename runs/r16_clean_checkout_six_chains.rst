@@ -110,6 +110,32 @@ is held to them. The NW.b1 markers lie in the two gaps between back-to-back memo
 (bank rows 2 and 3, and the packetizer buffer under the templates),
 which ``3caa43c`` and ``2adc78a`` widen.
 
+IR drop
+-------
+
+The sign-off's static analysis of VDD (250 mW over the BIST pass, the five
+VDD pads as sources) read an average drop of 14.3 mV and a worst of 25.5
+mV. Binned by 250 um, the drop is already 8 to 12 mV along the core's
+west, north-west and south edges, and 16 to 18 mV in the middle of the
+east arm:
+
+.. code-block:: text
+
+   y\x(um)   250   750  1250  1750  2250  2750  3250
+   3000      10.6  11.1   9.9   8.8   7.3   5.7   0.0
+   2500       8.5  12.9  14.0  15.0  14.6  13.9
+   2000      12.7  14.6  16.0  17.0  17.6  16.8
+   1500                        17.7  18.1  17.8  17.2
+   1000                        15.1  16.3  15.7  15.5
+    500                        11.2  13.3  13.1  13.2
+
+Four times the TopMetal2 strap density took the worst drop only from 2.35
+to 2.13%, so the top straps are not what limits it. Each pad carries about
+42 mA into a 10 um ring, and cells a millimetre from the nearest VDD pad
+sit 10 mV down even at the core's edge. The ring, the pads' feeds into it
+and the number of supply pads are where the next change belongs; none was
+made in this session.
+
 Own checks
 ----------
 
