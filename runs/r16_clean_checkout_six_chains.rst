@@ -115,26 +115,26 @@ IR drop
 
 The sign-off's static analysis of VDD (250 mW over the BIST pass, the five
 VDD pads as sources) read an average drop of 14.3 mV and a worst of 25.5
-mV. Binned by 250 um, the drop is already 8 to 12 mV along the core's
-west, north-west and south edges, and 16 to 18 mV in the middle of the
-east arm:
+mV. Binned by 250 um (core cells only, mean drop in mV), it is already 8
+to 13 mV along the core's west and south edges, and 16 to 18 mV where the
+two arms meet:
 
 .. code-block:: text
 
-   y\x(um)   250   750  1250  1750  2250  2750  3250
-   3000      10.6  11.1   9.9   8.8   7.3   5.7   0.0
-   2500       8.5  12.9  14.0  15.0  14.6  13.9
-   2000      12.7  14.6  16.0  17.0  17.6  16.8
-   1500                        17.7  18.1  17.8  17.2
-   1000                        15.1  16.3  15.7  15.5
-    500                        11.2  13.3  13.1  13.2
+   y\x(um)    250   750  1250  1750  2250  2750  3250
+   3000      10.6  11.0  10.6   9.2   8.3   6.6   4.6
+   2500       8.5  11.8  13.6  14.7  14.8  14.3  13.5
+   2000      12.7  14.6  16.0  17.0  17.6  16.8  16.5
+   1500                        17.7  18.1  17.8  17.3
+   1000                        15.1  16.3  15.7  15.6
+    500                        11.2  13.3  13.1  13.3
 
 Four times the TopMetal2 strap density took the worst drop only from 2.35
 to 2.13%, so the top straps are not what limits it. Each pad carries about
 42 mA into a 10 um ring, and cells a millimetre from the nearest VDD pad
 sit 10 mV down even at the core's edge. The ring, the pads' feeds into it
-and the number of supply pads are where the next change belongs; none was
-made in this session.
+and the number of supply pads are where the next change belongs; none has
+been made yet.
 
 Own checks
 ----------
