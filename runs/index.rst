@@ -194,12 +194,12 @@ Area is standard-cell area without pads and macros.
      - 1.453
    * - 17 (trial)
      - c28a424, clean checkout
-     - global route: bank gap 100 um, east strip 60 um
+     - detailed route, two of four iterations: bank gap 100 um, east strip 60 um
      - 0.000 (placement); -3.83 (global route, both corners)
      - 0.00 (placement)
      - 
      - 78
-     - not run
+     - 42,910 router violations after the second iteration (run 16: 48,714)
      - 84,561
      - 1.453
 

@@ -60,7 +60,8 @@ come from the ECO stage. The 78 overflow left lies around the gap at the
 lower channel (y 2,600 um).
 
 The clone then went on to detailed routing at three threads, beside run
-16's sign-off. The router's first iteration left 86,200 violations, against
-run 16's 99,790 at twelve threads; later iterations had not ended when this
-record was written. The floorplan of ``c28a424`` (with ``2adc78a``'s well
+16's sign-off. The router's first two iterations left 86,200 and 42,910
+violations, against run 16's 99,790 and 48,714 at twelve threads; the
+clone was stopped during the third, so the floorplan's end figure awaits a
+whole run. The floorplan of ``c28a424`` (with ``2adc78a``'s well
 gap in the south-east column too) is the next whole run's.
