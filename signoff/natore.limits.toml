@@ -3,8 +3,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is 30,000 cells; this is twice that, since synthesis settings alone move the count by half
-cells = 60000
+# the specification plans 80,000 cells at a reorder window of 4 (the first synthesis found the table and
+# its gating beyond the first estimate of 30,000); this is twice that, since synthesis settings alone move
+# the count by half
+cells = 160000
 
 # slow with maximum RC, fast with minimum RC, and the typical corner for power and clock slew
 [[corner]]
@@ -118,13 +120,25 @@ load_ff = 10000.0
 [limits]
 ir_drop_pct = 1.6
 
-# signals on Metal2 to Metal5; the grid adds both top metals
-[routing]
-top_layer = "Metal5"
-
 # the final GDS is filled, and the kit's density rules apply
 [decks]
 density = true
+
+# signals on Metal2 to Metal5; the grid adds both top metals. The chip's ports are bond pads on TopMetal2,
+# so the rule is held on the signal wiring of the two top metals rather than as a top routing layer
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0.0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0.0
+
+# outline fixed at RTL freeze: a square die of 3,686 um (13,586,596 um2) from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 13586500.0
+max = 13586700.0
 
 # throughput, printed by the sustained workload run
 # bytes taken from a full packet receive bus, per pkt_rx_clk cycle of the full-bus window

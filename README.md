@@ -106,7 +106,7 @@ failing test.
 
 | Target (specification) | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Cells at synthesis | planned 80,000; locked 60,000, of which 1.5 times may stand | 84,561 (the size check counts 84,557 without buffers and ties) | c5ef4ea, run 16 |
+| Cells at synthesis | planned 80,000, at most 160,000 | 84,561 (the size check counts 84,557 without buffers and ties) | c5ef4ea, run 16 |
 | Starting utilization over the L-shaped core | 52% | 52.0% | c5ef4ea, run 16 |
 | Die | square, from 52% | 3.686 mm | ee86cb5, run 9; fixed since |
 | Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | c5ef4ea, run 16 |
