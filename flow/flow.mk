@@ -226,9 +226,16 @@ check-floorplan-cases: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/cases/macro_in_
 
 # hand-off views of the final layout
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_WORK := $(BUILD_DIR)/handoff_work
 HANDOFF = HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) $(OPENROAD) flow/handoff.tcl
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/natore_chip,.gds .lef .v _slow.lib _typ.lib _fast.lib _slow.spef \
-  _func.sdc _shift.sdc _bist.sdc)
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift bist
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/,natore_chip.lef natore_chip.v natore_chip_lvs.v pad_map.csv \
+  spare_cells.csv)
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/natore_chip_$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/natore_chip.gds $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/natore_chip_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/natore_chip_$(mode).sdc)
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -236,23 +243,28 @@ $(HANDOFF_DIR)/natore_chip.gds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/natore_chip_slow.spef: $(BUILD_DIR)/final.odb flow/extract.tcl flow/settings.tcl
-	@mkdir -p $(@D)
-	EXTRACT_DB=$(BUILD_DIR)/final.odb EXTRACT_SPEF=$(HANDOFF_DIR)/natore_chip $(OPENROAD) flow/extract.tcl \
+# the extraction's nominal copy is the typical corner
+$(HANDOFF_SPEF) &: $(BUILD_DIR)/final.odb flow/extract.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	EXTRACT_DB=$(BUILD_DIR)/final.odb EXTRACT_SPEF=$(HANDOFF_WORK)/natore_chip $(OPENROAD) flow/extract.tcl \
 	  > $(LOG) 2>&1 || $(FAILED)
-	mv $(HANDOFF_DIR)/natore_chip_nominal.spef $(HANDOFF_DIR)/natore_chip_typ.spef
+	mv $(HANDOFF_WORK)/natore_chip_nominal.spef $(HANDOFF_WORK)/natore_chip_typ.spef
+	for corner in $(HANDOFF_CORNERS); do \
+	  { echo "// natore_chip at the $$corner corner, extracted by flow/extract.tcl from final.odb"; \
+	    cat $(HANDOFF_WORK)/natore_chip_$$corner.spef; } > $(HANDOFF_DIR)/natore_chip_$$corner.spef \
+	  && rm $(HANDOFF_WORK)/natore_chip_$$corner.spef || exit 1; \
+	done
 
-$(HANDOFF_DIR)/natore_chip.lef: $(BUILD_DIR)/final.odb flow/handoff.tcl
-	@mkdir -p $(@D)
+$(HANDOFF_LAYOUT) &: $(BUILD_DIR)/final.odb flow/handoff.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_DIR)
 	$(call HANDOFF,views) > $(LOG) 2>&1 || $(FAILED)
 	@grep -E 'spare groups' $(LOG)
 
-$(HANDOFF_DIR)/natore_chip.v: $(HANDOFF_DIR)/natore_chip.lef
-
-$(HANDOFF_DIR)/natore_chip_%.lib: $(HANDOFF_DIR)/natore_chip_slow.spef flow/handoff.tcl $(SDC_FILES)
+$(HANDOFF_DIR)/natore_chip_%.lib: $(HANDOFF_DIR)/natore_chip_%.spef flow/handoff.tcl $(SDC_FILES) $(SRAM_LIBS)
 	$(call HANDOFF,model,$*) > $(LOG) 2>&1 || $(FAILED)
 
-$(HANDOFF_DIR)/natore_chip_%.sdc: $(HANDOFF_DIR)/natore_chip_slow.spef flow/handoff.tcl $(SDC_FILES)
+$(HANDOFF_DIR)/natore_chip_%.sdc: $(BUILD_DIR)/final.odb flow/handoff.tcl $(SDC_FILES) $(SRAM_LIBS)
+	@mkdir -p $(@D)
 	$(call HANDOFF,sdc,,$*) > $(LOG) 2>&1 || $(FAILED)
 
 # setup and hold of a stage's database in each mode at each corner, one session apiece
