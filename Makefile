@@ -18,6 +18,8 @@ help:
 	@echo "make check-floorplan  floorplan targets on the placed database"
 	@echo "make model            Murphi protocol models (outside CI)"
 	@echo "make check            everything that CI runs"
+	@echo "make handoff          hand-off views of the final layout in build/natore/handoff"
+	@echo "make handoff-check    reads every hand-off view back against the netlist and the final database"
 	@echo "make signoff          the flow to GDS and hand-off, then the whole sign-off and the own checks"
 
 lock:

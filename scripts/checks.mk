@@ -10,9 +10,9 @@ OWN_MODES := func constraints/func.sdc shift constraints/shift.sdc bist constrai
 KIT_MEMORIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 OWN_CHECKS := own-scan-shift own-bist-sim own-four-state-rtl own-four-state-netlist own-layout-targets \
-  own-topmetal2 own-clock-slew
+  own-topmetal2 own-clock-slew handoff-check
 OWN_CASES := own-case-scan-shift own-case-bist-sim own-case-four-state own-case-utilization \
-  own-case-decap-spares own-case-topmetal2 own-case-clock-slew
+  own-case-decap-spares own-case-topmetal2 own-case-clock-slew handoff-check-case
 
 .PHONY: own-checks own-checks-cases $(OWN_CHECKS) $(OWN_CASES)
 
@@ -114,3 +114,20 @@ own-case-clock-slew: CASE_CHECK = SDC_FILES="$(SDC_FILES) tests/cases/clock_path
 own-case-clock-slew:
 	@mkdir -p $(CASES)/clock_slew
 	@$(call expect_failure,clock_path_slew_limit,^FAIL  clock_slew:limit:slow: [0-9]+ of)
+
+# hand-off views read back, and the check's own failure on a timing model without one pin
+HANDOFF_CHECK = HANDOFF_DIR=$(1) FINAL_DB=$(FINAL_DB) FINAL_GDS=$(FINAL_GDS) $(OWN_OPENROAD) scripts/handoff_check.tcl
+
+handoff-check:
+	@mkdir -p $(OWN_DIR)
+	$(call HANDOFF_CHECK,$(HANDOFF_DIR)) 2>&1 | tee $(OWN_DIR)/handoff_check.log | grep -E '^(PASS|FAIL|NOTE)  |^HANDOFF'
+
+handoff-check-case: CASE_CHECK = $(call HANDOFF_CHECK,$(CASES)/handoff)
+handoff-check-case:
+	@rm -rf $(CASES)/handoff && mkdir -p $(CASES)/handoff
+	@test -f $(HANDOFF_DIR)/natore_chip_slow.lib \
+	  || { echo "FAIL  handoff case: no $(HANDOFF_DIR)/natore_chip_slow.lib"; exit 1; }
+	@ln -s $(abspath $(wildcard $(HANDOFF_DIR)/*)) $(CASES)/handoff/
+	@rm $(CASES)/handoff/natore_chip_slow.lib
+	python3 tests/cases/liberty_missing_pin.py $(HANDOFF_DIR)/natore_chip_slow.lib $(CASES)/handoff/natore_chip_slow.lib
+	@$(call expect_failure,liberty_missing_pin,^FAIL  liberty:slow: .*no pin tb_out_par)
