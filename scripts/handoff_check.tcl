@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set handoff $::env(HANDOFF_DIR)
 set failures {}
+
 proc verdict {item ok detail} {
   global failures
   puts "[expr {$ok ? {PASS} : {FAIL}}]  $item: $detail"
@@ -17,17 +18,20 @@ proc view {name} {
   }
   return $path
 }
+
 proc check {item body} {
   if {[catch {uplevel 1 $body} message]} {
     verdict $item 0 "could not be read back: [lindex [split $message \n] 0]"
   }
 }
+
 proc contents {path} {
   set file [open $path r]
   set text [read $file]
   close $file
   return $text
 }
+
 proc csv_rows {path header} {
   set lines [split [string trimright [contents $path] \n] \n]
   if {[lindex $lines 0] ne $header} {
