@@ -5,51 +5,119 @@ Natore-CES sits on a metro access line card between the card's STM-1 telecom
 bus and one POS-PHY Level 3 port of the card's switch. It takes its core clock
 from the card's timing source, which is locked to Synchronous Ethernet, and it
 is configured over SPI by the card's processor. The chip is ``natore_chip``, a
-square die with 94 pads. The Interface chapter defines the behaviour at every
-pin, and the Specification chapter derives the die size.
+die of 3686 x 3686 um with 94 pads. The Interface chapter defines the
+behaviour at every pin, and the Specification chapter derives the die size.
 
-Supplies and pads
------------------
+The hand-off views described below are built from the final database of a
+whole run. Run 16 is the last one (Runs, run 16). It ended SIGNOFF FAIL, so
+its database is not signed off, and the README, section Status, lists what
+still misses its limit. Its views serve integration and the ECO team until a
+run passes.
 
-The core supply is 1.2 V, and timing is closed from 1.08 V to 1.32 V. The IO
-supply is 3.3 V, and the pad models cover 3.0 V to 3.6 V. The core ring is
-fed only from the ten core supply pads, and the IR-drop budget assumes all of
-them, so every supply pad must be bonded.
+Pads
+----
+
+Every pad cell has a bond pad of 70 x 70 um on TopMetal2 between the seal ring
+and the pad row, with its centre 105 um from the die edge. The pad map
+(``pad_map.csv`` in the hand-off) is read from the final database and gives
+one row per pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``side``, ``order``
+     - side of the die, and the position along it from 1: north and south
+       from west to east, east and west from south to north
+   * - ``pad``
+     - pad cell instance
+   * - ``signal``
+     - port of a signal pad, or the supply net (``VDD``, ``VSS``,
+       ``IOVDD``, ``IOVSS``)
+   * - ``type``
+     - ``signal``, ``core supply`` or ``IO supply``
+   * - ``direction``
+     - ``input`` or ``output`` for a signal pad
+   * - ``cell``
+     - kit pad cell
+   * - ``bond_pad_x_um``, ``bond_pad_y_um``
+     - centre of the bond pad in die coordinates
+
+The pads stand in this order, as in run 16's pad map.
 
 .. list-table::
    :header-rows: 1
 
    * - Side
-     - Signal pads
-     - Supply pads
+     - Pads in order
+     - Signal, core, IO
    * - north
-     - ``pkt_rx_clk``, ``pkt_rx_data[7:0]``, ``pkt_rx_prty``, ``pkt_rx_sop``,
-       ``pkt_rx_eop``, ``pkt_rx_err``, ``pkt_rx_val`` (``sg13g2_IOPadIn``)
-     - 2 VDD, 2 VSS, 1 IOVDD, 1 IOVSS
+     - ``pkt_rx_data[7:4]``, ``pkt_rx_sop``, ``pkt_rx_eop``,
+       ``pkt_rx_clk``, ``pkt_rx_val``, ``pkt_rx_err``, ``pkt_rx_prty``,
+       ``pkt_rx_data[3:0]``, VDD, VSS, IOVDD, IOVSS, VDD, VSS
+     - 14, 4, 2
    * - east
-     - ``pkt_tx_clk``, ``pkt_tx_data[7:0]``, ``pkt_tx_prty``, ``pkt_tx_sop``,
-       ``pkt_tx_eop``, ``pkt_tx_err``, ``pkt_tx_val``
-       (``sg13g2_IOPadOut16mA``)
-     - 1 VDD, 1 VSS, 2 IOVDD, 2 IOVSS
+     - IOVSS, ``pkt_tx_data[0:3]``, IOVDD, ``pkt_tx_clk``, ``pkt_tx_val``,
+       ``pkt_tx_sop``, ``pkt_tx_eop``, IOVSS, ``pkt_tx_err``,
+       ``pkt_tx_prty``, ``pkt_tx_data[4:7]``, IOVDD, VSS, VDD
+     - 14, 2, 4
    * - south
-     - ``tb_clk`` and ``tb_out_*`` (``sg13g2_IOPadOut16mA``), ``tb_in_*``
-       (``sg13g2_IOPadIn``)
-     - 1 VDD, 1 VSS, 2 IOVDD, 2 IOVSS
+     - ``tb_in_data[0:7]``, ``tb_in_c1j1``, ``tb_in_spe``, ``tb_in_par``,
+       VSS, VDD, IOVSS, ``tb_clk``, ``tb_out_data[0:3]``, IOVDD,
+       ``tb_out_data[4:7]``, IOVSS, ``tb_out_c1j1``, ``tb_out_spe``,
+       ``tb_out_par``, IOVDD
+     - 23, 2, 4
    * - west
-     - ``core_clk``, ``rst_n``, ``pkt_rst_n``, ``spi_sclk``, ``spi_cs_n``,
-       ``spi_mosi``, ``test_mode``, ``scan_en``, ``scan_in[4:0]``
-       (``sg13g2_IOPadIn``), ``spi_miso`` (``sg13g2_IOPadOut16mA``),
-       ``irq_n`` and ``scan_out[4:0]`` (``sg13g2_IOPadOut4mA``)
-     - 1 VDD, 1 VSS, 1 IOVDD, 2 IOVSS
+     - IOVSS, ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``,
+       ``scan_out[1]``, ``scan_in[2]``, ``scan_out[2]``, IOVDD,
+       ``scan_in[3]``, ``scan_out[3]``, ``scan_in[4]``, ``scan_out[4]``,
+       ``scan_en``, ``test_mode``, VSS, ``rst_n``, ``pkt_rst_n``, VDD,
+       ``core_clk``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, IOVSS,
+       ``spi_miso``, ``irq_n``
+     - 20, 2, 3
 
-Core supply pads are ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``, and IO supply
-pads ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. The pad map in the
-hand-off gives the order and position of every pad. Pads beside the PLL
-keep-out carry slow nets only (scan, test, resets and ``tb_in``).
+Inputs use ``sg13g2_IOPadIn``. ``pkt_tx_*``, ``tb_clk``, ``tb_out_*`` and
+``spi_miso`` use ``sg13g2_IOPadOut16mA``, and ``irq_n`` and ``scan_out[4:0]``
+use ``sg13g2_IOPadOut4mA``. Pads beside the PLL keep-out carry slow nets only
+(scan, test, resets and ``tb_in``).
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Voltage
+     - Pad cell
+     - Pads (north, east, south, west)
+   * - ``VDD``
+     - 1.2 V, timed from 1.08 V to 1.32 V
+     - ``sg13g2_IOPadVdd``
+     - 5 (2, 1, 1, 1)
+   * - ``VSS``
+     - 0 V
+     - ``sg13g2_IOPadVss``
+     - 5 (2, 1, 1, 1)
+   * - ``IOVDD``
+     - 3.3 V, timed from 3.0 V to 3.6 V
+     - ``sg13g2_IOPadIOVdd``
+     - 6 (1, 2, 2, 1)
+   * - ``IOVSS``
+     - 0 V
+     - ``sg13g2_IOPadIOVss``
+     - 7 (1, 2, 2, 2)
+
+The core ring is fed only from the ten core supply pads, and the IR-drop
+budget assumes all of them, so every supply pad must be bonded. In the LEF
+view each supply is one pin with a port at each of its bond pads, and in the
+timing models each is a ``pg_pin`` at the corner's voltage.
 
 Every input is assumed to be driven by a board driver like ``sg13g2_buf_8``,
 and every output to drive 10 pF (a board trace and one receiver). A heavier
-load slows the outputs and reduces the margins below.
+load slows the outputs and reduces the margins under Port timing at the
+board.
 
 Clocks
 ------
@@ -60,7 +128,7 @@ Clocks
    * - Clock
      - Direction
      - Frequency
-     - Requirement
+     - Source and requirement
    * - ``core_clk``
      - in
      - 116.64 MHz
@@ -80,7 +148,7 @@ Clocks
    * - ``spi_sclk``
      - in
      - up to 20 MHz
-     - SPI mode 0, low between transactions.
+     - From the card's processor. SPI mode 0, low between transactions.
    * - ``tb_clk``
      - out
      - 19.44 MHz
@@ -106,7 +174,7 @@ Reset and start-up
      - 200 ns
      - ``core_clk`` running
    * - ``CONTROL.soft_reset``
-     - one SPI write of 1 and one of 0
+     - 4.4 us, from the SPI write of 1 to the write of 0
      - none
 
 The card brings the chip up in this order:
@@ -138,70 +206,165 @@ ends at once without ``pkt_tx_eop``, so the switch must discard a frame that is
 not closed before the next ``pkt_tx_sop``. The soft reset holds the datapath
 and keeps the configuration, which allows the line type to be changed.
 
-Telecom bus at the pins
------------------------
-
-One byte moves in each direction per ``tb_clk`` cycle, and both directions
-carry the same byte time in the same cycle.
+Modes
+-----
 
 .. list-table::
    :header-rows: 1
 
-   * - Signals
-     - Timing against the rising edge of ``tb_clk`` at the pins
-   * - ``tb_out_*``
-     - valid from 12 ns after an edge until the next edge, where the external
-       device samples them
-   * - ``tb_in_*``
-     - launched by the external device from an edge, valid 24 ns after it and
-       held until 2 ns after the next edge
+   * - Mode
+     - Entered by
+     - Clocks
+   * - ``func``
+     - ``test_mode`` and ``scan_en`` tied low on the card
+     - every clock at speed
+   * - ``shift``
+     - the tester driving ``test_mode`` and ``scan_en`` to 1
+     - every clock pin driven by the tester at up to 20 MHz
+   * - ``bist``
+     - an SPI write of ``CONTROL.bist_start`` in ``func``
+     - ``core_clk`` at 116.64 MHz, ``pkt_rx_clk`` at 100 MHz, ``spi_sclk``
+       at up to 20 MHz
 
-Packet bus at the pins
-----------------------
+On the card ``scan_out[4:0]`` stay 0 and ``tb_out_spe`` carries the telecom
+bus. For scan test the tester drives and strobes every pin within 20 ns of
+the 50 ns shift period. Five chains run from ``scan_in[4:0]`` to
+``scan_out[4:0]``, and the sixth from ``tb_in_spe`` to ``tb_out_spe``, so the
+tester must reach those two telecom pins as well. In ``test_mode`` the reset
+pins act on the flip-flops directly. In run 16 the chains held 3,012 to 3,014
+flip-flops each, 18,082 in all.
 
-Both directions carry one byte per cycle without backpressure.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Signals
-     - Timing
-   * - ``pkt_rx_*``
-     - valid from 4.5 ns after a rising edge of ``pkt_rx_clk`` until 1 ns
-       after the next one
-   * - ``pkt_tx_*``
-     - change after a rising edge of ``pkt_tx_clk`` and are valid 5 ns before
-       the next one
-
-The receive bus may be full. The transmit bus carries at most about 41% of its
-cycles, with at least one idle cycle between frames.
-
-SPI and interrupt
------------------
-
-``spi_mosi`` and ``spi_cs_n`` change after a rising edge of ``spi_sclk`` and
-must be valid 20 ns after it. ``spi_miso`` changes after a rising edge and is
-valid 20 ns before the next one, where the master samples it. ``irq_n`` is a
-low-active level from ``core_clk`` for the processor to read asynchronously.
-
-Scan and BIST
+BIST over SPI
 -------------
 
-On the card, ``test_mode`` and ``scan_en`` are tied low, ``scan_out[4:0]``
-then stay 0 and ``tb_out_spe`` carries the telecom bus. For scan test the
-tester sets both to 1 and drives every clock pin at up to 20 MHz. It drives and strobes every pin within 20 ns of the 50 ns
-shift period. Five chains run from ``scan_in[4:0]`` to ``scan_out[4:0]``, and
-the sixth from ``tb_in_spe`` to ``tb_out_spe``, so the tester must reach those
-two telecom pins as well.
-In ``test_mode`` the reset pins act on the flip-flops directly. runs/ records
-the chain lengths.
+The March C- test is started and read back over SPI. The SPI transactions and
+the register fields are those of the Interface chapter, sections SPI and
+Address map.
 
-BIST is started over SPI by writing ``CONTROL.bist_start``. It runs March C-
-on all fourteen memories in about 48 us, during which ``STATUS.bist_busy`` is
-1, the telecom and transmit outputs are idle and received bytes are dropped.
-``STATUS.bist_done`` and ``STATUS.bist_fail``, ``BIST_RESULT`` and the
-``bist_done`` interrupt report the result. The memories are zero afterwards,
-so the card writes the configuration again from step 3.
+#. Write ``CONTROL`` (address 0x0001) with ``bist_start`` (bit 2) set and
+   ``soft_reset`` and ``line_ds1`` at the values that they are to keep. The
+   transaction is 0x02, the address and the 64-bit word.
+#. Wait for the end of the run, about 48 us. ``STATUS`` (0x0002) reads
+   ``bist_busy`` (bit 1) as 1 until then, and ``bist_done`` (bit 2) as 1
+   afterwards. Where ``IRQ_MASK`` bit 0 is set, ``irq_n`` goes low at the end,
+   and a write of 1 to ``IRQ_STATUS`` bit 0 clears it.
+#. Read ``STATUS.bist_fail`` (bit 3) and ``BIST_RESULT`` (0x0008).
+#. Configure the chip again from step 3 of the start-up, since every memory
+   holds zeros after the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BIST_RESULT`` bits
+     - Field
+     - Content
+   * - 13:0
+     - ``fail``
+     - one bit per memory: 0 to 7 playout banks, 8 and 9 packetizer
+       buffers, 10 header templates, 11 bundle state, 12 timeslot map,
+       13 counters
+   * - 24:16
+     - ``first_address``
+     - first failing address of the lowest failing memory
+   * - 31:28
+     - ``first_memory``
+     - number of that memory
+
+During the run the datapath is in soft reset. The telecom and transmit
+outputs are idle, received bytes are dropped, and the SPI memory windows read
+zero and ignore writes, while the registers stay readable. The BIST
+simulation on run 16's final netlist passed.
+
+Port timing at the board
+------------------------
+
+The budgets below are those of the Specification chapter, section Port
+timing. The constraints give them against each clock at its pin, and sign-off
+checks them in every mode at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference at the pins
+     - Board side
+   * - ``pkt_rx_*``
+     - rising ``pkt_rx_clk``
+     - valid from 4.5 ns after an edge until 1 ns after the next one
+   * - ``pkt_tx_*``
+     - rising ``pkt_tx_clk``
+     - change after an edge and are valid 5 ns before the next one
+   * - ``tb_out_*``
+     - rising ``tb_clk``
+     - valid from 12 ns after an edge until the next edge, where the
+       external device samples them
+   * - ``tb_in_*``
+     - rising ``tb_clk``
+     - launched by the external device from an edge, valid 24 ns after it
+       and held until 2 ns after the next edge
+   * - ``spi_cs_n``, ``spi_mosi``
+     - rising ``spi_sclk``
+     - valid 20 ns after an edge
+   * - ``spi_miso``
+     - rising ``spi_sclk``
+     - changes after an edge and is valid 20 ns before the next one, where
+       the master samples it
+   * - ``irq_n``
+     - none
+     - a low-active level from ``core_clk``, read asynchronously
+
+One telecom byte moves in each direction per ``tb_clk`` cycle, and both
+directions carry the same byte time in the same cycle. Both packet directions
+carry one byte per cycle without backpressure. The receive bus may be full.
+The transmit bus carries at most about 41% of its cycles, with at least one
+idle cycle between frames.
+
+The timing models give the chip's own side of these budgets. From run 16's
+final database, with 10 pF on each output, they read as follows (largest
+setup and clock-to-output at the slow corner, largest hold and smallest
+clock-to-output at the fast corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Related pin
+     - Slow
+     - Fast
+   * - ``pkt_rx_*``, setup and hold
+     - ``pkt_rx_clk``
+     - setup 3.08 ns
+     - hold -0.60 ns
+   * - ``spi_cs_n``, ``spi_mosi``, setup and hold
+     - ``spi_sclk``
+     - setup 4.33 ns
+     - hold -0.61 ns
+   * - ``pkt_tx_*``, clock to output
+     - ``pkt_rx_clk``
+     - 9.66 ns
+     - 3.63 ns
+   * - ``tb_out_*``, clock to output
+     - ``core_clk``
+     - 8.70 ns
+     - 3.21 ns
+   * - ``spi_miso``, clock to output
+     - ``spi_sclk``
+     - 9.43 ns
+     - 3.52 ns
+   * - ``irq_n``, clock to output
+     - ``core_clk``
+     - 13.66 ns
+     - 5.60 ns
+
+Before the clock uncertainty of the constraints, the receive inputs leave
+10 - 4.5 - 3.08 = 2.4 ns of setup margin and 1 - 0.60 = 1.6 ns of hold
+margin, and the SPI inputs 50 - 20 - 4.33 = 25.7 ns and 0.6 ns against the
+constraints' hold of 0 ns. The models relate
+``tb_out``, ``tb_in`` and ``pkt_tx`` to the source clocks ``core_clk`` and
+``pkt_rx_clk``, since the generated clocks ``tb_clk`` and ``pkt_tx_clk``
+start at their own output pins. A Liberty reader drops the arcs of those two
+pins (OpenSTA warns STA-1212), so the timing of a forwarded clock against its
+data is taken from the SDC views, as sign-off times it.
 
 PLL keep-out
 ------------
@@ -216,30 +379,129 @@ depends on that area.
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout into build/. None of
-them is committed.
+``make handoff`` builds the views from the final database into
+``build/natore/handoff``, and ``make signoff`` builds them from a clean
+checkout on the way to sign-off. None of them is committed. The first line of
+every text view names the script that wrote it. GDS and CSV have no comment
+lines.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
-     - the full chip with seal ring and fill, as checked by DRC and LVS
+     - ``natore_chip.gds``
+     - the chip with seal ring and fill, the same bytes that DRC and LVS
+       read
    * - LEF
-     - outline and pad pins of the chip
+     - ``natore_chip.lef``
+     - outline, 71 signal pins and 4 supply pins on the 94 bond pads
+       (TopMetal2), obstructions on Metal1 to TopMetal2 that leave the bond
+       pads open
    * - Liberty
-     - timing model of the chip at the slow and fast corners
-   * - netlist
-     - final Verilog netlist with pads, macros and spare groups
+     - ``natore_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the chip in ``func`` at each corner, from the final
+       netlist and that corner's SPEF
+   * - netlist for LVS
+     - ``natore_chip_lvs.v``
+     - every cell of the layout, fill, decap and bond pads included, with
+       supply connections
+   * - netlist for simulation
+     - ``natore_chip.v``
+     - the cells with a function, without fill, decap, antenna diodes, pad
+       fillers, corners and bond pads
    * - SPEF
-     - extracted parasitics at the slow (maximum RC), typical and fast
-       (minimum RC) corners
+     - ``natore_chip_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted parasitics, capacitance scaled by 1.12, 1 and 0.88 as
+       sign-off scales it
    * - SDC
-     - constraints of the ``func``, ``shift`` and ``bist`` modes
+     - ``natore_chip_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - each mode's constraints as the timer reads them on the final netlist,
+       with propagated clocks
    * - pad map
-     - order and position of every pad along each side, with its pin and
-       pad cell
+     - ``pad_map.csv``
+     - every pad, as under Pads
    * - spare-cell locations
-     - every spare group with its instance names, cells and coordinates,
-       for metal-only changes after first silicon
+     - ``spare_cells.csv``
+     - every spare cell, as under Spare groups
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Core, IO
+     - Temperature
+   * - slow
+     - 1.08 V, 3.0 V
+     - 125 C (memories 125 C)
+   * - typ
+     - 1.20 V, 3.3 V
+     - 25 C (memories 25 C)
+   * - fast
+     - 1.32 V, 3.6 V
+     - -40 C (memories -55 C)
+
+Each timing model is written in an OpenROAD session of its own with only its
+corner loaded, because a second corner in the same session moves the first
+one's arcs (the fast view then carries the slow clock-to-output and hides hold
+misses). The models are written from copies of the ``func`` constraints
+without ``set_driving_cell``, since ``write_timing_model`` adds the clock
+port's driving cell into every arc and the board's driver is the
+integrator's own.
+
+``make handoff-check`` reads every view back. It checks the GDS's top cell,
+seal ring, fill and bytes, links the simulation netlist against the kit's
+views, compares the LVS netlist's cell count with the database, the LEF's and
+each model's pins with the netlist's ports, the models' clock-to-output in the
+order fast, typical, slow, the SPEF nets and capacitance units, each SDC's
+clocks and warnings, and the pad map and spare cells with the netlist, the
+LEF's bond pads and the database. ``make handoff-check-case`` shows the check
+failing on a slow model without its ``tb_out_par`` pin. On run 16's views,
+rebuilt from its final database, every item passed: 136,297 cells in the
+simulation netlist and 377,417 in the LVS netlist, 71 ports, 94 bond pads and
+rows, 134,318 nets at each corner, and 560 spare groups.
+
+Spare groups
+------------
+
+A spare group holds ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_mux2_1`` and ``sg13g2_sdfrbpq_1`` beside one ``sg13g2_tielo``. Every
+input of the group is tied low from that tie cell, and no output is connected.
+The groups are placed after global placement on a square grid over the L-shaped
+core, so that every cell is within 150 um of a group. The grid's pitch is
+105 um. Run 16 used 110 um and had 560 groups, 2,800 spare cells (1.99% of
+141,027 instances) and no cell more than 115.2 um from a group.
+
+``spare_cells.csv`` gives one row per cell of every group, read from the final
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``group``
+     - group number
+   * - ``instance``, ``cell``
+     - instance name (``spare_<group>_<kind>``) and kit cell
+   * - ``x_um``, ``y_um``, ``orientation``
+     - placement origin and orientation, as in DEF
+   * - ``inputs``
+     - each input pin with its state: 0 or 1 when tied, else the net it
+       reaches
+   * - ``outputs``
+     - each output pin with ``open`` or the net it drives
+
+A metal-only fix takes the group nearest the logic that it changes. It cuts
+the inputs of the cells that it needs from the group's tie net, connects them
+and the outputs to the nets of the fix, and leaves every other layer as it
+is. The spare flop is held in reset, because ``RESET_B`` is tied low like its
+other inputs. A fix that uses it connects ``RESET_B`` to the reset of its
+domain or to a logic 1, such as the group's inverter, and ``CLK`` to a branch
+of the clock tree. The flop is on no scan chain. In the database the tie nets and
+every spare cell but the flops are ``dont_touch``, and the fix clears that on
+what it uses. After the fix, the ECO's extraction, timing,
+DRC and LVS are run again on the changed database, and the views are built
+again with ``make handoff``.

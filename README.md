@@ -136,7 +136,8 @@ sign-off's lock, design, bench, coverage and mutants checks, the flow through
 placement, the sign-off's early checks on the placed database and the
 floorplan check with its four failing cases. `make signoff` rebuilds
 everything to GDS and hand-off views, then runs the whole sign-off with the
-project's own checks (`make own-checks own-checks-cases`) beside it. `make
+project's own checks (`make own-checks own-checks-cases`, which include the
+hand-off views' read-back, `make handoff-check`) beside it. `make
 model` runs the Murphi protocol models (outside CI). `runs/signoff.csv`,
 when present, is written by `signoff run signoff/natore.toml --record` over
 a whole sign-off, and the sign-off's record check holds later runs to it.
