@@ -288,7 +288,8 @@ foreach corner $corners {
     }
     set pg_pins [lmap {match name} [regexp -all -inline {pg_pin\("(\w+)"\)} $text] { set name }]
     if {[lsort $pg_pins] ne [lsort [dict keys $supplies]]} {
-      lappend errors "pg_pins [lsort $pg_pins]"
+      lappend errors "pg_pins [expr {[llength $pg_pins] ? [lsort $pg_pins] : {none}}] against the supplies\
+[lsort [dict keys $supplies]]"
     }
     regexp {nom_voltage\s*:\s*([\d.]+)} $text -> voltage
     regexp {nom_voltage\s*:\s*([\d.]+)} [contents $cell_lib($corner)] -> kit_voltage
