@@ -120,3 +120,17 @@ proc hold_clock_buffer_inputs {state} {
     [[[[ord::get_db_block] findInst $name] findITerm A] getNet] setDoNotTouch $state
   }
 }
+
+# design repair to the flow's slew target. It leaves nets under case analysis alone, so scan_en and
+# test_mode are freed for it.
+proc repair_electrical {} {
+  global place
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  set_max_transition $place(max_slew) [current_design]
+  hold_clock_buffer_inputs 1
+  repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+  hold_clock_buffer_inputs 0
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}

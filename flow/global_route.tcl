@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] corners.tcl]
 set build $::env(BUILD_DIR)
 
 read_db $build/5_1_test_hold.odb
-load_corners {slow fast}
+# The slow corner alone: with both loaded, a forwarded clock's latency mixes them (slow data against a fast
+# strobe at pkt_tx and tb_out), and setup repair would chase that. Hold is mended on the route.
+load_corners {slow}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -61,31 +63,32 @@ foreach {layer adjustment} $grt(adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-set congestion_options {}
-if {$grt(allow_congestion)} {
-  lappend congestion_options -allow_congestion
-}
 global_route -congestion_iterations $grt(congestion_iterations) -congestion_report_file $build/6_grt_congestion.rpt \
-  -verbose {*}$congestion_options
+  -verbose
 
-# Timing against the routed estimate is only reported. Repair here is slow and reads up to 0.6 ns
-# pessimistic, so the last misses are left to the ECO on extracted parasitics.
+# repair on the global routes
 estimate_parasitics -global_routing
-foreach line [corner_figures {slow fast}] {
+foreach line [corner_figures {slow}] {
   utl::report "global route: $line"
 }
-
-# antennas, then decap in the sites that are left
-if {$grt(antenna_iterations) > 0} {
-  repair_antennas $grt(antenna_cell) -iterations $grt(antenna_iterations)
+repair_electrical
+repair_timing -setup -setup_margin $grt(setup_margin) -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/6_grt_repair_congestion.rpt
+estimate_parasitics -global_routing
+foreach line [corner_figures {slow}] {
+  utl::report "global route after repair: $line"
 }
+
+# antennas where the kit's rule needs them, then decap in the sites that are left
+repair_antennas $grt(antenna_cell) -iterations $grt(antenna_iterations)
 check_placement -verbose
 source [file join [file dirname [info script]] decap.tcl]
 check_supplies
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
-  -scenes slow > $build/6_grt_timing.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -scenes fast >> $build/6_grt_timing.rpt
+  > $build/6_grt_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/6_grt_timing.rpt
 report_design_area
 

@@ -29,16 +29,8 @@ if {[catch {global_placement -timing_driven {*}$placement_options} message]} {
 repair_tie_fanout [lindex $synth(tie_high) 0]/[lindex $synth(tie_high) 1]
 repair_tie_fanout [lindex $synth(tie_low) 0]/[lindex $synth(tie_low) 1]
 
-# the repair leaves nets under case analysis alone, so scan_en and test_mode are freed for it
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
-set_max_transition $place(max_slew) [current_design]
-hold_clock_buffer_inputs 1
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-hold_clock_buffer_inputs 0
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+repair_electrical
 
 # scan chains and spare groups on the global placement. The chains come after the repair, so that the
 # placed database holds them as stitched for the floorplan check, and the long nets to the scan pads are

@@ -149,6 +149,8 @@ set cts(reset_chain_cell) sg13g2_dlygate4sd3_1
 set cts(reset_chain_limit) 16
 set cts(unclocked_ports) {core_clk pkt_rx_clk spi_sclk pkt_tx_clk tb_clk rst_n pkt_rst_n scan_en test_mode}
 set cts(port_offset) 0.25
+# farthest that a port register's clock driver may stand
+set cts(leaf_reach) 300.0
 set cts(skew_buffer) sg13g2_buf_2
 # clock gates whose registers are brought to the mean of their unit's other registers
 set cts(aligned_gates) {u_core.u_tdm_timing.u_frame_gate.u_icg}
@@ -159,15 +161,14 @@ set rc(rules) $platform_dir/IHP_rcx_patterns.rules
 
 # global routing
 # The inner corner of the L carries every net between the two arms, and the global router started there
-# at 71,249 overflow with 0.65, 0.5 and 0.15, and at 38,650 with these. Overflow left after the bounded
-# iterations goes to the detailed router rather than stopping the run.
+# at 71,249 overflow with 0.65, 0.5 and 0.15, and at 38,650 with these. On the floorplan with the wider bank
+# passages, six rip-up iterations left 78 overflow in the gap between the bank columns, and ten cleared it in
+# a minute (run 17). The stage fails on any overflow.
 set grt(adjustment) {Metal2 0.4 Metal3 0.15 Metal4 0.1 Metal5 0.1}
-set grt(congestion_iterations) 6
-set grt(allow_congestion) 1
+set grt(congestion_iterations) 40
+set grt(setup_margin) 0.1
 set grt(antenna_cell) sg13g2_antennanp
-# Antennas are repaired after detailed routing only. A round here reran the congested incremental route
-# of 5,387 nets for over 25 minutes.
-set grt(antenna_iterations) 0
+set grt(antenna_iterations) 3
 
 # decap in the free row sites, ahead of detailed routing
 set decap(cells) {sg13g2_decap_8 sg13g2_decap_4}
@@ -182,13 +183,11 @@ set eco(repair) 1
 set eco(setup_allowance) 0.1
 
 # detailed routing
-# Bounded, so that the flow and the whole sign-off fit in one working session. At eight threads the
-# first three iterations took 37 to 40 minutes each and left 100,538, 51,136 and 47,848 violations; the
-# fourth, in the router's next rip-up mode, left 9,798 in 22 minutes, and iterations 5 to 10 took 2 to
-# 6 minutes each down to 7,190 (run 11). The pass stops after the fourth. A clean route needs more,
-# with antenna rounds after it.
-set drt(end_iteration) 3
-set drt(antenna_rounds) 0
+# The router runs to its own bound of 64 iterations and stops once clean. Bounded to four iterations, run 16
+# left 6,924 violations, most in the rip-up mode that starts at the fifth. Antenna repair and a route
+# follow while any net breaks the rule.
+set drt(end_iteration) 64
+set drt(antenna_rounds) 3
 
 # fill
 set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
