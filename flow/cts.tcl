@@ -122,19 +122,6 @@ set_propagated_clock [all_clocks]
 # the clock arrivals at the registers, from the sign-off's own procedures
 source /opt/signoff/sdc.tcl
 
-# registers on port paths near their clock's mean arrival at the slow corner: an early one gets buffers
-# in front of its clock pin
-estimate_parasitics -placement
-set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-set means {}
-dict for {clock pins} $latencies {
-  set values {}
-  dict for {pin corners} $pins {
-    lappend values [dict get $corners slow]
-  }
-  dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
 # the registers behind each clocked port, found in the netlist through buffers and logic, since the
 # timer's fanin search stops the tool with two corners loaded
 proc sequential {inst} {
@@ -181,6 +168,101 @@ foreach bterm [[ord::get_db_block] getBTerms] {
       }
     }
   }
+}
+# The builder can hang a few sinks of a sparse region on a branch far away: u_pkt_rx.prty_q, by the north
+# pads, was clocked from a buffer 1.5 mm off through a repair buffer, 0.85 ns after the mean of the
+# pkt_rx_clk port registers (run 16). Such a port register moves to the nearest leaf net of its own tree
+# that has room under the fanout limit.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc clock_root {net} {
+  global cts
+  set buffers [concat $cts(buffers) $cts(root_buffer) $cts(skew_buffer)]
+  while {[set driver [clock_driver $net]] ne "" && [[[$driver getInst] getMaster] getName] in $buffers} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+proc distance {iterm_a iterm_b} {
+  lassign [$iterm_a getAvgXY] found xa ya
+  lassign [$iterm_b getAvgXY] found xb yb
+  return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+set leaves {}
+foreach net [[ord::get_db_block] getNets] {
+  set driver [clock_driver $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq ""
+      || [[[$driver getInst] getMaster] getName] ni [concat $cts(buffers) $cts(root_buffer)]} {
+    continue
+  }
+  set sinks 0
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+      if {[[[$iterm getInst] getMaster] getName] in [concat $cts(buffers) $cts(root_buffer)]} {
+        set buffered 1
+      }
+    }
+  }
+  if {!$buffered && ![string match forwarded_branch_* [[$driver getInst] getName]]} {
+    lappend leaves [list $net $driver [clock_root $net] $sinks]
+  }
+}
+set reach [ord::microns_to_dbu $cts(leaf_reach)]
+dict for {name found} $port_registers {
+  if {[llength [lmap pattern $cts(forwarded_registers) { expr {[string match $pattern $name] ? 1 : [continue]} }]]} {
+    continue
+  }
+  set clock_pin [[[ord::get_db_block] findInst $name] findITerm CLK]
+  if {$clock_pin eq "NULL" || [set net [$clock_pin getNet]] eq "NULL"} {
+    continue
+  }
+  set driver [clock_driver $net]
+  if {$driver eq "" || [distance $driver $clock_pin] <= $reach} {
+    continue
+  }
+  set root [clock_root $net]
+  set best ""
+  set best_distance $reach
+  for {set index 0} {$index < [llength $leaves]} {incr index} {
+    lassign [lindex $leaves $index] leaf leaf_driver leaf_root sinks
+    if {$leaf_root eq $root && $sinks < $cts(cluster_size) && [distance $leaf_driver $clock_pin] < $best_distance} {
+      set best $index
+      set best_distance [distance $leaf_driver $clock_pin]
+    }
+  }
+  if {$best eq ""} {
+    utl::report "port register $name: clock driver [ord::dbu_to_microns [distance $driver $clock_pin]] um away,\
+      no leaf of its tree with room within $cts(leaf_reach) um"
+    continue
+  }
+  lassign [lindex $leaves $best] leaf leaf_driver leaf_root sinks
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  lset leaves $best 3 [expr {$sinks + 1}]
+  utl::report [format "port register %s: clock from %s, %.0f um away, to %s at %.0f um" $name \
+    [[$driver getInst] getName] [ord::dbu_to_microns [distance $driver $clock_pin]] [[$leaf_driver getInst] getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# registers on port paths near their clock's mean arrival at the slow corner: an early one gets buffers
+# in front of its clock pin
+estimate_parasitics -placement
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set means {}
+dict for {clock pins} $latencies {
+  set values {}
+  dict for {pin corners} $pins {
+    lappend values [dict get $corners slow]
+  }
+  dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 dict for {clock pins} $latencies {
   dict for {pin corners} $pins {
@@ -313,15 +395,7 @@ estimate_parasitics -placement
 report_clock_skew > $build/5_cts_skew.rpt
 report_clock_latency -include_internal_latency > $build/5_cts_latency.rpt
 
-# electrical repair, with the scan enable and test mode free as in placement
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_max_transition $place(max_slew) [current_design]
-hold_clock_buffer_inputs 1
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-hold_clock_buffer_inputs 0
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+repair_electrical
 detailed_placement
 estimate_parasitics -placement
 
