@@ -145,32 +145,33 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
     }
   }
   utl::report "eco: [dict size $touched] nets routed again"
-  set congestion_options {}
-  if {$grt(allow_congestion)} {
-    lappend congestion_options -allow_congestion
-  }
-  global_route -end_incremental -congestion_report_file $build/8_eco_congestion.rpt {*}$congestion_options
-  source $flow_dir/decap.tcl
-  set route_options [list -droute_end_iter $drt(end_iteration) -output_drc $build/8_eco_drc.rpt -verbose 1]
-  detailed_route {*}$route_options
-  for {set round 0} {$round < $drt(antenna_rounds) && [check_antennas]} {incr round} {
-    repair_antennas $grt(antenna_cell)
+  # a try whose incremental route overflows is not kept, since its detours would cost more than it mends
+  if {[catch {global_route -end_incremental -congestion_report_file $build/8_eco_congestion.rpt} message]} {
+    utl::warn FLW 82 "eco: the incremental global route failed: $message"
+    set eco_wns -1e30
+  } else {
+    source $flow_dir/decap.tcl
+    set route_options [list -droute_end_iter $drt(end_iteration) -output_drc $build/8_eco_drc.rpt -verbose 1]
     detailed_route {*}$route_options
-  }
-  check_antennas -report_file $build/8_eco_antennas.rpt
-  check_placement -verbose
-  global_connect
-  check_supplies
-  write_db $build/8_eco_try.odb
-  read_extracted $build/8_eco_try.odb 8_eco
-  foreach line [corner_figures $eco_corners] {
-    utl::report "after eco: $line"
+    for {set round 0} {$round < $drt(antenna_rounds) && [check_antennas]} {incr round} {
+      repair_antennas $grt(antenna_cell)
+      detailed_route {*}$route_options
+    }
+    check_antennas -report_file $build/8_eco_antennas.rpt
+    check_placement -verbose
+    global_connect
+    check_supplies
+    write_db $build/8_eco_try.odb
+    read_extracted $build/8_eco_try.odb 8_eco
+    foreach line [corner_figures $eco_corners] {
+      utl::report "after eco: $line"
+    }
+    set eco_wns [sta::worst_slack -corner slow -max]
   }
   # The repairs are judged on the estimate, which does not see the detours that the reroute can take
   # through crowded areas: in run 16 a 0.63 mm net came back 6.9 mm long, and setup went from -4.33 to
   # -13.99 ns. A try that leaves setup worse than the routed database by more than the allowance is
   # not kept, and the routed database goes on, as with repair off.
-  set eco_wns [sta::worst_slack -corner slow -max]
   if {$eco_wns < $routed_wns - $eco(setup_allowance)} {
     utl::warn FLW 81 [format "eco: not kept, setup %.3f ns against the routed %.3f ns; the routed database goes on" \
       $eco_wns $routed_wns]
