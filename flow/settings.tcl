@@ -117,9 +117,9 @@ set scan(band) 25.0
 set spare(cells) {inverter sg13g2_inv_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1 mux sg13g2_mux2_1 flop sg13g2_sdfrbpq_1}
 set spare(tie_low) {sg13g2_tielo L_LO}
 # The groups go in after global placement, and the tree, the repairs and the ECO add cells after them: on
-# a 110 um grid, 2,800 spares were 2.04% of the instances in run 14 and 1.99% after run 16's ECO. On a
-# 105 um grid there are about a tenth more.
-set spare(pitch) 105.0
+# a 110 um grid, 2,800 spares were 2.04% of the instances in run 14 and 1.99% after run 16's ECO. A 100 um
+# grid gives about a fifth more, for about 2.3% with the repairs at global route in.
+set spare(pitch) 100.0
 
 # clock tree
 set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
