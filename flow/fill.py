@@ -8,6 +8,9 @@ GATPOLY_NOFILL = (5, 23)
 EDGE_SEAL = (39, 0)
 FILL_LAYERS = ((1, 22), (5, 22))
 MARGIN_UM = 2.0
+# The seal ring is chamfered at the die corners, and the kit's step filled the corner inside it too close
+# to the ring (AFil.c1 and GFil.d, run 16), so the corners stay free.
+CORNER_UM = 120.0
 
 if step == "light":
     chip = pya.Layout()
@@ -27,6 +30,11 @@ if step == "light":
         if name.startswith("VIA_") or "sealring" in name:
             continue
         keepout.insert(instance.bbox().enlarged(margin, margin))
+    die = top.bbox()
+    corner = int(round(CORNER_UM / chip.dbu))
+    for x, y in ((die.left, die.bottom), (die.right - corner, die.bottom), (die.left, die.top - corner),
+                 (die.right - corner, die.top - corner)):
+        keepout.insert(pya.Box(x, y, x + corner, y + corner))
     for layer in (ACTIV_NOFILL, GATPOLY_NOFILL):
         light_top.shapes(light.layer(*layer)).insert(keepout)
     light.write(output)
