@@ -9,7 +9,7 @@ include flow/flow.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 
-.PHONY: help lock bench early check signoff
+.PHONY: help lock bench early check signoff checklist
 
 help:
 	@echo "make bench            lock, design, bench, coverage and mutants checks of sign-off (RTL only)"
@@ -21,6 +21,7 @@ help:
 	@echo "make handoff          hand-off views of the final layout in build/natore/handoff"
 	@echo "make handoff-check    reads every hand-off view back against the netlist and the final database"
 	@echo "make signoff          the flow to GDS and hand-off, then the whole sign-off and the own checks"
+	@echo "make checklist RUN=.. doc/checklist.rst from the last sign-off and own checks, naming the run"
 
 lock:
 	signoff lock
@@ -48,3 +49,9 @@ signoff: gds handoff
 	  echo "own checks: $$(grep -hE '^(OWN CHECKS|NOT CAUGHT|every own check)' build/signoff/own_checks.log \
 	    | paste -sd ' ') (exit $$own_status)"; \
 	  [ $$signoff_status -eq 0 ] && [ $$own_status -eq 0 ]
+
+# the tapeout checklist from the last make signoff
+checklist:
+	@test -n "$(RUN)" || { echo "checklist: name the run, as in make checklist RUN='run 19'"; exit 1; }
+	python3 scripts/checklist.py --report build/signoff/full/report.json --own build/signoff/own_checks.log \
+	  --run "$(RUN)" --commit $$(git rev-parse --short HEAD) --out doc/checklist.rst
