@@ -10,7 +10,7 @@ set outer_near [expr {$inner_far + round($pdn(ring_spacing) * $dbu)}]
 set outer_far [expr {$outer_near + round($pdn(ring_width) * $dbu)}]
 
 # a via array of TopVia2 filling a rectangle
-proc top_via {swire box} {
+proc top_via_array {swire box} {
   global dbu block top1 top2 tech
   lassign $box x0 y0 x1 y1
   set cut [expr {round(0.9 * $dbu)}]
@@ -40,6 +40,56 @@ proc top_via {swire box} {
   }
   # the cuts stay on the manufacturing grid when the centre is on a 10 nm grid
   odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 20 * 10}] [expr {($y0 + $y1) / 20 * 10}] STRIPE
+}
+
+# TopVia2 arrays over a rectangle, around the grid's own arrays of the same net in it. Where a feed met a
+# strap at the ring, both arrays stood on one spot (TV2.a and TV2.b, run 16).
+proc top_via {swire box} {
+  global dbu
+  lassign $box x0 y0 x1 y1
+  set along_x [expr {$x1 - $x0 >= $y1 - $y0}]
+  set space [expr {round(1.06 * $dbu)}]
+  set spans [list [expr {$along_x ? [list $x0 $x1] : [list $y0 $y1]}]]
+  foreach other [[$swire getNet] getSWires] {
+    foreach via [$other getWires] {
+      if {![$via isVia] || [$via xMax] <= $x0 || [$via xMin] >= $x1 || [$via yMax] <= $y0 || [$via yMin] >= $y1} {
+        continue
+      }
+      set master [expr {[$via getBlockVia] ne "NULL" ? [$via getBlockVia] : [$via getTechVia]}]
+      if {[[$master getTopLayer] getName] ne "TopMetal2" || [string match pad_feed_* [$master getName]]} {
+        continue
+      }
+      set low [expr {($along_x ? [$via xMin] : [$via yMin]) - $space}]
+      set high [expr {($along_x ? [$via xMax] : [$via yMax]) + $space}]
+      set kept {}
+      foreach span $spans {
+        lassign $span first last
+        if {$high <= $first || $low >= $last} {
+          lappend kept $span
+          continue
+        }
+        if {$low > $first} {
+          lappend kept [list $first $low]
+        }
+        if {$high < $last} {
+          lappend kept [list $high $last]
+        }
+      }
+      set spans $kept
+    }
+  }
+  set arrays 0
+  foreach span $spans {
+    lassign $span first last
+    if {$last - $first < round(3.0 * $dbu)} {
+      continue
+    }
+    top_via_array $swire [expr {$along_x ? [list $first $y0 $last $y1] : [list $x0 $first $x1 $last]}]
+    incr arrays
+  }
+  if {!$arrays} {
+    utl::error FLW 31 "no room for a TopVia2 array in [lmap value $box { expr {$value / double($dbu)} }]"
+  }
 }
 
 # the widest span along the pad, inset from its edges, that keeps clear of the other net's shapes
