@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # memories: Metal5 straps across the Metal4 supply pins, joined to the TopMetal1 straps above
-define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary -halo $floorplan(macro_halo)
+define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary -halo $pdn(sram_halo)
 add_pdn_stripe -grid sram -layer Metal5 -width $pdn(sram_strap_width) -pitch $pdn(sram_strap_pitch) \
   -offset [expr {$pdn(sram_strap_pitch) / 4.0}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -78,6 +78,11 @@ set pdn(ring_offset) 5.0
 set pdn(rail_width) 0.44
 set pdn(sram_strap_width) 2.0
 set pdn(sram_strap_pitch) 20.0
+# The memory grid covers the macro and this margin, and the core grid leaves out every via that reaches
+# into it. At the placement halo of 20 um, the TopVia1 of a Metal1 rail that lies just outside the halo
+# was dropped, and the bottom row of the lower bank channel hung on that rail over the banks' whole width:
+# 25.5 mV there against 14.6 mV one row up (run 16). A row less keeps every placeable row's rail joined.
+set pdn(sram_halo) 16.0
 # The static drop is spread over the whole core, from 0.1 mV beside the pads to 26.8 mV (2.24%) in its
 # middle, with 2.2 um straps every 75.6 um on both top layers (run 12). TopMetal2 is made four times as
 # wide per pitch, since nothing else uses it over the core. TopMetal1 stays narrow because each of its
