@@ -72,9 +72,12 @@ set routing(x_pitch) 0.48
 set routing(y_pitch) 0.42
 
 # power grid
-set pdn(ring_width) 10.0
+# Both rings fill the 50 um between the core and the pad row, with 2.5 um left on either side. Along 10 um
+# rings the five VDD pads lost 9.7 mV before the current reached the straps (run 16); the specification
+# derives the width from that share.
+set pdn(ring_width) 20.0
 set pdn(ring_spacing) 5.0
-set pdn(ring_offset) 5.0
+set pdn(ring_offset) 2.5
 set pdn(rail_width) 0.44
 set pdn(sram_strap_width) 2.0
 set pdn(sram_strap_pitch) 20.0
