@@ -17,6 +17,7 @@ help:
 	@echo "make early            sign-off's early checks on the placed database"
 	@echo "make check-floorplan  floorplan targets on the placed database"
 	@echo "make model            Murphi protocol models (outside CI)"
+	@echo "make power-units      power of the BIST pass and the full receive bus by unit and clock (outside CI)"
 	@echo "make check            everything that CI runs"
 	@echo "make signoff          the flow to GDS and hand-off, then the whole sign-off and the own checks"
 

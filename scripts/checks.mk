@@ -60,6 +60,12 @@ own-clock-slew:
 	SDC_FILES="$(SDC_FILES)" MODES="$(OWN_MODES)" FINAL_DB=$(FINAL_DB) OUT=$(OWN_DIR)/clock_slew \
 	  $(OWN_OPENROAD) scripts/clock_slew.tcl 2>&1 | grep -E '^(PASS|FAIL)  '
 
+# power of the BIST pass and of the full receive bus, by unit and by clock; not a check, and outside CI
+.PHONY: power-units
+power-units: $(FINAL_NETLIST) $(HANDOFF_DIR)/natore_chip_slow.spef $(SRAM_LIBS)
+	scripts/power_units.sh $(FINAL_NETLIST) $(FINAL_DB) $(HANDOFF_DIR)/natore_chip_typ.spef $(OWN_DIR)/power_units \
+	  build/signoff/full/power/instances.tsv
+
 # each check on its bad case: the check must fail, with the line that names the fault
 CASES := $(OWN_DIR)/cases
 expect_failure = mkdir -p $(CASES); ! $(CASE_CHECK) > $(CASES)/$(1).log 2>&1; caught=$$?; \
