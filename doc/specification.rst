@@ -848,29 +848,27 @@ Power
 
 Signals route on Metal2 to Metal5. The grid is Metal1 rails along the rows,
 Metal5 straps over every macro crossing its Metal4 supply pins, TopMetal1 and
-TopMetal2 straps over the core, and a core ring fed only from the ten core
-supply pads. TopMetal2 lines wider than 5 um keep 5 um apart where they run
+TopMetal2 straps over the core, and two 20 um core rings fed only from the ten
+core supply pads. TopMetal2 lines wider than 5 um keep 5 um apart where they run
 side by side for more than 50 um, in straps and rings alike.
 
 The top straps carry the supply current across the core. With 2.2 um straps
 every 75.6 um on both top layers, the static drop grew evenly from the pads to
 26.8 mV (2.24%) in the middle of the core (runs/, run 12). TopMetal2 straps are
-therefore 4.4 um wide every 37.8 um, four times the metal per unit width. The
-mesh's sheet resistance, the geometric mean of its two directions, falls from
-0.60 to 0.30 ohm per square, so a hand estimate puts the drop near 1.2% until a
-whole run measures it.
-TopMetal1 straps stay 2.2 um wide every 75.6 um, because each of their via
-stacks down to the Metal1 rails blocks the routing layers under the strap.
+therefore 4.4 um wide every 37.8 um, four times the metal per unit width, but
+run 16 still measured 2.13%. TopMetal1 straps stay 2.2 um wide every 75.6 um,
+because each of their via stacks down to the Metal1 rails blocks the routing
+layers under the strap.
 
 The peak load is BIST on every macro. At about 75 pJ per access (69 pJ read and
 80 pJ write for the 512x64 at the typical corner), 14 macros at 116.64 MHz draw
 about 120 mW of SRAM power, against about 10 mW in traffic (about 1.1 accesses
 per core cycle). These are estimates from the kit's per-access energies. The
-logic's share is known only from the routed design with the workload's
-activity, and runs/ records both cases. The sign-off power workload is the
-BIST phase. Static drop is linear in load current, so 2% at 1.25 times the
-peak load is a limit of 2 / 1.25 = 1.6% per rail at the workload's power. The
-chip is one level, so the whole budget applies to it.
+sign-off power workload is the BIST phase, and the measured figures of both
+loads follow under Power of the two loads. Static drop is linear in load
+current, so 2% at 1.25 times the peak load is a limit of 2 / 1.25 = 1.6% per
+rail at the workload's power. The chip is one level, so the whole budget
+applies to it.
 
 Decap fills at least 70% of the row sites that cells and spares leave free, and
 is inserted before detailed routing. Spare groups (``sg13g2_inv_1``,
@@ -882,6 +880,186 @@ gives 0.75 ``S``\ :sup:`2` / 0.0225 mm\ :sup:`2`, about 270 groups of five
 instances on a core of 2.85 mm, against 2% of about 95,000 instances after
 scan, the clock tree and repair (380 groups of five). The pitch is therefore
 set from the final instance count, and runs/ records both figures.
+
+Static drop budget
+^^^^^^^^^^^^^^^^^^
+
+The limit of 1.6% is 19.2 mV at 1.2 V. On run 16 the BIST pass drew 250 mW
+from VDD in the core cells and macros, 208 mA. The five VDD pads shared it as
+72 mA (west), 44 mA (south), 35 and 19 mA (north, at x = 2,026 and 3,000 um)
+and 39 mA (east), 42 mA on average. The west pad carries the most because the
+reorder table in the north-west draws half of the pass (see Power of the two
+loads).
+
+The drop has three parts in series: the pad feed (bond pad, pad cell and the
+feed into the ring), the ring, and the core grid from the ring to the cells.
+Each was measured with OpenROAD's static analysis on run 16's final database,
+with the sign-off's resistances and per-instance power, by moving the sources
+from the bond pads first onto the ring under each feed and then onto the whole
+ring. The same analysis with the sources on the bond pads gives the sign-off's
+25.5 mV exactly. The first step removes the pad
+feeds, and the second leaves the core grid alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Run 16, 10 um rings (mV)
+     - Budget (mV)
+     - 20 um rings (mV)
+   * - pad feed
+     - 1.4
+     - 2.0
+     - 1.4
+   * - ring
+     - 12.1
+     - 8.0
+     - 7.8
+   * - core grid
+     - 6.0
+     - 7.0
+     - 5.9
+   * - margin
+     -
+     - 2.2
+     -
+   * - worst drop
+     - 19.5 (1.62%)
+     - 19.2 (1.6%)
+     - 15.2 (1.26%)
+
+The figures are those at the cell with the worst drop once the bank channel's
+rail is joined (2,510, 2,196 um). With 20 um rings, only the whole ring was
+moved into the sources, so the 9.2 mV of pad feed and ring are split with run
+16's pad feed. Run 16's sign-off reported 25.5 mV, because
+the VDD rail of the lower bank channel's bottom row had no via stack to the
+straps along the banks' width of 1.6 mm. The memory grid covered the macro
+and its 20 um placement halo, and the TopVia1 of a rail just outside the halo
+reached into it and was left out, so the row stood 10.8 mV below its
+neighbours. The memory grid therefore covers a 16 um margin, one row less than
+the halo.
+
+A pad feed is a 70 um square of TopMetal2, about 15 mOhm. On the east and
+west it ends on a TopVia2 array of 350 cuts (10 by 35) onto the TopMetal1 ring,
+another 6 mOhm, so the west pad's 72 mA loses about 1.5 mV. The analysis joins
+the pad cell's pins without resistance, and the kit gives none for the cell,
+so the budget leaves 0.6 mV for it.
+
+The ring is the largest part. Each pad's current runs both ways along the ring
+until the straps take it off, about 1.2 mm each way at five pads on a ring of
+12 mm, and a 10 um ring has 1.45 mOhm/um on TopMetal2 (north and south) and
+2.1 mOhm/um on TopMetal1 (east and west). The ring's share falls with its
+width, but the grid carries part of the current in parallel, so a 20 um ring
+took it from 12.1 to 7.8 mV rather than to half. 20 um is the widest pair
+that fits the 50 um between the core and the pad row (2.5 + 20 + 5 + 20 + 2.5
+um). The straps' TopVia2 arrays on the ring grow with it (20 cuts for a
+TopMetal2 strap, 10 for a TopMetal1 strap).
+
+The core grid takes 5.9 mV, against 7 mV allowed, which is why the 4.4 um
+TopMetal2 straps stay as they are. On the same database VSS reads 14.3 mV
+(1.19%), against 17.7 mV (1.47%) at the sign-off of run 16.
+
+Power of the two loads
+^^^^^^^^^^^^^^^^^^^^^^
+
+``make power-units`` groups the power of every instance by unit (the
+``u_core.u_*`` level of its name in the flat netlist) and by clock. A cell
+without such a name (synthesized logic, repair and hold buffers) takes the
+unit and clock of the first named register that it drives. A clock buffer is
+named after the net that it drives, so the buffers behind a clock gate count
+to the gate's unit. The BIST pass is taken from the sign-off's power run. The
+other peak load that the IR target names, all bundles active with the packet
+bus full, is ``test=workload``, which configures all 128 bundles and keeps the
+receive bus full for about 500 us. The script simulates the final netlist
+over 100 us of it, from 20 us after its first receive frame, and reads the
+activity as SAIF. All figures are at the typical corner, whose memory model is
+the only one with power, so they are estimates.
+
+.. list-table:: BIST pass, run 16, 264.8 mW over the 52.6 us between the bench's marks (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Clock tree
+     - Flip-flops
+     - Logic
+     - Macros
+     - Total
+   * - ``u_reorder_table``
+     - 79.4
+     - 53.6
+     - 0.0
+     -
+     - 132.9 (50.2%)
+   * - ``u_bank_0`` to ``u_bank_7``
+     -
+     - 2.1
+     - 1.5
+     - 55.3
+     - 58.9 (22.3%)
+   * - ``u_pkt_buffer_0``, ``u_pkt_buffer_1``
+     -
+     - 0.5
+     - 0.4
+     - 14.1
+     - 15.0 (5.7%)
+   * - ``u_templates``
+     -
+     - 0.3
+     - 0.5
+     - 7.4
+     - 8.1 (3.1%)
+   * - ``u_bundle_state``, ``u_slot_map``, ``u_counters``
+     -
+     - 0.8
+     - 0.8
+     - 7.8
+     - 9.4 (3.6%)
+   * - ``core_clk`` tree ahead of the gates
+     - 13.4
+     -
+     -
+     -
+     - 13.4 (5.1%)
+   * - ``u_bist`` and the collars
+     -
+     - 1.7
+     - 0.8
+     -
+     - 2.5 (0.9%)
+   * - all other units, ``pkt_rx_clk`` and ``spi_sclk`` trees
+     - 2.1
+     - 6.1
+     - 1.4
+     -
+     - 9.6 (3.6%)
+   * - pads
+     -
+     -
+     - 14.9
+     -
+     - 14.9 (5.6%)
+
+By clock, ``core_clk`` takes 246.1 mW (92.9%), ``pkt_rx_clk`` 3.5 mW,
+``spi_sclk`` 0.2 mW, and the pads 14.9 mW, mostly the ``pkt_tx_clk`` output
+driving its 10 pF at 100 MHz. The macros draw 84.6 mW, less than the 120 mW
+estimated from the per-access energies.
+
+Half of the BIST pass is idle logic. BIST holds the datapath in soft reset,
+and soft reset clears the reorder table through ``clear_every``, which also
+opens every group's clock gate. All 16 gates therefore stay open for the whole
+pass, and the table's 11,558 flip-flops are clocked on every cycle while
+holding their cleared value: 53.6 mW in their clock pins (no switching at
+all) and 79.4 mW in the 5,387 buffers behind the gates. Without it the pass
+would draw about 132 mW, and the 14 macros would be most of it.
+
+The full receive bus has not been measured yet. On run 16's netlist the
+SAIF-traced build of the testbench did not finish within the time available,
+so the script's simulation path has not run. The BIST pass is still expected
+to be the larger load. In traffic the macros draw about 10 mW instead of
+84.6 mW, and a reorder-table gate opens only for an update of one of its
+eight bundles, where BIST holds all 16 open. The 47 mW that the BIST pass
+puts in the rest of the chip would have to more than triple for the receive
+bus to draw as much. The power workload therefore stays the BIST pass.
 
 Sizing
 ------
