@@ -73,7 +73,7 @@ set routing(y_pitch) 0.42
 
 # power grid
 # Both rings fill the 50 um between the core and the pad row, with 2.5 um left on either side. Along 10 um
-# rings the five VDD pads lost 9.7 mV before the current reached the straps (run 16); the specification
+# rings the current lost 12.1 mV between the pad feeds and the straps (run 16); the specification
 # derives the width from that share.
 set pdn(ring_width) 20.0
 set pdn(ring_spacing) 5.0
