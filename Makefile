@@ -17,6 +17,7 @@ help:
 	@echo "make early            sign-off's early checks on the placed database"
 	@echo "make check-floorplan  floorplan targets on the placed database"
 	@echo "make model            Murphi protocol models (outside CI)"
+	@echo "make power-units      power of the BIST pass and the full receive bus by unit and clock (outside CI)"
 	@echo "make check            everything that CI runs"
 	@echo "make handoff          hand-off views of the final layout in build/natore/handoff"
 	@echo "make handoff-check    reads every hand-off view back against the netlist and the final database"
