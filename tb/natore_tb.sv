@@ -203,7 +203,7 @@ module natore_tb;
     bit match = 0;
     if (tb_out_c1j1 !== (byte_time == 0))
       bench_error($sformatf("tb_out_c1j1 is %b in byte time %0d", tb_out_c1j1, byte_time));
-    if (tb_out_spe !== (byte_time % 270 >= 9))
+    if (test_mode === 1'b0 && tb_out_spe !== (byte_time % 270 >= 9))
       bench_error($sformatf("tb_out_spe is %b in byte time %0d", tb_out_spe, byte_time));
     if (tb_out_par !== odd_parity(tb_out_data))
       bench_error($sformatf("tb_out_par is %b for data %02h", tb_out_par, tb_out_data));
@@ -1519,6 +1519,36 @@ module natore_tb;
     spi_read(ADDR_COUNTERS + 2 * 6, 1, words);
   endtask
 
+  // test_mode selects chain 5 onto tb_out_spe, so it changes where tb_out does, one core cycle after tb_clk rises
+  task automatic set_test_mode(bit value);
+    @(posedge tb_clk);
+    @(posedge core_clk);
+    test_mode = value;
+  endtask
+
+  // With test_mode 1 the reset synchronizers pass pkt_rst_n straight through. A frame whose sop is sampled on
+  // the last edge before the release is dropped without a count, so the next frame for its pair is no duplicate.
+  task automatic packet_reset_in_test_mode();
+    realtime first_edge;
+    bit [30:0] pair = playout_pair(6) + 2;
+    bit [63:0] words[$];
+    set_test_mode(1);
+    @(posedge pkt_rx_clk);
+    first_edge = rx_edge_time + 25 * PACKET_PERIOD;
+    rx_push(far_frame(6, probe_sequence, pair, first_edge - PACKET_PERIOD - 5.0));
+    wait_ns(first_edge + 5.0 - 200.0 - $realtime);
+    set_resets(1, 0);
+    #200.0;
+    set_resets(1, 1);
+    wait_ns(2000.0);
+    set_test_mode(0);
+
+    rx_push(far_frame(6, probe_sequence + 1, pair, $realtime));
+    probe_sequence += 16'd2;
+    wait_bus_cycles(200);
+    spi_read(ADDR_COUNTERS + 2 * 6, 1, words);
+  endtask
+
   // soft reset landing inside a transmit burst and a receive frame, optionally with pkt_rst_n inside it
   task automatic soft_reset_event(int index, bit with_packet);
     realtime landing;
@@ -1583,6 +1613,7 @@ module natore_tb;
     bring_up(32'h0200_0000);
     reset_setup();
     for (int i = 0; i < 3; i++) packet_reset_event(i);
+    packet_reset_in_test_mode();
     soft_reset_event(0, 0);
     soft_reset_event(2, 1);
     spi_read(ADDR_GLOBAL_COUNTERS, 2, words);
