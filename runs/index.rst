@@ -202,6 +202,16 @@ Area is standard-cell area without pads and macros.
      - 42,910 router violations after the second iteration (run 16: 48,714)
      - 84,561
      - 1.453
+   * - 17 (bench)
+     - cd7ac7a, run 16's RTL
+     - RTL bench, coverage and mutants: 28 of 30, 18 of 20 in control
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
 r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst, run 6 in
@@ -211,4 +221,4 @@ r12_clean_checkout_signoff.rst, run 13 in
 r13_scan_gate_and_reset_chains.rst, run 14 in
 r14_clean_checkout_after_name_fix.rst, run 15 in
 r15_slew_target_eco_six_chains.rst, run 16 in r16_clean_checkout_six_chains.rst, run 17 in
-r17_bank_passages.rst.
+r17_bank_passages.rst, and run 17's bench run in r17_bench_survivors.rst.
