@@ -202,7 +202,7 @@ Area is standard-cell area without pads and macros.
      - 42,910 router violations after the second iteration (run 16: 48,714)
      - 84,561
      - 1.453
-   * - 17 (bench)
+   * - 20 (bench)
      - cd7ac7a, run 16's RTL
      - RTL bench, coverage and mutants: 28 of 30, 18 of 20 in control
      - 
@@ -221,4 +221,4 @@ r12_clean_checkout_signoff.rst, run 13 in
 r13_scan_gate_and_reset_chains.rst, run 14 in
 r14_clean_checkout_after_name_fix.rst, run 15 in
 r15_slew_target_eco_six_chains.rst, run 16 in r16_clean_checkout_six_chains.rst, run 17 in
-r17_bank_passages.rst, and run 17's bench run in r17_bench_survivors.rst.
+r17_bank_passages.rst, and run 20 in r20_bench_survivors.rst.

@@ -1,4 +1,4 @@
-Run 17 (bench): the mutant survivors of run 16
+Run 20 (bench): the mutant survivors of run 16
 ==============================================
 
 ``signoff run signoff/natore.toml --only bench,coverage,mutants -j 3`` on the
@@ -69,7 +69,7 @@ it.
 
    * - Figure
      - Run 16
-     - Run 17 (bench)
+     - Run 20 (bench)
    * - mutants caught over all modules
      - 27 of 30
      - 28 of 30

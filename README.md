@@ -80,7 +80,7 @@ share (1.99%).
 
 The bench passes all runs, also on the synthesized and the final netlists
 from random starts (gatesim, run 16), and coverage (98.8% of lines, 98.6%
-of branches) and mutants (28 of 30, 18 of 20 in control, run 17's bench)
+of branches) and mutants (28 of 30, 18 of 20 in control, run 20, a bench run)
 pass and run in CI. The bench's runs take 32.6 s in all (CI on 45c63c5), within
 their 40 s budget, since every delay in the testbench is now a constant,
 which lets the simulator keep the design's registers out of its active
@@ -112,9 +112,9 @@ failing test.
 | Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | c5ef4ea, run 16 |
 | Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | c5ef4ea, run 16 |
 | Bench | every run passes, all runs under 40 s | 14 of 14 items pass; the runs take 32.6 s in all | c5ef4ea, run 16; 45c63c5, CI |
-| Coverage, lines and branches | 90% each | 98.8%, 98.6% | cd7ac7a, run 17 (bench) |
+| Coverage, lines and branches | 90% each | 98.8%, 98.6% | cd7ac7a, run 20 (bench) |
 | Gate-level bench, synthesized and final netlists | every run, from random starts | 18 of 18 items on the run's own final netlist | c5ef4ea, run 16 |
-| Mutants caught | 26 of 30 overall, 14 of 20 in control | 28 of 30, 18 of 20 | cd7ac7a, run 17 (bench) |
+| Mutants caught | 26 of 30 overall, 14 of 20 in control | 28 of 30, 18 of 20 | cd7ac7a, run 20 (bench) |
 | Placed setup, func, slow corner | within about 5% of the period (WNS no worse than -0.43 ns) | 0.000 ns | c5ef4ea, run 16; 3caa43c, run 17 |
 | Port budgets counted from the pin (sdc check) | every item | 31 of 31 at sign-off | c5ef4ea, run 16 |
 | Fanout of gated clock roots | at most 8 | 8 after the split (16 in run 9) | 8831603, run 10 |
