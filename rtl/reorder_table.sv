@@ -108,13 +108,15 @@ module reorder_table #(
   // in the group (a superset of the registers' own enables, which still hold every register that the
   // update does not change). Decoded after the update registers and ORed over eight bundles, the enable
   // missed the gate's clock-gating setup at the slow corner, since the tree clocks a gate ahead of its
-  // registers.
+  // registers. A clear opens every gate for its first cycle only: held through a datapath reset, as
+  // during BIST, it clocked the whole table every cycle for half of the chip's power, while the table
+  // cannot change until the clear ends.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_enable_q <= '0;
     end else begin
       for (int g = 0; g < BUNDLES / 8; g++) begin
-        group_enable_q[g] <= clear_every
+        group_enable_q[g] <= (clear_every & ~clear_every_q)
                            | (bundle_clear & (bundle_clear_index[6:3] == 4'(g)))
                            | ((accept | set_valid) & (parser_bundle[6:3] == 4'(g)))
                            | (retire & (retire_bundle[6:3] == 4'(g)));
