@@ -85,7 +85,7 @@ their 40 s budget, since every delay in the testbench is now a constant,
 which lets the simulator keep the design's registers out of its active
 region.
 
-**RTL freeze:** the RTL was frozen at commit 38acfb4. Five changes have
+**RTL freeze:** the RTL was frozen at commit 38acfb4. Six changes have
 been made since, each with its reason: the reorder table's group clock-gate
 enables are registered (run 8, design review R19, commit ee86cb5), which met
 the gates' check by 4.94 ns; ingress reads `tb_in` as zeros while
@@ -96,7 +96,10 @@ at the edge that starts phase 5 (run 14's sign-off, five `tb_in` setup
 misses, design review R23, e9d585c); and a select in front of the
 `tb_out_spe` pad carries a sixth scan chain on the telecom pins in test mode
 (the scan target of six chains against the five west pad pairs, design
-review R17, e08e493). The flow derived the outline from each
+review R17, e08e493); and a clear opens the reorder table's group clock
+gates for its first cycle only, since held through the datapath reset of a
+BIST pass it clocked the whole table for 132.9 of the pass's 264.8 mW (run
+16's power by unit, `make power-units`, 7b3cdfa). The flow derived the outline from each
 synthesis, so the first of them moved the die from 3.690 to 3.686 mm. The outline is now
 fixed in flow/settings.tcl: a die of 3.686 mm square and a core of 2945.28 x
 2944.62 um at (370.08, 370.44) um, with the keep-out in its south-west
