@@ -1049,8 +1049,11 @@ and soft reset clears the reorder table through ``clear_every``, which also
 opens every group's clock gate. All 16 gates therefore stay open for the whole
 pass, and the table's 11,558 flip-flops are clocked on every cycle while
 holding their cleared value: 53.6 mW in their clock pins (no switching at
-all) and 79.4 mW in the 5,387 buffers behind the gates. Without it the pass
-would draw about 132 mW, and the 14 macros would be most of it.
+all) and 79.4 mW in the 5,387 buffers behind the gates. A clear therefore
+opens the gates for its first cycle only, which clears every register, and
+the table then holds its cleared state with its clock stopped. The pass
+should then draw about 132 mW, most of it in the 14 macros (an estimate from
+run 16's figures, not yet measured).
 
 The full receive bus has not been measured yet. On run 16's netlist the
 SAIF-traced build of the testbench did not finish within the time available,
