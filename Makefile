@@ -13,9 +13,10 @@ include scripts/checks.mk
 
 help:
 	@echo "make bench            lock, design, bench, coverage and mutants checks of sign-off (RTL only)"
-	@echo "make place            synthesis, floorplan, power grid and placement"
-	@echo "make early            sign-off's early checks on the placed database"
-	@echo "make check-floorplan  floorplan targets on the placed database"
+	@echo "make global-place     synthesis to global placement, and a copy with chains stitched for the checks"
+	@echo "make place            placement with design and setup repair, from the global placement"
+	@echo "make early            sign-off's early checks on the global placement with chains"
+	@echo "make check-floorplan  floorplan and scan targets on the global placement with chains"
 	@echo "make model            Murphi protocol models (outside CI)"
 	@echo "make check            everything that CI runs"
 	@echo "make signoff          the flow to GDS and hand-off, then the whole sign-off and the own checks"
@@ -26,10 +27,10 @@ lock:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-early: $(BUILD_DIR)/4_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $(BUILD_DIR)/4_place.odb --out build/signoff/early
+early: $(BUILD_DIR)/3_2_global_place_stitched.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $< --out build/signoff/early
 
-check: bench place early check-floorplan check-floorplan-cases
+check: bench global-place early check-floorplan check-floorplan-cases
 
 # Sign-off and the own checks both run whatever the other gives, side by side, since both only read the
 # flow's results, and each prints its verdict. The target fails when either does not pass.

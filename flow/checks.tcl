@@ -120,3 +120,30 @@ proc hold_clock_buffer_inputs {state} {
     [[[[ord::get_db_block] findInst $name] findITerm A] getNet] setDoNotTouch $state
   }
 }
+
+# a placement stage's database with the slow corner's views and the flow's layers and cells
+proc read_placement {db} {
+  global cell_lib pad_lib sram_libs platform_dir routing synth
+  read_db $db
+  foreach lib [concat $cell_lib(slow) $pad_lib(slow) $sram_libs(slow)] {
+    read_liberty $lib
+  }
+  read_constraints $::env(SDC_FILE)
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
+  set_dont_use $synth(dont_use)
+}
+
+# design repair under the flow's slew target; the repair leaves nets under case analysis alone, so scan_en
+# and test_mode are freed for it
+proc repair_placed_design {} {
+  global place
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  set_max_transition $place(max_slew) [current_design]
+  hold_clock_buffer_inputs 1
+  repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+  hold_clock_buffer_inputs 0
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}

@@ -314,14 +314,7 @@ report_clock_skew > $build/5_cts_skew.rpt
 report_clock_latency -include_internal_latency > $build/5_cts_latency.rpt
 
 # electrical repair, with the scan enable and test mode free as in placement
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_max_transition $place(max_slew) [current_design]
-hold_clock_buffer_inputs 1
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-hold_clock_buffer_inputs 0
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+repair_placed_design
 detailed_placement
 estimate_parasitics -placement
 

@@ -32,8 +32,10 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/pads.tcl flow
   flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/pad_feeds.tcl flow/settings.tcl flow/checks.tcl
 SCAN_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/scan.tcl flow/settings.tcl flow/checks.tcl
-PLACE_INPUTS := $(BUILD_DIR)/3_1_scan.odb flow/place.tcl flow/scan_chains.tcl flow/spares.tcl flow/settings.tcl \
-  flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
+GLOBAL_PLACE_INPUTS := $(BUILD_DIR)/3_1_scan.odb flow/global_place.tcl flow/stitch.tcl flow/scan_chains.tcl \
+  flow/spares.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
+PLACE_INPUTS := $(BUILD_DIR)/3_2_global_place.odb flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flow/spares.tcl \
+  flow/settings.tcl flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILES) \
   $(SRAM_LIBS)
 TEST_HOLD_INPUTS := $(BUILD_DIR)/5_cts.odb flow/test_hold.tcl flow/corners.tcl flow/settings.tcl flow/checks.tcl \
@@ -45,11 +47,12 @@ ECO_INPUTS := $(BUILD_DIR)/7_route.odb flow/eco.tcl flow/mode_hold.tcl flow/extr
   flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
 FINAL_INPUTS := $(BUILD_DIR)/8_eco.odb flow/final.tcl flow/settings.tcl flow/checks.tcl
 
-.PHONY: synth floorplan pdn scan place cts test-hold grt route eco final gds handoff clean check-floorplan check-floorplan-cases FORCE
+.PHONY: synth floorplan pdn scan global-place place cts test-hold grt route eco final gds handoff clean check-floorplan check-floorplan-cases FORCE
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 scan: $(BUILD_DIR)/3_1_scan.odb
+global-place: $(BUILD_DIR)/3_2_global_place.odb
 place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.png
 cts: $(BUILD_DIR)/5_cts.odb
 test-hold: $(BUILD_DIR)/5_1_test_hold.odb
@@ -99,7 +102,16 @@ $(BUILD_DIR)/3_1_scan.odb: $(BUILD_DIR)/3_1_scan.sum
 	$(TIMED) $(OPENROAD) flow/scan.tcl > $(LOG) 2>&1 || $(FAILED)
 	@grep -E '^scan flops' $(LOG)
 
-$(BUILD_DIR)/4_place.sum: $(BUILD_DIR)/3_1_scan.odb $(SRAM_LIBS) FORCE
+$(BUILD_DIR)/3_2_global_place.sum: $(BUILD_DIR)/3_1_scan.odb $(SRAM_LIBS) FORCE
+	$(call input_sum,$(GLOBAL_PLACE_INPUTS),SDC_FILE=$(SDC_FILE))
+
+$(BUILD_DIR)/3_2_global_place.odb: $(BUILD_DIR)/3_2_global_place.sum
+	$(TIMED) $(OPENROAD) flow/global_place.tcl > $(LOG) 2>&1 || $(FAILED)
+	@grep -E '^(scan lockup|spare groups)' $(LOG)
+
+$(BUILD_DIR)/3_2_global_place_stitched.odb: $(BUILD_DIR)/3_2_global_place.odb
+
+$(BUILD_DIR)/4_place.sum: $(BUILD_DIR)/3_2_global_place.odb $(SRAM_LIBS) FORCE
 	$(call input_sum,$(PLACE_INPUTS),SDC_FILE=$(SDC_FILE))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.sum
@@ -192,19 +204,19 @@ clean:
 # floorplan targets, and the check's own failure on a layout and on settings that break them
 CHECK_FLOORPLAN = FLOORPLAN_DB=$(1) PLACED_DB=$(2) SETTINGS=$(3) $(OPENROAD) scripts/check_floorplan.tcl
 
-check-floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/4_place.odb
-	$(call CHECK_FLOORPLAN,$(BUILD_DIR)/2_floorplan.odb,$(BUILD_DIR)/4_place.odb,flow/settings.tcl) \
+check-floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_2_global_place_stitched.odb
+	$(call CHECK_FLOORPLAN,$(BUILD_DIR)/2_floorplan.odb,$(BUILD_DIR)/3_2_global_place_stitched.odb,flow/settings.tcl) \
 	  | tee $(BUILD_DIR)/logs/check_floorplan.log | grep -E '^(PASS|FAIL|NOTE|FLOORPLAN)'
 
-$(BUILD_DIR)/cases/macro_in_keepout.odb: $(BUILD_DIR)/4_place.odb tests/cases/macro_in_keepout.tcl
+$(BUILD_DIR)/cases/macro_in_keepout.odb: $(BUILD_DIR)/3_2_global_place_stitched.odb tests/cases/macro_in_keepout.tcl
 	@mkdir -p $(@D)
 	PLACED_DB=$< CASE_DB=$@ $(OPENROAD) tests/cases/macro_in_keepout.tcl > $(BUILD_DIR)/logs/macro_in_keepout.log 2>&1
 
-$(BUILD_DIR)/cases/scan_chain_cut.odb: $(BUILD_DIR)/4_place.odb tests/cases/scan_chain_cut.tcl
+$(BUILD_DIR)/cases/scan_chain_cut.odb: $(BUILD_DIR)/3_2_global_place_stitched.odb tests/cases/scan_chain_cut.tcl
 	@mkdir -p $(@D)
 	PLACED_DB=$< CASE_DB=$@ $(OPENROAD) tests/cases/scan_chain_cut.tcl > $(BUILD_DIR)/logs/scan_chain_cut.log 2>&1
 
-$(BUILD_DIR)/cases/scan_select_cut.odb: $(BUILD_DIR)/4_place.odb tests/cases/scan_select_cut.tcl
+$(BUILD_DIR)/cases/scan_select_cut.odb: $(BUILD_DIR)/3_2_global_place_stitched.odb tests/cases/scan_select_cut.tcl
 	@mkdir -p $(@D)
 	PLACED_DB=$< CASE_DB=$@ $(OPENROAD) tests/cases/scan_select_cut.tcl > $(BUILD_DIR)/logs/scan_select_cut.log 2>&1
 
@@ -213,7 +225,7 @@ check-floorplan-cases: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/cases/macro_in_
 	! $(call CHECK_FLOORPLAN,$(BUILD_DIR)/2_floorplan.odb,$(BUILD_DIR)/cases/macro_in_keepout.odb,flow/settings.tcl) \
 	  > $(BUILD_DIR)/logs/case_macro_in_keepout.log 2>&1
 	grep -q '^FAIL  keepout:cells' $(BUILD_DIR)/logs/case_macro_in_keepout.log
-	! $(call CHECK_FLOORPLAN,$(BUILD_DIR)/2_floorplan.odb,$(BUILD_DIR)/4_place.odb,tests/cases/routing_above_metal5.tcl) \
+	! $(call CHECK_FLOORPLAN,$(BUILD_DIR)/2_floorplan.odb,$(BUILD_DIR)/3_2_global_place_stitched.odb,tests/cases/routing_above_metal5.tcl) \
 	  > $(BUILD_DIR)/logs/case_routing_above_metal5.log 2>&1
 	grep -q '^FAIL  settings:layers' $(BUILD_DIR)/logs/case_routing_above_metal5.log
 	! $(call CHECK_FLOORPLAN,$(BUILD_DIR)/2_floorplan.odb,$(BUILD_DIR)/cases/scan_chain_cut.odb,flow/settings.tcl) \

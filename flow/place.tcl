@@ -2,61 +2,17 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 set build $::env(BUILD_DIR)
 
-read_db $build/3_1_scan.odb
-foreach lib [concat $cell_lib(slow) $pad_lib(slow) $sram_libs(slow)] {
-  read_liberty $lib
-}
-read_constraints $::env(SDC_FILE)
-check_constraints
-
-source $platform_dir/setRC.tcl
-
-# the generated clocks start at clock_buffer cells, which repair would otherwise remove
-foreach name $cts(clock_buffers) {
-  [[ord::get_db_block] findInst $name] setDoNotTouch 1
-}
-set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
-set_dont_use $synth(dont_use)
-
-# global placement, without the timing drive if that stops
-set placement_options [list -routability_driven -density $place(density) -pad_left 1 -pad_right 1]
-if {[catch {global_placement -timing_driven {*}$placement_options} message]} {
-  utl::warn FLW 40 "timing-driven global placement stopped ($message), placing without it"
-  global_placement {*}$placement_options
-}
+read_placement $build/3_2_global_place.odb
 
 # electrical repair and legal placement; synthesis leaves one tie cell for the whole design
 repair_tie_fanout [lindex $synth(tie_high) 0]/[lindex $synth(tie_high) 1]
 repair_tie_fanout [lindex $synth(tie_low) 0]/[lindex $synth(tie_low) 1]
-
-# the repair leaves nets under case analysis alone, so scan_en and test_mode are freed for it
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
-set_max_transition $place(max_slew) [current_design]
-hold_clock_buffer_inputs 1
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-hold_clock_buffer_inputs 0
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+repair_placed_design
 
 # scan chains and spare groups on the global placement. The chains come after the repair, so that the
-# placed database holds them as stitched for the floorplan check, and the long nets to the scan pads are
-# repaired after the tree.
-source [file join [file dirname [info script]] scan_chains.tcl]
-source [file join [file dirname [info script]] spares.tcl]
-global_connect
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-check_supplies
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-check_macros
-
-# the SDC again, so that the exception on lockup latches finds the latches that stitching added
-read_constraints $::env(SDC_FILE)
+# placed database holds them as stitched, and the long nets to the scan pads are repaired after the tree.
+source [file join [file dirname [info script]] stitch.tcl]
 
 # The forwarded clocks tb_clk and pkt_tx_clk get no latency from an ideal master, so their port paths
 # would lack the clock's own way out through its buffer and pad, and read about 3 ns short. Each gets as

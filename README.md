@@ -133,8 +133,13 @@ failing test.
 
 The test command is `make check`, which CI runs through `.ci/run`: the
 sign-off's lock, design, bench, coverage and mutants checks, the flow through
-placement, the sign-off's early checks on the placed database and the
-floorplan check with its four failing cases. `make signoff` rebuilds
+global placement, the sign-off's early checks and the floorplan check with its
+four failing cases. The global placement stage writes the database that the
+place stage continues from, and a copy with the scan chains and spare groups
+stitched, legally placed and checked for supplies and macros, which the early
+checks and the floorplan check read. The place stage stitches the chains again
+after its design repair, which takes longer than global placement and is
+left to `make signoff`. `make signoff` rebuilds
 everything to GDS and hand-off views, then runs the whole sign-off with the
 project's own checks (`make own-checks own-checks-cases`) beside it. `make
 model` runs the Murphi protocol models (outside CI). `runs/signoff.csv`,
