@@ -24,9 +24,8 @@ help:
 lock:
 	signoff lock
 
-# the bench yields the processors to the flow, whose path through global placement is the longer in make check
 bench:
-	nice -n 10 signoff run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 early: $(BUILD_DIR)/3_2_global_place_stitched.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $< --out build/signoff/early
