@@ -121,6 +121,19 @@ proc hold_clock_buffer_inputs {state} {
   }
 }
 
+# a placement stage's database with the slow corner's views and the flow's layers and cells
+proc read_placement {db} {
+  global cell_lib pad_lib sram_libs platform_dir routing synth
+  read_db $db
+  foreach lib [concat $cell_lib(slow) $pad_lib(slow) $sram_libs(slow)] {
+    read_liberty $lib
+  }
+  read_constraints $::env(SDC_FILE)
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
+  set_dont_use $synth(dont_use)
+}
+
 # design repair to the flow's slew target. It leaves nets under case analysis alone, so scan_en and
 # test_mode are freed for it.
 proc repair_electrical {} {
