@@ -171,8 +171,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 # The builder can hang a few sinks of a sparse region on a branch far away: u_pkt_rx.prty_q, by the north
 # pads, was clocked from a buffer 1.5 mm off through a repair buffer, 0.85 ns after the mean of the
-# pkt_rx_clk port registers (run 16). Such a port register moves to the nearest leaf net of its own tree
-# that has room under the fanout limit.
+# pkt_rx_clk port registers, and u_reorder_table.row_select[30] sat 350 um from a branch buffer with 594 ps
+# of clock slew (run 16). Such a register moves to the nearest leaf net of its own tree that has room
+# under the fanout limit, port registers first.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -216,18 +217,31 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 set reach [ord::microns_to_dbu $cts(leaf_reach)]
-dict for {name found} $port_registers {
+set far_ports {}
+set far_others {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]
+      || [set net [$clock_pin getNet]] eq "NULL" || [set driver [clock_driver $net]] eq ""
+      || [distance $driver $clock_pin] <= $reach} {
+    continue
+  }
+  set name [$inst getName]
   if {[llength [lmap pattern $cts(forwarded_registers) { expr {[string match $pattern $name] ? 1 : [continue]} }]]} {
     continue
   }
+  if {[dict exists $port_registers $name]} {
+    lappend far_ports $name
+  } else {
+    lappend far_others $name
+  }
+}
+set moved 0
+foreach name [concat $far_ports $far_others] {
+  set port [dict exists $port_registers $name]
   set clock_pin [[[ord::get_db_block] findInst $name] findITerm CLK]
-  if {$clock_pin eq "NULL" || [set net [$clock_pin getNet]] eq "NULL"} {
-    continue
-  }
+  set net [$clock_pin getNet]
   set driver [clock_driver $net]
-  if {$driver eq "" || [distance $driver $clock_pin] <= $reach} {
-    continue
-  }
   set root [clock_root $net]
   set best ""
   set best_distance $reach
@@ -239,7 +253,7 @@ dict for {name found} $port_registers {
     }
   }
   if {$best eq ""} {
-    utl::report "port register $name: clock driver [ord::dbu_to_microns [distance $driver $clock_pin]] um away,\
+    utl::report "register $name: clock driver [ord::dbu_to_microns [distance $driver $clock_pin]] um away,\
       no leaf of its tree with room within $cts(leaf_reach) um"
     continue
   }
@@ -247,10 +261,15 @@ dict for {name found} $port_registers {
   $clock_pin disconnect
   $clock_pin connect $leaf
   lset leaves $best 3 [expr {$sinks + 1}]
-  utl::report [format "port register %s: clock from %s, %.0f um away, to %s at %.0f um" $name \
-    [[$driver getInst] getName] [ord::dbu_to_microns [distance $driver $clock_pin]] [[$leaf_driver getInst] getName] \
-    [ord::dbu_to_microns $best_distance]]
+  incr moved
+  if {$port} {
+    utl::report [format "port register %s: clock from %s, %.0f um away, to %s at %.0f um" $name \
+      [[$driver getInst] getName] [ord::dbu_to_microns [distance $driver $clock_pin]] \
+      [[$leaf_driver getInst] getName] [ord::dbu_to_microns $best_distance]]
+  }
 }
+utl::report "registers with a clock driver over $cts(leaf_reach) um away: [llength $far_ports] on ports,\
+  [llength $far_others] others; $moved moved to a near leaf"
 
 # registers on port paths near their clock's mean arrival at the slow corner: an early one gets buffers
 # in front of its clock pin

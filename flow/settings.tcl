@@ -157,7 +157,7 @@ set cts(reset_chain_cell) sg13g2_dlygate4sd3_1
 set cts(reset_chain_limit) 16
 set cts(unclocked_ports) {core_clk pkt_rx_clk spi_sclk pkt_tx_clk tb_clk rst_n pkt_rst_n scan_en test_mode}
 set cts(port_offset) 0.25
-# farthest that a port register's clock driver may stand
+# farthest that a register's clock driver may stand
 set cts(leaf_reach) 300.0
 set cts(skew_buffer) sg13g2_buf_2
 # clock gates whose registers are brought to the mean of their unit's other registers
