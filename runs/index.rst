@@ -222,6 +222,16 @@ Area is standard-cell area without pads and macros.
      - 
      - 
      - 
+   * - 21 (bench)
+     - 7b3cdfa, the reorder table's clear on one cycle
+     - RTL bench, coverage and mutants: 28 of 30, 18 of 20 in control
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
 r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst, run 6 in
@@ -231,4 +241,4 @@ r12_clean_checkout_signoff.rst, run 13 in
 r13_scan_gate_and_reset_chains.rst, run 14 in
 r14_clean_checkout_after_name_fix.rst, run 15 in
 r15_slew_target_eco_six_chains.rst, run 16 in r16_clean_checkout_six_chains.rst, run 17 in
-r17_bank_passages.rst, run 18 in r18_repair_at_global_route.rst, run 20 in r20_bench_survivors.rst.
+r17_bank_passages.rst, run 18 in r18_repair_at_global_route.rst, run 20 in r20_bench_survivors.rst, run 21 in r21_bench_reorder_gates.rst.
