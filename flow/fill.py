@@ -8,6 +8,18 @@ GATPOLY_NOFILL = (5, 23)
 EDGE_SEAL = (39, 0)
 FILL_LAYERS = ((1, 22), (5, 22))
 MARGIN_UM = 2.0
+# The kit's metal fill steps its 1 um squares 1.5 to 2 um apart, and between the router's wires it found
+# little room: 34 windows of 800 um stayed under the 25% coverage of Metal2 to Metal5 (run 16). The own
+# step keeps the rules' least space of 0.42 um, to the wires and between squares. Metal2, the lowest
+# routing layer, gets 4 um strips along its wires first, since the room between them runs that way. Strips
+# on every layer took Metal5 to 60.7% of the chip against the global limit of 60%.
+METALS = ((8, None), (10, "vertical"), (30, None), (50, None), (67, None))
+TRANS = (26, 0)
+NO_METAL_FILL = (160, 0)
+METAL_FILL_UM = 1.0
+METAL_STRIP_UM = 4.0
+METAL_SPACE_UM = 0.42
+TRANS_SPACE_UM = 1.0
 # The seal ring is chamfered at the die corners, and the kit's step filled the corner inside it too close
 # to the ring (AFil.c1 and GFil.d, run 16), so the corners stay free.
 CORNER_UM = 120.0
@@ -39,6 +51,39 @@ if step == "light":
         light_top.shapes(light.layer(*layer)).insert(keepout)
     light.write(output)
     print(f"keep-out of {keepout.count()} boxes, seal ring of {seal.count()} shapes")
+
+elif step == "metal":
+    chip = pya.Layout()
+    chip.read(input)
+    top = chip.top_cell()
+
+    def shapes(layer, datatype):
+        index = chip.find_layer(layer, datatype)
+        return pya.Region() if index is None else pya.Region(top.begin_shapes_rec(index))
+
+    inside = shapes(*EDGE_SEAL).holes()
+    space = int(round(METAL_SPACE_UM / chip.dbu))
+    square = int(round(METAL_FILL_UM / chip.dbu))
+    blocked = shapes(*TRANS).sized(int(round(TRANS_SPACE_UM / chip.dbu))) + shapes(*NO_METAL_FILL)
+    strip = int(round(METAL_STRIP_UM / chip.dbu))
+    for metal, direction in METALS:
+        free = inside - (shapes(metal, 0).sized(space) + shapes(metal, 22).sized(space) + shapes(metal, 23)
+                         + shapes(metal, 24) + blocked)
+        pieces = [(square, square)]
+        if direction == "vertical":
+            pieces.insert(0, (square, strip))
+        elif direction == "horizontal":
+            pieces.insert(0, (strip, square))
+        for width, height in pieces:
+            cell = chip.create_cell(f"metal_fill_{metal}_{width}x{height}")
+            cell.shapes(chip.layer(metal, 22)).insert(pya.Box(0, 0, width, height))
+            left = pya.Region()
+            top.fill_region(free, cell.cell_index(), pya.Box(0, 0, width, height), pya.Vector(width + space, 0),
+                            pya.Vector(0, height + space), None, left, pya.Vector(space, space), None)
+            free = left
+        filled = pya.Region(top.begin_shapes_rec(chip.layer(metal, 22)))
+        print(f"fill {metal}/22: {filled.area() * chip.dbu ** 2 / 1e6:.3f} mm2")
+    chip.write(output)
 
 elif step == "merge":
     chip = pya.Layout()

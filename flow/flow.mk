@@ -182,8 +182,11 @@ $(BUILD_DIR)/9_sealed.gds: $(BUILD_DIR)/9_stream.gds
 	$(TIMED) $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd input=$< \
 	  -rd output=$@ > $(LOG) 2>&1 || $(FAILED)
 
-$(BUILD_DIR)/9_metal_fill.gds: $(BUILD_DIR)/9_sealed.gds
-	$(TIMED) $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< > $(LOG) 2>&1 || $(FAILED)
+$(BUILD_DIR)/9_metal_fill.gds: $(BUILD_DIR)/9_sealed.gds flow/fill.py
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD_DIR)/9_top_fill.gds -rd no_activ -rd no_metal $< \
+	  > $(LOG) 2>&1 || $(FAILED)
+	$(TIMED) $(KLAYOUT) -r flow/fill.py -rd step=metal -rd input=$(BUILD_DIR)/9_top_fill.gds -rd output=$@ \
+	  >> $(LOG) 2>&1 || $(FAILED)
 
 $(BUILD_DIR)/9_light_fill.gds: $(BUILD_DIR)/9_sealed.gds flow/fill.py
 	$(KLAYOUT) -r flow/fill.py -rd step=light -rd input=$< -rd output=$(BUILD_DIR)/9_light.gds > $(LOG) 2>&1 || $(FAILED)
