@@ -26,56 +26,54 @@ on the floorplan of 3caa43c, with a 100 um gap between the bank columns and a
 
 ## Status
 
-The design is **not signed off**. Run 16 (runs/r16_clean_checkout_six_chains.rst)
-ran `make signoff` on a clean checkout of c5ef4ea at twelve threads: the flow
-to a filled and sealed GDS and hand-off views, then the whole sign-off in
-every mode and corner with the project's own checks beside it, in 4 h 24 min.
-It carries `tb_in` captured one core cycle later (design review R23), six
-scan chains, the flow's slew target and the ECO stage's repair. The
-sign-off's verdict was SIGNOFF FAIL, since the record check failed and had
-no pending row; it now stands in signoff/pending beside every other failing
-item with its figure, and so does the own checks' one miss, the spare
-share (1.99%).
+The design is **not signed off**. The last whole sign-off is run 16's
+(runs/r16_clean_checkout_six_chains.rst): `make signoff` on a clean checkout
+of c5ef4ea, SIGNOFF FAIL with 21 checks passing, and its failing items stand
+in signoff/pending with their figures. Run 19 (runs/r19_clean_checkout_routed.rst)
+is `make signoff` on a clean checkout of 0ca729b at twelve threads, the first
+whole run of the new floorplan, the repair at global route and the router run
+to convergence. Its flow and sign-off were still running when this was
+written; its figures so far:
 
-* Pass: lock, design, size, placement, bench, structure, equiv, crossings,
-  coverage, grid, gatesim, macros, parasitics, constrained, exceptions,
-  sdc (31 of 31), corners, power (264.8 mW), mutants, rtl and goals. The
-  own checks pass but for the spare share: scan shift through the six
-  chains (18,082 flops), BIST on the final netlist over SPI, four-state
-  after reset, utilization 52.0%, decap 75.0%, spare distance 115.2 um,
-  TopMetal2 spacing. Each own check fails on its bad case; the TopMetal2
-  case could not be built on run 16's GDS, whose straps and fill left it no
-  free place, and 61bcd54 cuts room for it (it now fails as it should).
-* Route: placed setup is met (0.000 ns), but global routing left 2,718
-  overflow, 2,587 of it vertical over the stacked bank rows, where the
-  wires between the two bank channels cross memories that leave no
-  vertical track. The router's four iterations left 6,924 violations and
-  the ECO's route 4,902; LVS finds 68 shorts and DRC 1,707 markers in 18
-  rules (780 of them NW.b1 between back-to-back memories), and 837 nets
-  break the antenna rule.
-* The floorplan of 3caa43c and 2adc78a opens two passages south through
-  the bank block (a 100 um gap between the columns and a 60 um strip along
-  the east edge) and sets back-to-back memories 5.2 um apart: on the same
-  netlist global routing ends at 78 overflow instead of 2,718 (run 17, a
-  trial to global route). It has not had a whole run yet.
-* Timing: the ECO's repairs were judged on the estimate, and its reroute
-  took some nets round the notch (one of 0.63 mm came back 6.9 mm long),
-  so setup went from -4.33 ns on the route to -13.99 ns at sign-off, with
-  852 slew and 251 capacitance misses at the slow corner. 67cc7fb keeps an
-  ECO try only if it leaves setup no worse than the routed database. Hold
-  misses by 0.049 ns (slow) to 0.169 ns (fast, in shift); the `tb_in`
-  misses of run 14 are gone, and so is the core_clk port skew; three
-  pkt_rx_clk port registers sit up to 0.85 ns from their mean.
-* IR drop misses: 2.13% on VDD against 1.6% (VSS now passes) with the
-  TopMetal2 straps of 4.4 um every 37.8 um; the hand estimate that they
-  would halve run 14's 2.35% was wrong.
-* The specification's locked limits now allow 160,000 cells, hold the die
-  area to the 3,686 um square as a goal, and keep signals off the two top
-  metals as goals on their wire length (run 16 measured 0 um on each), in
-  place of a top routing layer that counted the bond pads.
-* The sign-off leaves out the kit's extra DRC rules, as a release does at
-  over 10,000 cells: on run 12 the first of their six decks had not ended
-  after more than three hours.
+* Global route: no overflow (2,718 in run 16), after forty rip-up
+  iterations; setup at the slow corner -1.49 ns before the stage's repair
+  and -0.38 ns after it.
+* Detailed route: 90,070, 43,504 and 41,291 violations in the first three
+  iterations, then 1,763, 437, 108, 45 and none after the ninth. Three
+  antenna rounds took the nets over the rule from 308 to 43, 5 and 2, each
+  routed clean again (6,317 s for the stage).
+* On the extracted route: setup -0.144 ns and hold -0.057 ns at the slow
+  corner (run 16: -4.33 and -0.63 ns), with 43 hold endpoints to mend over
+  the three modes and two corners.
+
+Changes made after 0ca729b, not yet in a whole run:
+
+* The memory grid's margin of 16 um joins the rail of the lower bank
+  channel's first row (run 16's worst VDD drop, 25.5 mV, sat on a row
+  without via stacks), and both core rings are 20 um wide: an estimate on
+  run 16's database with the sign-off's resistances and power reads 1.26%
+  on VDD and 1.19% on VSS, against 2.13% and 1.47%.
+* The reorder table's clear opens its clock gates for one cycle only. Held
+  through a BIST pass, it clocked the whole table for 132.9 of the pass's
+  264.8 mW (run 16's power by unit, `make power-units`).
+* The pad feeds' TopVia2 arrays keep clear of the grid's own (run 16's
+  TV2.a and TV2.b markers), the die corners get no Activ or GatPoly fill
+  (AFil.c1, GFil.d), and the flow's own metal fill packs squares at the
+  rules' least space: on run 16's GDS 3 windows of Metal2 stay under 25%
+  coverage (23.8 to 24.0%), against 34 windows over Metal2 to Metal5.
+* Every register whose clock driver stands over 300 um away moves to a near
+  leaf of its own tree (the pkt_rx_clk port skew and the clock slew of run
+  16); the spare groups stand on a 100 um grid.
+* Global placement is a stage of its own, and CI stops there: a clean
+  checkout of a14b583 passed CI in 20 min 51 s on three cores (47 min
+  before).
+
+Open, with the figures in signoff/pending: run 16's routing, antenna, DRC,
+LVS, slack, electrical, clocks, IR and record items and the own check's
+spare share, each until a whole sign-off on the new flow measures it. The
+sign-off leaves out the kit's extra DRC rules, as a release does at over
+10,000 cells: on run 12 the first of their six decks had not ended after
+more than three hours.
 
 The bench passes all runs, also on the synthesized and the final netlists
 from random starts (gatesim, run 16), and coverage (98.8% of lines, 98.6%
@@ -117,11 +115,11 @@ failing test.
 | Coverage, lines and branches | 90% each | 98.8%, 98.6% | cd7ac7a, run 20 (bench) |
 | Gate-level bench, synthesized and final netlists | every run, from random starts | 18 of 18 items on the run's own final netlist | c5ef4ea, run 16 |
 | Mutants caught | 26 of 30 overall, 14 of 20 in control | 28 of 30, 18 of 20 | cd7ac7a, run 20 (bench) |
-| Placed setup, func, slow corner | within about 5% of the period (WNS no worse than -0.43 ns) | 0.000 ns | c5ef4ea, run 16; 3caa43c, run 17 |
+| Placed setup, func, slow corner | within about 5% of the period (WNS no worse than -0.43 ns) | 0.000 ns | 0ca729b, run 19 |
 | Port budgets counted from the pin (sdc check) | every item | 31 of 31 at sign-off | c5ef4ea, run 16 |
 | Fanout of gated clock roots | at most 8 | 8 after the split (16 in run 9) | 8831603, run 10 |
-| Global route overflow | none | 2,718 (not met); 78 on the floorplan of 3caa43c (not met, trial) | c5ef4ea, run 16; 3caa43c, run 17 |
-| Detailed route violations | none | 6,924 after the four iterations the flow allows, 4,902 after the ECO's route; the routing check lists 5,036 and 180 shorts (not met) | c5ef4ea, run 16 |
+| Global route overflow | none | 0 | 0ca729b, run 19 |
+| Detailed route violations | none | 0 after nine iterations and three antenna rounds (the routing check of run 16 listed 5,036 and 180 shorts; run 19's sign-off pending) | 0ca729b, run 19 |
 | Setup and hold at sign-off | WNS >= 0 in every mode and corner | setup -13.99 ns (slow, after the ECO's detours; -4.33 ns on the route before it); hold -0.049 ns (slow), -0.169 ns (fast, shift); recovery -5.54 ns (not met) | c5ef4ea, run 16 |
 | Port skew and clock slew | 0.5 ns; 150 ps | pkt_rx_clk port registers 0.85 ns (slow); clock slew 594 ps (typical) on 21 pins (not met) | c5ef4ea, run 16 |
 | Decap share of free row sites | at least 70% | 75.0% | c5ef4ea, run 16 |
@@ -145,7 +143,7 @@ left to `make signoff`. `make signoff` rebuilds
 everything to GDS and hand-off views, then runs the whole sign-off with the
 project's own checks (`make own-checks own-checks-cases`, which include the
 hand-off views' read-back, `make handoff-check`) beside it. `make
-model` runs the Murphi protocol models (outside CI). `runs/signoff.csv`,
+model` runs the Murphi protocol models (outside CI). `make power-units` splits the last sign-off's power by unit and by clock, and `make checklist RUN=...` writes doc/checklist.rst from the last `make signoff`, both outside CI. `runs/signoff.csv`,
 when present, is written by `signoff run signoff/natore.toml --record` over
 a whole sign-off, and the sign-off's record check holds later runs to it.
 
