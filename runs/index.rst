@@ -212,6 +212,16 @@ Area is standard-cell area without pads and macros.
      - 
      - 84,561
      - 
+   * - 19
+     - 0ca729b, clean checkout
+     - make signoff, to the ECO at this record
+     - 0.000 (placement); -0.381 (global route, after repair); -0.144 (extracted route)
+     - 0.00 (placement); -5.77 (global route); -0.14 (route)
+     - -0.057 (slow, extracted route)
+     - 0
+     - 0 router violations after nine iterations and three antenna rounds
+     - 84,669
+     - 
    * - 20 (bench)
      - cd7ac7a, run 16's RTL
      - RTL bench, coverage and mutants: 28 of 30, 18 of 20 in control
@@ -241,4 +251,4 @@ r12_clean_checkout_signoff.rst, run 13 in
 r13_scan_gate_and_reset_chains.rst, run 14 in
 r14_clean_checkout_after_name_fix.rst, run 15 in
 r15_slew_target_eco_six_chains.rst, run 16 in r16_clean_checkout_six_chains.rst, run 17 in
-r17_bank_passages.rst, run 18 in r18_repair_at_global_route.rst, run 20 in r20_bench_survivors.rst, run 21 in r21_bench_reorder_gates.rst.
+r17_bank_passages.rst, run 18 in r18_repair_at_global_route.rst, run 19 in r19_clean_checkout_routed.rst, run 20 in r20_bench_survivors.rst, run 21 in r21_bench_reorder_gates.rst.
