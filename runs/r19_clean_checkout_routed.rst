@@ -19,8 +19,8 @@ Stages
    scan                      4
    power grid               14
    placement             1,308   setup wns 0.000 ns
-   shift hold              174
    clock tree              296
+   shift hold              174
    global route          1,335   overflow 0; setup -1.487 ns before repair, -0.381 ns after
    detailed route        6,317   0 violations after nine iterations and three antenna rounds
 
