@@ -64,9 +64,9 @@ Changes made after 0ca729b, not yet in a whole run:
 * Every register whose clock driver stands over 300 um away moves to a near
   leaf of its own tree (the pkt_rx_clk port skew and the clock slew of run
   16); the spare groups stand on a 100 um grid.
-* Global placement is a stage of its own, and CI stops there: a clean
-  checkout of a14b583 passed CI in 20 min 51 s on three cores (47 min
-  before).
+* Global placement is a stage of its own, and CI stops there: clean
+  checkouts of a14b583 and 3f33e00 passed CI in 20 min 51 s and 18 min 44 s
+  on three cores (47 min before).
 
 Open, with the figures in signoff/pending: run 16's routing, antenna, DRC,
 LVS, slack, electrical, clocks, IR and record items and the own check's
