@@ -77,9 +77,10 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 
+  # Design repair holds the sign-off's limits here, not the flow's tighter slew target: on run 19's clean
+  # route that target buffered 637 nets, and the router's ECO pass started again from 60,340 violations.
   remove_fillers
   global_route -start_incremental
-  set_max_transition $place(max_slew) [current_design]
   hold_clock_buffer_inputs 1
   repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
   hold_clock_buffer_inputs 0
