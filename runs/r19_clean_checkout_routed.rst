@@ -74,9 +74,23 @@ ECO
 
 The ECO's design repair to the flow's slew target inserted 649 buffers in
 637 nets, and 51 delay cells went in front of the hold endpoints; 2,779 nets
-were routed again. The router's ECO pass started from 60,340 violations,
-since it routes every net whose guides changed. The rest of the run was
-still going when this record was written.
+were routed again. The router's ECO pass started from 60,340 violations and
+converged far more slowly than the route:
+
+.. code-block:: text
+
+   iteration      0        1        2       3       4       5     6     7     8
+   violations  60,340   15,952   13,676   4,979   3,106   2,001   1,274   921   664
+
+and 475 after the ninth, at about five minutes an iteration. The rest of the
+run was still going when this record was written.
+
+The flow's slew target is tighter than the sign-off's limits, and on a route
+that already meets setup within 0.144 ns its buffers are most of the ECO's
+change. ``1428cbb`` repairs to the sign-off's limits only in the ECO. A trial
+of it on this run's routed database, at three threads in a folder of its own,
+inserted 403 buffers in 332 nets with the same 51 delay cells and routes 770
+nets again instead of 2,779; its end figures were not in at this record.
 
 Not run yet
 -----------
