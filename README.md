@@ -45,6 +45,11 @@ written; its figures so far:
 * On the extracted route: setup -0.144 ns and hold -0.057 ns at the slow
   corner (run 16: -4.33 and -0.63 ns), with 43 hold endpoints to mend over
   the three modes and two corners.
+* ECO: 51 delay cells and design repair to the flow's slew target (649
+  buffers), 2,779 nets routed again; its router pass went from 60,340
+  violations to 475 in ten iterations and was still running. The ECO now
+  repairs to the sign-off's limits only (1428cbb, 770 nets routed again on
+  the same route, in a trial still running).
 
 Changes made after 0ca729b, not yet in a whole run:
 
