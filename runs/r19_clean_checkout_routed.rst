@@ -82,8 +82,9 @@ converged far more slowly than the route:
    iteration      0        1        2       3       4       5     6     7     8
    violations  60,340   15,952   13,676   4,979   3,106   2,001   1,274   921   664
 
-and 475 after the ninth, at about five minutes an iteration. The rest of the
-run was still going when this record was written.
+then 475, 227, 138, 87 and 38, where it stood for three iterations. The rest
+of the run was still going when this record was written. Where those 38 lie
+is for the router's report at the stage's end.
 
 The flow's slew target is tighter than the sign-off's limits, and on a route
 that already meets setup within 0.144 ns its buffers are most of the ECO's

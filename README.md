@@ -47,7 +47,8 @@ written; its figures so far:
   the three modes and two corners.
 * ECO: 51 delay cells and design repair to the flow's slew target (649
   buffers), 2,779 nets routed again; its router pass went from 60,340
-  violations to 475 in ten iterations and was still running. The ECO now
+  violations to 38 in fourteen iterations, stood there for three and was
+  still running. The ECO now
   repairs to the sign-off's limits only (1428cbb, 770 nets routed again on
   the same route, in a trial still running).
 
