@@ -79,11 +79,37 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
 
   # Design repair holds the sign-off's limits here, not the flow's tighter slew target: on run 19's clean
   # route that target buffered 637 nets, and the router's ECO pass started again from 60,340 violations.
-  remove_fillers
+  # Decap stays where it is: set down again after the repairs, the thinned pattern shifted over the whole
+  # core and its Metal1 met routed wires (run 19's ECO pass started from 60,340 violations). Decap is only
+  # taken away, below, where a new or resized cell needs the room.
   global_route -start_incremental
+  # The sign-off counts fanout without antenna diodes, the resizer with them: on run 19's route 219 of its
+  # fanout misses were nets within 8 loads without their diodes. The diodes leave their nets for design
+  # repair and join them again after it.
+  set diode_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $grt(antenna_cell)} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend diode_pins [list $iterm [$net getName]]
+          $iterm disconnect
+        }
+      }
+    }
+  }
   hold_clock_buffer_inputs 1
   repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
   hold_clock_buffer_inputs 0
+  foreach pair $diode_pins {
+    lassign $pair iterm name
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 83 "eco: net $name of an antenna diode is gone after design repair"
+    }
+    $iterm connect $net
+  }
+  utl::report "eco: [llength $diode_pins] antenna diode pins out of design repair and back"
   repair_timing -setup -setup_margin $cts(setup_margin)
 
   # the delay cells come after the repairs, which would stop on their dont_touch inputs
@@ -109,6 +135,46 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
     [sta::sta_to_db_inst $cell] setDoNotTouch 1
   }
   utl::report "eco: $delays delay cells in front of hold endpoints"
+
+  # decap beside each new or resized cell gives way, one cell width each side in its row and the rows next
+  # to it, so that legalising moves the cell little; taking decap away leaves every routed wire as it is
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set decap_rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]]} {
+      set box [$inst getBBox]
+      dict lappend decap_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set freed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match DECAP_* $name] || ([dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName])} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set x0 [expr {[$box xMin] - $width}]
+    set x1 [expr {[$box xMax] + $width}]
+    dict for {y entries} $decap_rows {
+      if {$y + $row_height <= [$box yMin] - $row_height || $y >= [$box yMax] + $row_height} {
+        continue
+      }
+      set kept {}
+      foreach entry $entries {
+        lassign $entry xmin xmax decap
+        if {$xmax > $x0 && $xmin < $x1} {
+          odb::dbInst_destroy $decap
+          incr freed
+        } else {
+          lappend kept $entry
+        }
+      }
+      dict set decap_rows $y $kept
+    }
+  }
+  utl::report "eco: $freed decap cells taken away beside new and resized cells"
 
   # only new and resized cells move
   set locked {}
@@ -151,7 +217,6 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
     utl::warn FLW 82 "eco: the incremental global route failed: $message"
     set eco_wns -1e30
   } else {
-    source $flow_dir/decap.tcl
     set route_options [list -droute_end_iter $drt(end_iteration) -output_drc $build/8_eco_drc.rpt -verbose 1]
     detailed_route {*}$route_options
     for {set round 0} {$round < $drt(antenna_rounds) && [check_antennas]} {incr round} {
