@@ -146,13 +146,17 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
       dict lappend decap_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
     }
   }
-  set freed 0
+  # the cells are listed first, since a handle of a decap cell taken away must not be read after it
+  set growing {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match DECAP_* $name] || ([dict exists $before $name]
+    if {![string match DECAP_* $name] && !([dict exists $before $name]
         && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName])} {
-      continue
+      lappend growing $inst
     }
+  }
+  set freed 0
+  foreach inst $growing {
     set box [$inst getBBox]
     set width [$box getDX]
     set x0 [expr {[$box xMin] - $width}]
@@ -163,9 +167,9 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
       }
       set kept {}
       foreach entry $entries {
-        lassign $entry xmin xmax decap
+        lassign $entry xmin xmax spacer
         if {$xmax > $x0 && $xmin < $x1} {
-          odb::dbInst_destroy $decap
+          odb::dbInst_destroy $spacer
           incr freed
         } else {
           lappend kept $entry
@@ -174,7 +178,7 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
       dict set decap_rows $y $kept
     }
   }
-  utl::report "eco: $freed decap cells taken away beside new and resized cells"
+  utl::report "eco: $freed decap cells taken away beside [llength $growing] new and resized cells"
 
   # only new and resized cells move
   set locked {}

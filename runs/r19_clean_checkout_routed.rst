@@ -82,21 +82,40 @@ converged far more slowly than the route:
    iteration      0        1        2       3       4       5     6     7     8
    violations  60,340   15,952   13,676   4,979   3,106   2,001   1,274   921   664
 
-then 475, 227, 138, 87 and 38, where it stood for three iterations. The rest
-of the run was still going when this record was written. Where those 38 lie
-is for the router's report at the stage's end.
+then 475, 227, 138, 87 and 38, where it stood for the iterations that
+followed. The run was stopped there, in its thirteenth iteration of the
+ECO's router pass, about 100 minutes into the stage, so the router wrote no
+report of where the 38 lie, and the GDS, the hand-off views and the
+sign-off of this run were not made.
+
+Reading the ECO script gave the cause of the high start. It removed every
+filler-class cell before the repairs, the decap among them, and set decap
+down again with the route stage's script after legalising. That script thins
+decap evenly over the whole core in one sweep, so a few new cells shift the
+kept pattern everywhere after them, and decap cells came down on routed
+Metal1 all over the core. ``e251b63`` leaves decap in place and takes it away
+only beside new and resized cells (one cell width each side, in its row and
+the rows next to it), which leaves every routed wire as it was.
+
+The same reading gave a second source of change: 219 of the 332 nets that
+the trial below buffered were fanout misses only with their antenna diodes
+counted (836 nets have more than 8 loads with diodes, 220 of them 8 or fewer
+without). The sign-off counts fanout without antenna diodes, so the ECO
+takes the diodes off their nets for design repair and puts them back after.
 
 The flow's slew target is tighter than the sign-off's limits, and on a route
 that already meets setup within 0.144 ns its buffers are most of the ECO's
 change. ``1428cbb`` repairs to the sign-off's limits only in the ECO. A trial
 of it on this run's routed database, at three threads in a folder of its own,
-inserted 403 buffers in 332 nets with the same 51 delay cells and routes 770
-nets again instead of 2,779; its end figures were not in at this record.
+inserted 403 buffers in 332 nets with the same 51 delay cells and routed 770
+nets again instead of 2,779; its router pass, which still set decap down
+again, was at 8,257 violations at 80% of its first iteration when it was
+stopped.
 
 Not run yet
 -----------
 
-The ECO's outcome, the GDS, the hand-off views and the sign-off of this run.
+The ECO's end, the GDS, the hand-off views and the sign-off of this run.
 The changes made after ``0ca729b`` (the memory grid's margin and 20 um rings,
 the reorder table's one-cycle clear, the pad feeds' TopVia2 arrays, the
 corner and metal fill, every far register moved to a near leaf, the split
