@@ -136,49 +136,16 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
   }
   utl::report "eco: $delays delay cells in front of hold endpoints"
 
-  # decap beside each new or resized cell gives way, one cell width each side in its row and the rows next
-  # to it, so that legalising moves the cell little; taking decap away leaves every routed wire as it is
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set decap_rows [dict create]
+  # Decap leaves the rows for legalising and comes back afterwards wherever no new or resized cell
+  # stands. The thinned decap leaves holes of one decap cell, so with decap in place a resized scan flop
+  # found no room within 240 um (run 22, DPL-0036).
+  set decaps {}
   foreach inst [$block getInsts] {
     if {[string match DECAP_* [$inst getName]]} {
-      set box [$inst getBBox]
-      dict lappend decap_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+      lappend decaps [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+      odb::dbInst_destroy $inst
     }
   }
-  # the cells are listed first, since a handle of a decap cell taken away must not be read after it
-  set growing {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match DECAP_* $name] && !([dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName])} {
-      lappend growing $inst
-    }
-  }
-  set freed 0
-  foreach inst $growing {
-    set box [$inst getBBox]
-    set width [$box getDX]
-    set x0 [expr {[$box xMin] - $width}]
-    set x1 [expr {[$box xMax] + $width}]
-    dict for {y entries} $decap_rows {
-      if {$y + $row_height <= [$box yMin] - $row_height || $y >= [$box yMax] + $row_height} {
-        continue
-      }
-      set kept {}
-      foreach entry $entries {
-        lassign $entry xmin xmax spacer
-        if {$xmax > $x0 && $xmin < $x1} {
-          odb::dbInst_destroy $spacer
-          incr freed
-        } else {
-          lappend kept $entry
-        }
-      }
-      dict set decap_rows $y $kept
-    }
-  }
-  utl::report "eco: $freed decap cells taken away beside [llength $growing] new and resized cells"
 
   # only new and resized cells move
   set locked {}
@@ -194,6 +161,43 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+
+  # decap back in its old place, except under cells that moved in
+  set landed [dict create]
+  set growing 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    incr growing
+    set box [$inst getBBox]
+    dict lappend landed [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set restored 0
+  foreach entry $decaps {
+    lassign $entry name master x y orient
+    set x1 [expr {$x + [$master getWidth]}]
+    set clear 1
+    if {[dict exists $landed $y]} {
+      foreach span [dict get $landed $y] {
+        if {[lindex $span 1] > $x && [lindex $span 0] < $x1} {
+          set clear 0
+          break
+        }
+      }
+    }
+    if {$clear} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr restored
+    }
+  }
+  global_connect
+  utl::report "eco: $restored of [llength $decaps] decap cells back, the rest under $growing new, resized or moved cells"
 
   # the wires of every net on a new, resized or moved cell are routed again
   set touched {}
