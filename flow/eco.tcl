@@ -228,7 +228,7 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
     set route_options [list -droute_end_iter $drt(end_iteration) -output_drc $build/8_eco_drc.rpt -verbose 1]
     detailed_route {*}$route_options
     for {set round 0} {$round < $drt(antenna_rounds) && [check_antennas]} {incr round} {
-      repair_antennas $grt(antenna_cell)
+      repair_antennas $grt(antenna_cell) -ratio_margin $grt(antenna_margin)
       detailed_route {*}$route_options
     }
     check_antennas -report_file $build/8_eco_antennas.rpt

@@ -82,7 +82,7 @@ foreach line [corner_figures {slow}] {
 }
 
 # antennas where the kit's rule needs them, then decap in the sites that are left
-repair_antennas $grt(antenna_cell) -iterations $grt(antenna_iterations)
+repair_antennas $grt(antenna_cell) -iterations $grt(antenna_iterations) -ratio_margin $grt(antenna_margin)
 check_placement -verbose
 source [file join [file dirname [info script]] decap.tcl]
 check_supplies

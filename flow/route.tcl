@@ -13,7 +13,7 @@ detailed_route {*}$route_options
 
 # a rerouted net can break the antenna rule again, so repair and route until none is left
 for {set round 0} {$round < $drt(antenna_rounds) && [check_antennas]} {incr round} {
-  repair_antennas $grt(antenna_cell)
+  repair_antennas $grt(antenna_cell) -ratio_margin $grt(antenna_margin)
   detailed_route {*}$route_options
 }
 check_antennas -report_file $build/7_route_antennas.rpt

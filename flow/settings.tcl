@@ -177,6 +177,10 @@ set grt(congestion_iterations) 40
 set grt(setup_margin) 0.1
 set grt(antenna_cell) sg13g2_antennanp
 set grt(antenna_iterations) 3
+# Global route's estimate left one net over the rule, and the route 308 (run 19) and 313 (run 22), each
+# round of repair after it costing a router pass of 15 to 40 minutes. Diodes go in wherever a net comes
+# within 30% of the ratio.
+set grt(antenna_margin) 30
 
 # decap in the free row sites, ahead of detailed routing
 set decap(cells) {sg13g2_decap_8 sg13g2_decap_4}
