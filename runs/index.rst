@@ -214,7 +214,7 @@ Area is standard-cell area without pads and macros.
      - 
    * - 19
      - 0ca729b, clean checkout
-     - make signoff, to the ECO at this record
+     - make signoff, to the ECO, stopped in the ECO's router pass at 38 violations
      - 0.000 (placement); -0.381 (global route, after repair); -0.144 (extracted route)
      - 0.00 (placement); -5.77 (global route); -0.14 (route)
      - -0.057 (slow, extracted route)
@@ -242,6 +242,16 @@ Area is standard-cell area without pads and macros.
      - 
      - 
      - 
+   * - 22
+     - e251b63 to 0d67d88, clean checkout
+     - make signoff, to the ECO (first try stopped in legalising; second at this record)
+     - 0.000 (placement); -0.275 (global route, after repair); -0.479 (extracted route)
+     - 0.00 (placement); -1.95 (global route); -1.28 (route)
+     - -0.489 (slow, extracted route)
+     - 0
+     - 0 router violations after 20 iterations and three antenna rounds
+     - 84,236
+     - 
 
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
 r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst, run 6 in
@@ -251,4 +261,4 @@ r12_clean_checkout_signoff.rst, run 13 in
 r13_scan_gate_and_reset_chains.rst, run 14 in
 r14_clean_checkout_after_name_fix.rst, run 15 in
 r15_slew_target_eco_six_chains.rst, run 16 in r16_clean_checkout_six_chains.rst, run 17 in
-r17_bank_passages.rst, run 18 in r18_repair_at_global_route.rst, run 19 in r19_clean_checkout_routed.rst, run 20 in r20_bench_survivors.rst, run 21 in r21_bench_reorder_gates.rst.
+r17_bank_passages.rst, run 18 in r18_repair_at_global_route.rst, run 19 in r19_clean_checkout_routed.rst, run 20 in r20_bench_survivors.rst, run 21 in r21_bench_reorder_gates.rst, run 22 in r22_clean_checkout_eco.rst.

@@ -1,0 +1,115 @@
+Run 22: make signoff on a clean checkout, with the ECO's decap kept in place
+=============================================================================
+
+``make signoff NUM_THREADS=12`` on a clean clone of ``e251b63`` (cores 0 to
+11), the first whole run with every change made after ``0ca729b``: the
+memory grid's margin and 20 um rings, the reorder table's one-cycle clear,
+the pad feeds' TopVia2 arrays, corner and metal fill, far registers moved
+to near leaves, the split place stage, and the ECO that leaves routed decap
+in place.
+
+The clone was moved forward twice while it ran, each time before the stage
+that reads the changed files: to ``f47695a`` during the clock tree (the ECO
+script and the ECO's inputs in flow/flow.mk) and to ``0d87950`` during the
+route (flow/fill.py). Every stage's checksum covers the files it reads, so
+the stages up to the route are those of a clean checkout of ``0d87950``.
+Legalising stopped the ECO (DPL-0036, below), and after ``0d67d88`` the
+same folder went on from the ECO with ``make signoff``.
+
+Stages
+------
+
+.. code-block:: text
+
+   stage               seconds   figure
+   synthesis                55   84,236 cells
+   floorplan                 7
+   scan                      3
+   global placement        382
+   power grid               12
+   placement               831   setup wns 0.000 ns
+   shift hold              153
+   clock tree              208
+   global route          1,242   overflow 0; setup -1.963 ns before repair, -0.275 ns after
+   detailed route        8,874   0 violations after 20 iterations and three antenna rounds
+
+Placement took 1,213 s in two stages against 1,308 s in one (run 19).
+
+Detailed route
+--------------
+
+.. code-block:: text
+
+   pass                 violations by iteration                          time
+   route                66,491  45,043  42,067  2,044  239 ... 3, 2, 0   74.6 min
+   antenna round 1      13,908  2,698  1,963  159  50  33 ... 1, 0       41.5 min
+   antenna round 2      1,394  214  145  0                                7.5 min
+   antenna round 3      259  38  30  0                                    7.0 min
+
+The route needed 20 iterations against nine in run 19, mostly a tail of 25
+to 2 violations that stood for two or three iterations each. After the
+route 313 nets broke the antenna rule (run 19: 308), then 32, 5 and 3 after
+the rounds; global route's own repair had left one. ``f95170b`` gives
+antenna repair a margin of 30% of the ratio, at global route and in each
+round, since every round costs a router pass.
+
+On the extracted route
+----------------------
+
+.. code-block:: text
+
+   routed: slow setup wns -0.479 ns tns -1.28 ns
+   routed: slow hold wns -0.489 ns tns -5.65 ns
+   hold misses in func at the slow corner: 71
+   hold misses in func at the fast corner: 606
+
+Run 19 had 6 and 40 or 41 hold endpoints. Of the 606 at the fast corner,
+464 are scan inputs (``SCD``) of flops in the transmit FIFO (302 endpoints)
+and the reorder table (170), with a median slack of -0.019 ns. The timer
+checks ``SCD`` hold in every mode, since the scan flop's check has no
+condition on ``SCE``. The clock tree of this run moves every register whose
+clock driver stands over 300 um away to a near leaf of its own tree (run 19
+moved only port registers), which changes the skew between neighbours on a
+chain after the shift-mode hold repair has estimated it. That cause is not
+yet shown by a path report. The worst are the memory inputs of bank 7
+(``A_WEN`` -0.27 ns, ``A_DIN``), as in run 19.
+
+ECO
+---
+
+The ECO listed 606 hold endpoints over the modes and corners and put 777
+delay cells in front of them, with 48 buffers from design repair (87 nets;
+run 19's trial: 403 buffers in 332 nets with the antenna diodes counted).
+
+Its first try stopped in legalising:
+
+.. code-block:: text
+
+   eco: 1500 decap cells taken away beside 836 new and resized cells
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  u_core.u_parser.sequence_number\[3\]
+   [ERROR DPL-0036] Detailed placement failed.
+
+The route stage thins decap evenly to 75% of the free sites, so the holes
+that it leaves are one decap cell wide. A resized scan flop found none wide
+enough within the legaliser's 500 sites. ``0d67d88`` takes decap out of the
+rows for legalising, with every unchanged cell locked, and sets each decap
+cell back in its old place unless a new or resized cell now stands there:
+
+.. code-block:: text
+
+   total displacement      12158.2 u
+   max displacement          158.6 u
+   eco: 108515 of 109619 decap cells back, the rest under 836 new, resized or moved cells
+   eco: 1525 nets routed again
+
+On run 19's route, the ECO of ``e251b63`` (decap in place, but with a fault
+that took 54,840 decap cells away) routed its 199 nets from 17,998
+violations to none in seven iterations. Run 19's ECO, which set decap down
+anew, had started from 60,340 and stood at 38.
+
+Not run yet
+-----------
+
+At this record the ECO's router pass was running; its outcome, the GDS,
+the hand-off views and the sign-off follow in this folder.

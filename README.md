@@ -29,50 +29,39 @@ on the floorplan of 3caa43c, with a 100 um gap between the bank columns and a
 The design is **not signed off**. The last whole sign-off is run 16's
 (runs/r16_clean_checkout_six_chains.rst): `make signoff` on a clean checkout
 of c5ef4ea, SIGNOFF FAIL with 21 checks passing, and its failing items stand
-in signoff/pending with their figures. Run 19 (runs/r19_clean_checkout_routed.rst)
-is `make signoff` on a clean checkout of 0ca729b at twelve threads, the first
-whole run of the new floorplan, the repair at global route and the router run
-to convergence. Its flow and sign-off were still running when this was
-written; its figures so far:
+in signoff/pending with their figures. Two whole runs of the new flow have
+followed, neither yet to a sign-off:
 
-* Global route: no overflow (2,718 in run 16), after forty rip-up
-  iterations; setup at the slow corner -1.49 ns before the stage's repair
-  and -0.38 ns after it.
-* Detailed route: 90,070, 43,504 and 41,291 violations in the first three
-  iterations, then 1,763, 437, 108, 45 and none after the ninth. Three
-  antenna rounds took the nets over the rule from 308 to 43, 5 and 2, each
-  routed clean again (6,317 s for the stage).
-* On the extracted route: setup -0.144 ns and hold -0.057 ns at the slow
-  corner (run 16: -4.33 and -0.63 ns), with 43 hold endpoints to mend over
-  the three modes and two corners.
-* ECO: 51 delay cells and design repair to the flow's slew target (649
-  buffers), 2,779 nets routed again; its router pass went from 60,340
-  violations to 38 in fourteen iterations, stood there for three and was
-  still running. The ECO now
-  repairs to the sign-off's limits only (1428cbb, 770 nets routed again on
-  the same route, in a trial still running).
+* Run 19 (runs/r19_clean_checkout_routed.rst, clean checkout of 0ca729b):
+  global route without overflow, the router clean after nine iterations and
+  three antenna rounds, and on the extracted route setup -0.144 ns and hold
+  -0.057 ns at the slow corner (run 16: -4.33 and -0.63 ns). Its ECO set
+  the thinned decap down anew over routed Metal1, and its router pass went
+  from 60,340 violations to 38, where it stood until the run was stopped.
+* Run 22 (runs/r22_clean_checkout_eco.rst, clean checkout of e251b63,
+  moved to 0d87950 before the stages that read the later changes) carries
+  every change since 0ca729b: the memory grid's margin and 20 um rings, the
+  reorder table's one-cycle clear, the pad feeds' TopVia2 arrays, the
+  corner and metal fill, far registers moved to near leaves, the split
+  place stage and an ECO that leaves routed decap in place. Global route had
+  no overflow and -0.275 ns of setup after its repair; the router was clean
+  after 20 iterations and three antenna rounds (3 nets left over the rule).
+  On the extracted route setup is -0.479 ns and hold -0.489 ns at the slow
+  corner, with 606 hold endpoints at the fast one, 464 of them scan inputs
+  in the transmit FIFO and the reorder table (run 19: 40). The ECO's
+  legalising stopped on a resized scan flop with no hole in the thinned
+  decap wide enough (0d67d88 takes decap out for legalising and sets it
+  back); the ECO with 777 delay cells was routing at this writing, and the
+  GDS, hand-off views and sign-off follow in its folder.
 
-Changes made after 0ca729b, not yet in a whole run:
-
-* The memory grid's margin of 16 um joins the rail of the lower bank
-  channel's first row (run 16's worst VDD drop, 25.5 mV, sat on a row
-  without via stacks), and both core rings are 20 um wide: an estimate on
-  run 16's database with the sign-off's resistances and power reads 1.26%
-  on VDD and 1.19% on VSS, against 2.13% and 1.47%.
-* The reorder table's clear opens its clock gates for one cycle only. Held
-  through a BIST pass, it clocked the whole table for 132.9 of the pass's
-  264.8 mW (run 16's power by unit, `make power-units`).
-* The pad feeds' TopVia2 arrays keep clear of the grid's own (run 16's
-  TV2.a and TV2.b markers), the die corners get no Activ or GatPoly fill
-  (AFil.c1, GFil.d), and the flow's own metal fill packs squares at the
-  rules' least space: on run 16's GDS 3 windows of Metal2 stay under 25%
-  coverage (23.8 to 24.0%), against 34 windows over Metal2 to Metal5.
-* Every register whose clock driver stands over 300 um away moves to a near
-  leaf of its own tree (the pkt_rx_clk port skew and the clock slew of run
-  16); the spare groups stand on a 100 um grid.
-* Global placement is a stage of its own, and CI stops there: clean
-  checkouts of a14b583 and 3f33e00 passed CI in 20 min 51 s and 18 min 44 s
-  on three cores (47 min before).
+Changes not yet in a whole run: antenna repair with a margin of 30% of the
+ratio (f95170b), since each antenna round after the route costs a router
+pass of 7 to 41 minutes. On run 16's GDS the flow's metal fill now gives
+every 800 um window of Metal2 to Metal5 28.0% or more (three Metal2 windows
+stood at 23.8 to 24.0%, 0d87950), and an estimate on run 16's database reads
+the grid's static drop at 1.26% on VDD (2.13% at its sign-off). CI passed on
+clean checkouts of a14b583 and 3f33e00 in 20 min 51 s and 18 min 44 s on
+three cores (47 min before global placement became a stage of its own).
 
 Open, with the figures in signoff/pending: run 16's routing, antenna, DRC,
 LVS, slack, electrical, clocks, IR and record items and the own check's
@@ -121,11 +110,11 @@ failing test.
 | Coverage, lines and branches | 90% each | 98.8%, 98.6% | cd7ac7a, run 20 (bench) |
 | Gate-level bench, synthesized and final netlists | every run, from random starts | 18 of 18 items on the run's own final netlist | c5ef4ea, run 16 |
 | Mutants caught | 26 of 30 overall, 14 of 20 in control | 28 of 30, 18 of 20 | cd7ac7a, run 20 (bench) |
-| Placed setup, func, slow corner | within about 5% of the period (WNS no worse than -0.43 ns) | 0.000 ns | 0ca729b, run 19 |
+| Placed setup, func, slow corner | within about 5% of the period (WNS no worse than -0.43 ns) | 0.000 ns | e251b63, run 22 |
 | Port budgets counted from the pin (sdc check) | every item | 31 of 31 at sign-off | c5ef4ea, run 16 |
 | Fanout of gated clock roots | at most 8 | 8 after the split (16 in run 9) | 8831603, run 10 |
-| Global route overflow | none | 0 | 0ca729b, run 19 |
-| Detailed route violations | none | 0 after nine iterations and three antenna rounds (the routing check of run 16 listed 5,036 and 180 shorts; run 19's sign-off pending) | 0ca729b, run 19 |
+| Global route overflow | none | 0 | e251b63, run 22 |
+| Detailed route violations | none | 0 after 20 iterations and three antenna rounds (run 19: nine); the routing check of run 16 listed 5,036 and 180 shorts, run 22's sign-off pending | e251b63, run 22 |
 | Setup and hold at sign-off | WNS >= 0 in every mode and corner | setup -13.99 ns (slow, after the ECO's detours; -4.33 ns on the route before it); hold -0.049 ns (slow), -0.169 ns (fast, shift); recovery -5.54 ns (not met) | c5ef4ea, run 16 |
 | Port skew and clock slew | 0.5 ns; 150 ps | pkt_rx_clk port registers 0.85 ns (slow); clock slew 594 ps (typical) on 21 pins (not met) | c5ef4ea, run 16 |
 | Decap share of free row sites | at least 70% | 75.0% | c5ef4ea, run 16 |
