@@ -65,14 +65,29 @@ On the extracted route
 
 Run 19 had 6 and 40 or 41 hold endpoints. Of the 606 at the fast corner,
 464 are scan inputs (``SCD``) of flops in the transmit FIFO (302 endpoints)
-and the reorder table (170), with a median slack of -0.019 ns. The timer
-checks ``SCD`` hold in every mode, since the scan flop's check has no
-condition on ``SCE``. The clock tree of this run moves every register whose
-clock driver stands over 300 um away to a near leaf of its own tree (run 19
-moved only port registers), which changes the skew between neighbours on a
-chain after the shift-mode hold repair has estimated it. That cause is not
-yet shown by a path report. The worst are the memory inputs of bank 7
-(``A_WEN`` -0.27 ns, ``A_DIN``), as in run 19.
+and the reorder table (170), with a median slack of -0.019 ns. The scan
+flop's Liberty gives the hold check on ``SCD`` no condition on ``SCE``, so
+the timer checks it in every mode. A path report at the fast corner shows
+the cause in the transmit FIFO: its chain runs from one storage row to the
+next, and each row's clock gate hangs on a leaf of the main tree. Row 5's
+leaf buffer takes 0.15 ns and row 7's 0.30 ns, so row 7's flops are clocked
+0.38 ns after row 5's:
+
+.. code-block:: text
+
+   clkbuf_leaf_14_core_clk_c/X   0.15   1.11   (row 5, launch)
+   ...g_row[5].g_entry[7].value[1]/CLK        1.47
+   clkbuf_leaf_13_core_clk_c/X   0.30   1.37   (row 7, capture)
+   ...g_row[7].g_entry[7].value[1]/CLK        1.85
+   slack (VIOLATED)                          -0.06
+
+The clock tree of this run moved 100 of 116 registers whose clock driver
+stood over 300 um away to leaves with room (run 19 moved port registers
+only), and a leaf that takes such registers gains load and wire after the
+tree's balancing. Whether the slow leaves are those is not yet read. The
+worst endpoints are the memory inputs of bank 7 (``A_WEN`` -0.27 ns,
+``A_DIN``), as in run 19, and a reorder table scan input behind a hold
+buffer (-0.34 ns).
 
 ECO
 ---
