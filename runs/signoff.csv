@@ -3,6 +3,8 @@ natore,bench_bist_end_ns,433136
 natore,bench_bist_start_ns,380536
 natore,bench_cycles,179676
 natore,bench_rx_bytes_per_cycle,1
+natore,bench_rx_full_end_ns,2.21967e+06
+natore,bench_rx_full_start_ns,1.67092e+06
 natore,bench_tx_packets_per_frame_pair,128
 natore,cell_area_um2,2.31279e+06
 natore,core_area_um2,8.67273e+06

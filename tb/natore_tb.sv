@@ -1016,6 +1016,8 @@ module natore_tb;
     if (longint'(cycles) != window_bytes)
       bench_error($sformatf("bench: %0d bytes took %0.1f cycles, the receive bus was not full", window_bytes, cycles));
     $display("full receive bus: %0d rounds, %0d bytes in %0.1f us", rounds, window_bytes, cycles * PACKET_PERIOD / 1000.0);
+    $display("FIGURE rx_full_start_ns %0.0f", first_item.first_time);
+    $display("FIGURE rx_full_end_ns %0.0f", last_item.last_time);
 
     // one receive word written again while the pairs play clears that bundle and no other
     write_word_in_gap(ADDR_BUNDLE_STATE + 2 * 57, receive_word(57));
