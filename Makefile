@@ -19,6 +19,7 @@ help:
 	@echo "make check-floorplan  floorplan and scan targets on the global placement with chains"
 	@echo "make model            Murphi protocol models (outside CI)"
 	@echo "make power-units      power of the BIST pass and the full receive bus by unit and clock (outside CI)"
+	@echo "make power-workload   sign-off power over the full receive bus, the other peak load (outside CI)"
 	@echo "make check            everything that CI runs"
 	@echo "make handoff          hand-off views of the final layout in build/natore/handoff"
 	@echo "make handoff-check    reads every hand-off view back against the netlist and the final database"

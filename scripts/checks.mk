@@ -61,10 +61,15 @@ own-clock-slew:
 	  $(OWN_OPENROAD) scripts/clock_slew.tcl 2>&1 | grep -E '^(PASS|FAIL)  '
 
 # power of the BIST pass and of the full receive bus, by unit and by clock; not a check, and outside CI
-.PHONY: power-units
+.PHONY: power-units power-workload
 power-units: $(FINAL_NETLIST) $(HANDOFF_DIR)/natore_chip_slow.spef $(SRAM_LIBS)
 	scripts/power_units.sh $(FINAL_NETLIST) $(FINAL_DB) $(HANDOFF_DIR)/natore_chip_typ.spef $(OWN_DIR)/power_units \
 	  build/signoff/full/power/instances.tsv
+
+# sign-off power over the full receive bus, the second peak load beside the BIST pass; power alone brings
+# in the final netlist, its parasitics and the activity run
+power-workload:
+	signoff run signoff/natore_workload.toml -j $(NUM_THREADS) --only power --out build/signoff/workload
 
 # each check on its bad case: the check must fail, with the line that names the fault
 CASES := $(OWN_DIR)/cases
