@@ -62,9 +62,14 @@ own-clock-slew:
 
 # power of the BIST pass and of the full receive bus, by unit and by clock; not a check, and outside CI
 .PHONY: power-units power-workload
-power-units: $(FINAL_NETLIST) $(HANDOFF_DIR)/natore_chip_slow.spef $(SRAM_LIBS)
+BIST_POWER := build/signoff/full/power/instances.tsv
+WORKLOAD_POWER := build/signoff/workload/power/instances.tsv
+POWER_SIMULATED := $(if $(and $(wildcard $(BIST_POWER)),$(wildcard $(WORKLOAD_POWER))),,$(FINAL_NETLIST) \
+  $(HANDOFF_DIR)/natore_chip_slow.spef)
+
+power-units: $(POWER_SIMULATED) $(SRAM_LIBS)
 	scripts/power_units.sh $(FINAL_NETLIST) $(FINAL_DB) $(HANDOFF_DIR)/natore_chip_typ.spef $(OWN_DIR)/power_units \
-	  build/signoff/full/power/instances.tsv
+	  $(BIST_POWER) $(WORKLOAD_POWER)
 
 # sign-off power over the full receive bus, the second peak load beside the BIST pass; power alone brings
 # in the final netlist, its parasitics and the activity run

@@ -1,12 +1,12 @@
 #!/bin/bash
-# usage: power_units.sh NETLIST FINAL_DB SPEF OUT [SIGNOFF_INSTANCE_POWER]
+# usage: power_units.sh NETLIST FINAL_DB SPEF OUT [BIST_INSTANCE_POWER] [WORKLOAD_INSTANCE_POWER]
 set -u -o pipefail
 
 netlist=$1
 final_db=$2
 spef=$3
 out=$4
-signoff_power=${5:-}
+declare -A signoff_power=([bist]=${5:-} [workload]=${6:-})
 lib=$FLOW_HOME/platforms/ihp-sg13g2/lib
 mkdir -p "$out"
 
@@ -15,9 +15,7 @@ fail() {
   exit 1
 }
 
-for file in "$netlist" "$final_db" "$spef"; do
-  [ -s "$file" ] || fail "no $file"
-done
+[ -s "$final_db" ] || fail "no $final_db"
 
 report() {
   local test=$1
@@ -28,6 +26,23 @@ report() {
   echo "test=$test"
   cat "$out/$test.rpt"
 }
+
+# tests from the sign-off's own power runs
+simulated=()
+for test in bist workload; do
+  if [ -s "${signoff_power[$test]}" ]; then
+    report $test INSTANCE_POWER=${signoff_power[$test]}
+  else
+    simulated+=($test)
+  fi
+done
+
+# The gate-level testbench is built only for a test that no sign-off run gives, because its C++ compile
+# had not finished after 80 minutes on run 16's netlist.
+[ ${#simulated[@]} -gt 0 ] || exit 0
+for file in "$netlist" "$spef"; do
+  [ -s "$file" ] || fail "no $file"
+done
 
 # gate-level testbench that writes SAIF over a window
 yosys -q -l "$out/cells.log" -p "read_liberty -ignore_miss_func $lib/sg13g2_stdcell_slow_1p08V_125C.lib;
@@ -42,8 +57,7 @@ timeout 7200 verilator --binary --timing --trace-saif --timescale 1ns/1ps -Wno-f
 # A first run of each test finds its window: the March pass between the bench's own marks, and 100 us of
 # the full receive bus from 20 us after its first frame. The second run writes the activity over it.
 windows=()
-for test in bist workload; do
-  [ "$test" = bist ] && [ -s "$signoff_power" ] && continue
+for test in "${simulated[@]}"; do
   timeout 3600 "$out/obj/power_tb" +verilator+seed+1 +test=$test > "$out/${test}_marks.log" 2>&1
   grep -q '^BENCH PASS' "$out/${test}_marks.log" || fail "test=$test did not pass (see $out/${test}_marks.log)"
   if [ "$test" = bist ]; then
@@ -77,8 +91,3 @@ for window in ${windows[@]+"${windows[@]}"}; do
   echo "window of test=$test: $from to $to ns"
   report $test SPEF=$spef ACTIVITY=$out/$test.saif SCOPE=power_tb/bench/dut
 done
-
-# the BIST pass from the sign-off's own power run, where one exists
-if [ -s "$signoff_power" ]; then
-  report bist INSTANCE_POWER=$signoff_power
-fi
