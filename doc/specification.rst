@@ -970,10 +970,15 @@ named after the net that it drives, so the buffers behind a clock gate count
 to the gate's unit. The BIST pass is taken from the sign-off's power run. The
 other peak load that the IR target names, all bundles active with the packet
 bus full, is ``test=workload``, which configures all 128 bundles and keeps the
-receive bus full for about 500 us. The script simulates the final netlist
-over 100 us of it, from 20 us after its first receive frame, and reads the
-activity as SAIF. All figures are at the typical corner, whose memory model is
-the only one with power, so they are estimates.
+receive bus full for about 550 us between the bench's marks
+``rx_full_start_ns`` and ``rx_full_end_ns``. ``make power-workload`` takes
+the sign-off's power check over that window, from a copy of the sign-off
+configuration that ``scripts/checks.mk`` generates with only the ``[power]``
+window changed, and ``make power-units`` groups both runs' instance power.
+Where a sign-off power run is missing, the script simulates the final
+netlist itself and reads the activity as SAIF. All figures are at the
+typical corner, whose memory model is the only one with power, so they are
+estimates.
 
 .. list-table:: BIST pass, run 16, 264.8 mW over the 52.6 us between the bench's marks (mW)
    :header-rows: 1
@@ -1055,14 +1060,15 @@ the table then holds its cleared state with its clock stopped. The pass
 should then draw about 132 mW, most of it in the 14 macros (an estimate from
 run 16's figures, not yet measured).
 
-The full receive bus has not been measured yet. On run 16's netlist the
-SAIF-traced build of the testbench did not finish within the time available,
-so the script's simulation path has not run. The BIST pass is still expected
-to be the larger load. In traffic the macros draw about 10 mW instead of
-84.6 mW, and a reorder-table gate opens only for an update of one of its
-eight bundles, where BIST holds all 16 open. The 47 mW that the BIST pass
-puts in the rest of the chip would have to more than triple for the receive
-bus to draw as much. The power workload therefore stays the BIST pass.
+On run 16's netlist and parasitics, ``make power-workload`` read 61.1 mW
+over 550.7 us of the full receive bus, against 264.8 mW for the BIST pass
+(typical-corner estimates). In traffic the macros draw far less than in the
+March pass, and a reorder-table gate opens only for an update of one of its
+eight bundles, where BIST holds all 16 open. The BIST pass is therefore the
+peak load, and the sign-off takes power and static drop over it. The
+simulation path of the script (a SAIF-traced build of the gate-level
+testbench) has not run to its end: on run 16's netlist its compile had not
+finished after 80 minutes.
 
 Sizing
 ------
