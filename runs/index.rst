@@ -244,7 +244,7 @@ Area is standard-cell area without pads and macros.
      - 
    * - 22
      - e251b63 to 0d67d88, clean checkout
-     - make signoff, to the ECO (first try stopped in legalising; second at this record)
+     - make signoff, to the ECO's third antenna round (the machine was replaced there; no GDS, no sign-off)
      - 0.000 (placement); -0.275 (global route, after repair); -0.479 (extracted route)
      - 0.00 (placement); -1.95 (global route); -1.28 (route)
      - -0.489 (slow, extracted route)

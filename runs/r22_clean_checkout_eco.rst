@@ -123,8 +123,15 @@ that took 54,840 decap cells away) routed its 199 nets from 17,998
 violations to none in seven iterations. Run 19's ECO, which set decap down
 anew, had started from 60,340 and stood at 38.
 
-Not run yet
------------
+The ECO's router pass went from 23,754 violations to 4,323 and 3,480 in
+its first iterations and stood at 10 for several iterations before it
+reached none. Its antenna rounds then left 79, 8 and 1 nets.
 
-At this record the ECO's router pass was running; its outcome, the GDS,
-the hand-off views and the sign-off follow in this folder.
+Not run
+-------
+
+The machine that held the run was replaced during the ECO's third antenna
+round, and its databases went with it. The run has no GDS, no hand-off
+views and no sign-off, and its ECO's timing was not read. Run 23 repeats
+it from a clean clone of ``7f878c1``, which adds the antenna margin of
+``f95170b``.
