@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] hold_delays.tcl]
 set build $::env(BUILD_DIR)
 set flow_dir [file dirname [info script]]
 
@@ -41,34 +42,8 @@ set eco_note "the stage's result"
 set setup_miss [expr {$routed_wns < 0}]
 set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 
-# Hold misses of every mode at the slow and the fast corner, each listed in a session of its own on the
-# extracted parasitics. Each endpoint gets delay cells in front of it up to the margin, about 0.1 ns apiece
-# at the fast corner. The resizer's own hold repair stopped the tool on this design (RSZ-3009).
-set mode_misses {}
-foreach mode {func shift bist} {
-  foreach corner {slow fast} {
-    set env(HOLD_DB) $build/7_route.odb
-    set env(HOLD_MODE) $mode
-    set env(HOLD_CORNER) $corner
-    set env(HOLD_SPEF) $build/7_route_$corner.spef
-    set env(HOLD_LIST) $build/7_route_${mode}_${corner}_hold.txt
-    exec openroad -exit -no_init -threads 1 $flow_dir/mode_hold.tcl > $build/logs/7_route_${mode}_${corner}_hold.log 2>@1
-    set file [open $env(HOLD_LIST)]
-    set count 0
-    foreach line [split [string trim [read $file]] \n] {
-      lassign $line pin slack
-      if {$pin ne ""} {
-        incr count
-        if {![dict exists $mode_misses $pin] || $slack < [dict get $mode_misses $pin]} {
-          dict set mode_misses $pin $slack
-        }
-      }
-    }
-    close $file
-    utl::report "hold misses in $mode at the $corner corner: $count"
-  }
-}
-utl::report "hold endpoints to mend: [dict size $mode_misses]"
+# hold misses of every mode at the slow and the fast corner on the extracted parasitics
+set mode_misses [hold_misses $build/7_route.odb 7_route $build/7_route_CORNER.spef]
 
 # a round of incremental repair on the routed database, only where a path fails
 if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses])} {
@@ -113,22 +88,8 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
   repair_timing -setup -setup_margin $cts(setup_margin)
 
   # the delay cells come after the repairs, which would stop on their dont_touch inputs
-  set delays 0
-  set delay_cells {}
-  dict for {name slack} $mode_misses {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      utl::warn FLW 80 "hold endpoint $name is a port, left to the tree's delays"
-      continue
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set cells [expr {min(4, int(ceil(($cts(hold_margin) - $slack) / 0.1)))}]
-    for {set step 0} {$step < $cells} {incr step} {
-      lappend delay_cells [insert_buffer -buffer_cell [lindex $cts(hold_buffers) 0] -load_pins $pin \
-        -location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] -buffer_name test_hold_$delays]
-      incr delays
-    }
-  }
+  set delay_cells [insert_hold_delays $mode_misses test_hold]
+  set delays [llength $delay_cells]
   # supplies before dont_touch, since global_connect leaves dont_touch cells alone
   global_connect
   foreach cell $delay_cells {

@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] hold_delays.tcl]
 set build $::env(BUILD_DIR)
 
 read_db $build/5_1_test_hold.odb
 # The slow corner alone: with both loaded, a forwarded clock's latency mixes them (slow data against a fast
-# strobe at pkt_tx and tb_out), and setup repair would chase that. Hold is mended on the route.
+# strobe at pkt_tx and tb_out), and setup repair would chase that. Hold is listed in sessions of their own.
 load_corners {slow}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -73,12 +74,30 @@ foreach line [corner_figures {slow}] {
 }
 repair_electrical
 repair_timing -setup -setup_margin $grt(setup_margin) -repair_tns 100
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/6_grt_repair_congestion.rpt
-estimate_parasitics -global_routing
-foreach line [corner_figures {slow}] {
-  utl::report "global route after repair: $line"
+# legalise the new and resized cells, route their nets again and report the slow corner
+proc legalise_and_reroute {congestion_report what} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  foreach line [corner_figures {slow}] {
+    utl::report "global route after $what: $line"
+  }
+}
+legalise_and_reroute $build/6_grt_repair_congestion.rpt repair
+
+# Hold of every mode at both corners on the global routes, mended before the router so that the ECO starts
+# from few misses. On run 23's global route the fast corner read 493 endpoints below zero (worst -0.27 ns,
+# 363 of them scan inputs in the transmit FIFO), the same set that run 22's extracted route gave its ECO
+# (606), whose 777 delay cells moved 836 cells and sent 1,525 nets back to the router.
+write_db $build/6_grt_hold_input.odb
+set grt_misses [hold_misses $build/6_grt_hold_input.odb 6_grt ""]
+file delete $build/6_grt_hold_input.odb
+set delay_cells [insert_hold_delays $grt_misses grt_hold]
+global_connect
+utl::report "global route: [llength $delay_cells] delay cells in front of [dict size $grt_misses] hold endpoints"
+if {[llength $delay_cells]} {
+  legalise_and_reroute $build/6_grt_hold_congestion.rpt "hold delays"
 }
 
 # antennas where the kit's rule needs them, then decap in the sites that are left
@@ -86,6 +105,13 @@ repair_antennas $grt(antenna_cell) -iterations $grt(antenna_iterations) -ratio_m
 check_placement -verbose
 source [file join [file dirname [info script]] decap.tcl]
 check_supplies
+
+# the figures that the router starts from: antenna repair routes its nets again (run 23 read -0.275 ns
+# after repair and -0.791 ns at the end of the stage, the worst path into bank 0's A_MEN)
+estimate_parasitics -global_routing
+foreach line [corner_figures {slow}] {
+  utl::report "global route at the end of the stage: $line"
+}
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
   > $build/6_grt_timing.rpt
