@@ -103,6 +103,11 @@ if {[llength $delay_cells]} {
 # antennas where the kit's rule needs them, then decap in the sites that are left
 repair_antennas $grt(antenna_cell) -iterations $grt(antenna_iterations) -ratio_margin $grt(antenna_margin)
 check_placement -verbose
+# Antenna repair routes its nets again through jumpers and loads them with diodes, which took run 23's setup
+# from -0.274 to -0.945 ns (line_ds1_q into bank 0's A_MEN); a second setup repair on its database took it
+# to 0.000 ns in 39 s, with no antenna violation left by the check.
+repair_timing -setup -setup_margin $grt(setup_margin) -repair_tns 100
+legalise_and_reroute $build/6_grt_antenna_congestion.rpt "antenna repair"
 source [file join [file dirname [info script]] decap.tcl]
 check_supplies
 

@@ -252,6 +252,16 @@ Area is standard-cell area without pads and macros.
      - 0 router violations after 20 iterations and three antenna rounds
      - 84,236
      - 
+   * - 23
+     - 7f878c1, clean checkout; b13d65e from global route
+     - make signoff: first global route read, router stopped in its first iteration; again from global route with hold mended there
+     - 0.000 (placement); -0.275 (global route, after repair); -0.791 (end of the first global route)
+     - -8.13 (end of the first global route)
+     - -0.27 (fast, 493 endpoints, first global route)
+     - 0
+     - 
+     - 84,236
+     - 
 
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
 r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst, run 6 in
@@ -261,4 +271,4 @@ r12_clean_checkout_signoff.rst, run 13 in
 r13_scan_gate_and_reset_chains.rst, run 14 in
 r14_clean_checkout_after_name_fix.rst, run 15 in
 r15_slew_target_eco_six_chains.rst, run 16 in r16_clean_checkout_six_chains.rst, run 17 in
-r17_bank_passages.rst, run 18 in r18_repair_at_global_route.rst, run 19 in r19_clean_checkout_routed.rst, run 20 in r20_bench_survivors.rst, run 21 in r21_bench_reorder_gates.rst, run 22 in r22_clean_checkout_eco.rst.
+r17_bank_passages.rst, run 18 in r18_repair_at_global_route.rst, run 19 in r19_clean_checkout_routed.rst, run 20 in r20_bench_survivors.rst, run 21 in r21_bench_reorder_gates.rst, run 22 in r22_clean_checkout_eco.rst, run 23 in r23_clean_checkout_grt_hold.rst.

@@ -1,0 +1,104 @@
+Run 23: make signoff on a clean checkout, hold mended at global route
+=====================================================================
+
+``make signoff NUM_THREADS=12`` on a clean clone of ``7f878c1`` (cores 0 to
+11), on a new machine of the same kind, whose first stages ran about 1.2
+to 1.6 times as long as on the machine of run 22. It repeats run 22 with
+the antenna margin of ``f95170b``. After its first global route showed the
+fast corner's hold misses already there, the router was stopped in its
+first iteration, the clone was moved to ``b13d65e`` (hold mended at global
+route) and ``make signoff`` went on from the global route stage, which is
+the first stage whose inputs that commit changes.
+
+Stages
+------
+
+.. code-block:: text
+
+   stage               seconds   figure
+   synthesis                79   84,236 cells
+   floorplan                10
+   power grid               16
+   scan                      5
+   global placement        446
+   placement               997
+   clock tree              330
+   shift hold              225
+   global route (first)  2,229   overflow 0; setup -1.963 ns before repair, -0.275 ns after, -0.791 ns at the end
+   global route          2,373   overflow 0; 638 delay cells for 509 hold endpoints; setup -0.945 ns at the end
+
+Synthesis gave run 22's 84,236 cells and global route run 22's slack
+before and after its repair. The router's first iteration, stopped after
+it, also ended at run 22's figure (66,491 violations at its end, 89,782
+after its last pass), although run 22 had no antenna margin. Whether the
+margin changed this stage's result is therefore not settled; what was
+read of it is below.
+
+First global route
+------------------
+
+Antenna repair with the 30% margin took three rounds of jumpers and diodes:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 821 antenna violations.
+   [INFO GRT-0302] Inserted 512 jumpers for 361 nets.
+   [INFO GRT-0012] Found 481 antenna violations.
+   [INFO GRT-0015] Inserted 1204 diodes.
+   [INFO GRT-0012] Found 53 antenna violations.
+   ...
+   [INFO GRT-0012] Found 2 antenna violations.
+   [INFO GRT-0015] Inserted 2 diodes.
+
+The stage reported setup -0.275 ns after its timing repair, but that figure
+was taken before antenna repair. Read again on the stage's database, the
+slow corner gives -0.791 ns (TNS -8.13 ns), with the worst path from
+``u_core.u_registers.line_ds1_q`` through 7.6 ns of logic and long wires
+into ``u_bank_0`` ``A_MEN``. With every antenna diode disconnected the
+figure stays at -0.791 ns, so the loss comes from the nets that the repair
+routed again (512 jumpers on 361 nets), not from the diodes' load.
+``b13d65e`` makes the stage report its figures again at its end.
+
+On the same database, each mode read at the fast corner in a session of
+its own gives 493 hold endpoints below zero (worst -0.27 ns, TNS -19.9 ns):
+363 scan inputs in the transmit FIFO, 17 scan and 19 data inputs in the
+reorder table, the write data of the counters and templates memories and
+five inputs of bank 7. That is the set that run 22's extracted route gave
+its ECO (606 endpoints), so it is made before the router, by the clock
+wires of the global routes, and not by the detailed route.
+
+A trial of the fix on this database: the six lists (three modes, two
+corners) side by side took 90 s on three cores; 603 delay cells in front
+of the 493 endpoints, legalised with 42.9 um of largest displacement,
+left one endpoint at -0.002 ns over all six lists, and moved setup from
+-0.791 to -0.853 ns.
+
+The memory paths at the end of this global route (slow corner, func), as
+slack of the worst read path out of each memory and of the worst path into
+it: every read path passes by 0.63 to 1.73 ns. Only two paths into a
+memory fail, ``u_bank_0`` ``A_MEN`` (-0.79 ns) and ``u_bank_4`` ``A_REN``
+(-0.27 ns). The memories' clock pins are reached about 1.3 ns before the
+registers' (2.45 against 3.75 ns at bank 0), which gives the read paths
+their room and takes it from the paths into the memories.
+
+Global route with hold mended
+-----------------------------
+
+.. code-block:: text
+
+   global route: slow setup wns -1.963 ns tns -171.15 ns
+   global route after repair: slow setup wns -0.275 ns tns -1.95 ns
+   6_grt: hold misses in func at the fast corner: 509   (slow corner: 3; shift and bist the same)
+   global route: 638 delay cells in front of 509 hold endpoints
+   global route after hold delays: slow setup wns -0.274 ns tns -2.01 ns
+   global route after hold delays: slow hold wns 0.108 ns tns 0.00 ns
+   [INFO GRT-0012] Found 866 antenna violations.
+   [INFO GRT-0302] Inserted 537 jumpers for 384 nets.
+   ...
+   [INFO GRT-0015] Inserted 3 diodes.
+   global route at the end of the stage: slow setup wns -0.945 ns tns -10.26 ns
+
+The delay cells cost no setup (-0.275 to -0.274 ns). Antenna repair then
+took setup from -0.274 to -0.945 ns, again on the path from
+``line_ds1_q`` into ``u_bank_0`` ``A_MEN``. The stage took 144 s longer
+than the first.

@@ -29,8 +29,8 @@ on the floorplan of 3caa43c, with a 100 um gap between the bank columns and a
 The design is **not signed off**. The last whole sign-off is run 16's
 (runs/r16_clean_checkout_six_chains.rst): `make signoff` on a clean checkout
 of c5ef4ea, SIGNOFF FAIL with 21 checks passing, and its failing items stand
-in signoff/pending with their figures. Two whole runs of the new flow have
-followed, neither yet to a sign-off:
+in signoff/pending with their figures. Three whole runs of the new flow have
+followed, none yet to a sign-off:
 
 * Run 19 (runs/r19_clean_checkout_routed.rst, clean checkout of 0ca729b):
   global route without overflow, the router clean after nine iterations and
@@ -48,15 +48,21 @@ followed, neither yet to a sign-off:
   after 20 iterations and three antenna rounds (3 nets left over the rule).
   On the extracted route setup is -0.479 ns and hold -0.489 ns at the slow
   corner, with 606 hold endpoints at the fast one, 464 of them scan inputs
-  in the transmit FIFO and the reorder table (run 19: 40). The ECO's
-  legalising stopped on a resized scan flop with no hole in the thinned
-  decap wide enough (0d67d88 takes decap out for legalising and sets it
-  back); the ECO with 777 delay cells was routing at this writing, and the
-  GDS, hand-off views and sign-off follow in its folder.
+  in the transmit FIFO and the reorder table (run 19: 40). Its ECO (777
+  delay cells) routed to no violations and one net over the antenna rule
+  after two antenna rounds;
+  the machine was then replaced, and the run ended without GDS or sign-off.
+* Run 23 (runs/r23_clean_checkout_grt_hold.rst, clean checkout of 7f878c1,
+  moved to b13d65e before global route) repeats run 22 on a new machine.
+  Its first global route showed the fast corner's 493 hold endpoints
+  already there, so b13d65e mends hold at global route, before the router
+  (on that database 603 delay cells left one endpoint at -0.002 ns), and
+  the run went on from that stage.
 
-Changes not yet in a whole run: antenna repair with a margin of 30% of the
-ratio (f95170b), since each antenna round after the route costs a router
-pass of 7 to 41 minutes. On run 16's GDS the flow's metal fill now gives
+Changes not yet in a whole sign-off: antenna repair with a margin of 30%
+of the ratio (f95170b), since each antenna round after the route costs a
+router pass of 7 to 41 minutes, and hold mended at global route (b13d65e).
+On run 16's GDS the flow's metal fill now gives
 every 800 um window of Metal2 to Metal5 28.0% or more (three Metal2 windows
 stood at 23.8 to 24.0%, 0d87950), and an estimate on run 16's database reads
 the grid's static drop at 1.26% on VDD (2.13% at its sign-off). CI passed on
