@@ -102,3 +102,18 @@ The delay cells cost no setup (-0.275 to -0.274 ns). Antenna repair then
 took setup from -0.274 to -0.945 ns, again on the path from
 ``line_ds1_q`` into ``u_bank_0`` ``A_MEN``. The stage took 144 s longer
 than the first.
+
+Two trials on the cause, each from the stage's own inputs or database on
+three cores beside the router:
+
+* Antenna repair by diodes only (``repair_antennas -diode_only``), the
+  stage otherwise unchanged, from the shift hold database: 2,079, 149 and
+  10 diodes in three rounds (866, 74 and 7 violations found), setup -0.693
+  ns at the end (TNS -10.94 ns, the worst path now into the templates
+  memory) and slow-corner hold -0.135 ns. Jumpers are thus only part of
+  the loss, and diodes alone cost hold.
+* A second setup repair after antenna repair, on the stage's database with
+  decap taken out: setup from -0.945 to 0.000 ns in 39 s, hold unchanged
+  at 0.112 ns at the slow corner, and the antenna check afterwards found no
+  net over the rule. ``59397f1`` adds that repair to the stage, before
+  decap.
