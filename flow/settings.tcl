@@ -128,6 +128,10 @@ set spare(tie_low) {sg13g2_tielo L_LO}
 # a 110 um grid, 2,800 spares were 2.04% of the instances in run 14 and 1.99% after run 16's ECO. A 100 um
 # grid gives about a fifth more, for about 2.3% with the repairs at global route in.
 set spare(pitch) 100.0
+# rows sampled every 20 um, and a group added where a sample has none within 120 um, which leaves 30 um
+# of the specification's 150 um for legalising and for a cell's distance from a sample
+set spare(sample) 20.0
+set spare(reach) 120.0
 
 # clock tree
 set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}

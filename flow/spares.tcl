@@ -30,39 +30,78 @@ proc nearest_row_point {x y} {
   return [lrange $best 1 2]
 }
 
-# groups on a square grid over the core; points in the keep-out serve no cell
-set pitch [expr {round($spare(pitch) * $dbu)}]
+# one group, its cells side by side from the nearest row point to (x, y); the group's centre is kept
 set groups 0
 set spares {}
 set spare_nets {}
+set centres {}
+proc add_group {x y} {
+  global block tie_master spare groups spares spare_nets centres group_width
+  lassign [nearest_row_point $x $y] place_x place_y
+  set prefix spare_$groups
+  set low [odb::dbNet_create $block ${prefix}_low]
+  set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
+  [$tie findITerm [lindex $spare(tie_low) 1]] connect $low
+  set members [list $tie]
+  foreach {kind master_name} $spare(cells) {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$kind]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $low
+      }
+    }
+    lappend members $inst
+  }
+  lappend centres [list [expr {$place_x + $group_width / 2}] $place_y]
+  foreach inst $members {
+    $inst setLocation $place_x $place_y
+    $inst setPlacementStatus PLACED
+    set place_x [expr {$place_x + [[$inst getMaster] getWidth]}]
+    lappend spares $inst
+  }
+  lappend spare_nets $low
+  incr groups
+}
+
+# groups on a square grid over the core; points in the keep-out serve no cell
+set pitch [expr {round($spare(pitch) * $dbu)}]
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
   for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
     if {$x < [$keepout xMax] && $y < [$keepout yMax]} {
       continue
     }
-    lassign [nearest_row_point $x $y] place_x place_y
-    set prefix spare_$groups
-    set low [odb::dbNet_create $block ${prefix}_low]
-    set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-    [$tie findITerm [lindex $spare(tie_low) 1]] connect $low
-    set members [list $tie]
-    foreach {kind master_name} $spare(cells) {
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$kind]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $low
-        }
+    add_group $x $y
+  }
+}
+set grid_groups $groups
+
+# A grid point on a macro moves to the nearest row, which can leave the rows beside a macro column
+# farther than 150 um from every group: in run 23 a cell at (3313, 2058) um, in the 60 um strip east of
+# the slot map, stood 166 um from the nearest. The rows are sampled, and a sample farther than
+# spare(reach) from every group gets a group at its nearest row point.
+set reach [expr {round($spare(reach) * $dbu)}]
+set step [expr {round($spare(sample) * $dbu)}]
+set last_y ""
+foreach row [lsort -integer -index 1 $rows] {
+  lassign $row x0 y0 x1 y1
+  if {$last_y ne "" && $y0 - $last_y < $step && $y0 != $last_y} {
+    continue
+  }
+  set last_y $y0
+  for {set x $x0} {$x < $x1} {incr x $step} {
+    if {$x < [$keepout xMax] && $y0 < [$keepout yMax]} {
+      continue
+    }
+    set near 0
+    foreach centre $centres {
+      if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y0) <= $reach} {
+        set near 1
+        break
       }
-      lappend members $inst
     }
-    foreach inst $members {
-      $inst setLocation $place_x $place_y
-      $inst setPlacementStatus PLACED
-      set place_x [expr {$place_x + [[$inst getMaster] getWidth]}]
-      lappend spares $inst
+    if {!$near} {
+      add_group $x $y0
     }
-    lappend spare_nets $low
-    incr groups
   }
 }
 
@@ -77,4 +116,5 @@ foreach inst $spares {
 foreach net $spare_nets {
   $net setDoNotTouch 1
 }
-utl::report "spare groups $groups on a [expr {$pitch / double($dbu)}] um grid"
+utl::report "spare groups $groups: $grid_groups on a [expr {$pitch / double($dbu)}] um grid and\
+  [expr {$groups - $grid_groups}] in rows farther than $spare(reach) um from them"
