@@ -117,3 +117,16 @@ three cores beside the router:
   at 0.112 ns at the slow corner, and the antenna check afterwards found no
   net over the rule. ``59397f1`` adds that repair to the stage, before
   decap.
+
+Spare groups
+------------
+
+The project's layout check, run on the global route's database (not the
+final one), passes the spare share (3,080 spare cells, 2.14% of 143,691
+instances, 614 complete groups) and fails the distance: a cell at (3313.4,
+2058.2) um stands 165.9 um from the nearest group centre (150 um wanted).
+It lies in the 60 um strip east of the slot map, where the grid points on
+the east memory column had moved to rows below and above it. ``e523528``
+samples the rows every 20 um after the grid and adds a group wherever a
+sample has none within 120 um: on this run's global placement, 17 groups
+more, the farthest cell 125.2 um from a group centre.
