@@ -186,7 +186,8 @@ if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses]
     utl::warn FLW 82 "eco: the incremental global route failed: $message"
     set eco_wns -1e30
   } else {
-    set route_options [list -droute_end_iter $drt(end_iteration) -output_drc $build/8_eco_drc.rpt -verbose 1]
+    set route_options [list -droute_end_iter $drt(end_iteration) -output_drc $build/8_eco_drc.rpt \
+      -drc_report_iter_step 1 -verbose 1]
     detailed_route {*}$route_options
     for {set round 0} {$round < $drt(antenna_rounds) && [check_antennas]} {incr round} {
       repair_antennas $grt(antenna_cell) -ratio_margin $grt(antenna_margin)

@@ -8,7 +8,9 @@ if {![grt::have_routes]} {
 }
 
 set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
-set route_options [list -droute_end_iter $drt(end_iteration) -output_drc $build/7_route_drc.rpt -verbose 1]
+# the markers of every iteration, so that a stalled tail can be read while the router runs
+set route_options [list -droute_end_iter $drt(end_iteration) -output_drc $build/7_route_drc.rpt -drc_report_iter_step 1 \
+  -verbose 1]
 detailed_route {*}$route_options
 
 # a rerouted net can break the antenna rule again, so repair and route until none is left

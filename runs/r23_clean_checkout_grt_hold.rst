@@ -130,3 +130,25 @@ the east memory column had moved to rows below and above it. ``e523528``
 samples the rows every 20 um after the grid and adds a group wherever a
 sample has none within 120 um: on this run's global placement, 17 groups
 more, the farthest cell 125.2 um from a group centre.
+
+Detailed route
+--------------
+
+.. code-block:: text
+
+   iteration   violations   elapsed    processor
+   0           91,085       19.6 min   3 h 39 min
+   1           45,578       17.3 min   3 h 14 min
+   2           42,590       16.7 min   3 h 07 min
+   3            2,399       12.3 min   1 h 56 min
+   4              311        5.6 min     16 min
+   5              136        3.1 min      5 min
+   6               78        2.1 min      2 min
+   7               76       10.2 min     11 min
+   8               76       10.0 min     12 min
+
+From the seventh iteration the router works on one thread (processor time
+equal to elapsed time) at about ten minutes an iteration, and the count
+stands at 76. Run 22 had the same kind of tail and reached none after 20
+iterations. The router writes its markers only at its end, so where the 76
+lie is not yet read.
