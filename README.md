@@ -129,6 +129,7 @@ failing test.
 | DRC, LVS, antenna | see specification | DRC: 1,707 markers in 18 rules (3 of 21 items pass); LVS: 25 of 26 items, 68 shorts; antenna: 837 nets over the rule (not met) | c5ef4ea, run 16 |
 | IR drop, static, BIST pass | 1.6% | 2.13% on VDD (not met), VSS within | c5ef4ea, run 16 |
 | Power, BIST pass, typical | figure recorded | 264.8 mW | c5ef4ea, run 16 |
+| Power, full receive bus, typical (the other peak load) | smaller than the BIST pass, or it becomes the workload | 61.1 mW (estimate, `make power-workload` on run 16's netlist and parasitics) | 0b95d4d on run 16's files |
 
 ## Use
 
@@ -144,7 +145,7 @@ left to `make signoff`. `make signoff` rebuilds
 everything to GDS and hand-off views, then runs the whole sign-off with the
 project's own checks (`make own-checks own-checks-cases`, which include the
 hand-off views' read-back, `make handoff-check`) beside it. `make
-model` runs the Murphi protocol models (outside CI). `make power-units` splits the last sign-off's power by unit and by clock, and `make checklist RUN=...` writes doc/checklist.rst from the last `make signoff`, both outside CI. `runs/signoff.csv`,
+model` runs the Murphi protocol models (outside CI). `make power-workload` takes the sign-off's power check over the full receive bus (the other peak load), `make power-units` splits the last sign-off's power and that run's by unit and by clock, and `make checklist RUN=...` writes doc/checklist.rst from the last `make signoff`, all outside CI. `runs/signoff.csv`,
 when present, is written by `signoff run signoff/natore.toml --record` over
 a whole sign-off, and the sign-off's record check holds later runs to it.
 
