@@ -129,7 +129,7 @@ failing test.
 | DRC, LVS, antenna | see specification | DRC: 1,707 markers in 18 rules (3 of 21 items pass); LVS: 25 of 26 items, 68 shorts; antenna: 837 nets over the rule (not met) | c5ef4ea, run 16 |
 | IR drop, static, BIST pass | 1.6% | 2.13% on VDD (not met), VSS within | c5ef4ea, run 16 |
 | Power, BIST pass, typical | figure recorded | 264.8 mW | c5ef4ea, run 16 |
-| Power, full receive bus, typical (the other peak load) | smaller than the BIST pass, or it becomes the workload | 61.1 mW (estimate, `make power-workload` on run 16's netlist and parasitics) | 0b95d4d on run 16's files |
+| Power, full receive bus, typical (the other peak load) | smaller than the BIST pass, or it becomes the workload | 61.1 mW (estimate, `make power-workload` on run 16's netlist and parasitics) | 1dcfe1c (merged in 0b95d4d), on run 16's files |
 
 ## Use
 
