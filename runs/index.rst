@@ -254,11 +254,21 @@ Area is standard-cell area without pads and macros.
      - 
    * - 23
      - 7f878c1, clean checkout; b13d65e from global route
-     - make signoff: first global route read, router stopped in its first iteration; again from global route with hold mended there
-     - 0.000 (placement); -0.275 (global route, after repair); -0.791 (end of the first global route)
-     - -8.13 (end of the first global route)
-     - -0.27 (fast, 493 endpoints, first global route)
+     - make signoff: first global route read, router stopped in its first iteration; again from global route with hold mended there, routed (none after 12 iterations, 330 antenna nets), stopped in the first antenna round
+     - 0.000 (placement); -0.275 (global route, after repair); -0.945 (end of global route)
+     - -10.26 (end of global route)
+     - 0.112 (slow, end of global route; fast: 493 endpoints on the first global route, mended)
      - 0
+     - 0 router violations after 12 iterations, before antenna rounds
+     - 84,236
+     - 
+   * - 24
+     - 9b650aa, clean checkout, moved to 85bd677 during synthesis (route and ECO scripts only)
+     - make signoff with every fix of this table's run 23: at global route at this record (no record of its own yet)
+     - 0.000 (placement); -2.266 (global route, before repair)
+     - -214.03 (global route, before repair)
+     - 
+     - 
      - 
      - 84,236
      - 

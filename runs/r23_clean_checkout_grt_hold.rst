@@ -146,9 +146,22 @@ Detailed route
    6               78        2.1 min      2 min
    7               76       10.2 min     11 min
    8               76       10.0 min     12 min
+   9               24       18.5 min     63 min   (three cores from here)
+   10              24        2.1 min      2 min
+   11               0       16.9 min     49 min
 
-From the seventh iteration the router works on one thread (processor time
-equal to elapsed time) at about ten minutes an iteration, and the count
-stands at 76. Run 22 had the same kind of tail and reached none after 20
-iterations. The router writes its markers only at its end, so where the 76
-lie is not yet read.
+In the seventh and eighth iterations the router worked on one thread
+(processor time equal to elapsed time) at about ten minutes an iteration,
+with the count standing at 76. At that point the run was moved to three
+cores, to start run 24 beside it, and the router reached none after its
+twelfth iteration, 143 minutes after it started (run 22: 20 iterations,
+74.6 minutes on the faster machine). The router writes its markers only at
+its end, so where the 76 lay was not read; ``85bd677`` has it write them
+after every iteration.
+
+After the route, 330 nets broke the antenna rule (363 pins; run 22: 313
+nets), against 3 left by global route's own repair with its 30% margin.
+The margin has thus not brought the route's count down, and each antenna
+round costs another router pass (run 22: 41.5 minutes for the first). The
+first round was running on three cores when the run was stopped, so run
+23 has no ECO, GDS or sign-off.

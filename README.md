@@ -29,7 +29,7 @@ on the floorplan of 3caa43c, with a 100 um gap between the bank columns and a
 The design is **not signed off**. The last whole sign-off is run 16's
 (runs/r16_clean_checkout_six_chains.rst): `make signoff` on a clean checkout
 of c5ef4ea, SIGNOFF FAIL with 21 checks passing, and its failing items stand
-in signoff/pending with their figures. Three whole runs of the new flow have
+in signoff/pending with their figures. Four whole runs of the new flow have
 followed, none yet to a sign-off:
 
 * Run 19 (runs/r19_clean_checkout_routed.rst, clean checkout of 0ca729b):
@@ -57,17 +57,31 @@ followed, none yet to a sign-off:
   Its first global route showed the fast corner's 493 hold endpoints
   already there, so b13d65e mends hold at global route, before the router
   (on that database 603 delay cells left one endpoint at -0.002 ns), and
-  the run went on from that stage.
+  the run went on from that stage: 638 delay cells for 509 endpoints at no
+  cost in setup, then antenna repair took setup from -0.274 to -0.945 ns
+  (59397f1 repairs it again after). The router reached no violations after
+  12 iterations in 143 minutes, with 330 nets over the antenna rule (the
+  margin did not lower the route's count), and the run was stopped in its
+  first antenna round, without ECO, GDS or sign-off.
+* Run 24 (clean checkout of 9b650aa, moved to 85bd677 during synthesis)
+  carries every fix above and the spare groups of e523528; it was at global
+  route at this writing.
 
 Changes not yet in a whole sign-off: antenna repair with a margin of 30%
-of the ratio (f95170b), since each antenna round after the route costs a
-router pass of 7 to 41 minutes, and hold mended at global route (b13d65e).
+of the ratio (f95170b), hold mended at global route (b13d65e), setup
+repaired again after antenna repair (59397f1) and spare groups where the
+grid leaves rows beyond 120 um (e523528). A clean-checkout `make signoff`
+would take about seven hours on this machine (an estimate from the stage
+times of runs 22 and 23) (stages to global route 75
+minutes, the router over two hours with its antenna rounds, then the ECO,
+the GDS and about 75 minutes of sign-off), over its six-hour target.
 On run 16's GDS the flow's metal fill now gives
 every 800 um window of Metal2 to Metal5 28.0% or more (three Metal2 windows
 stood at 23.8 to 24.0%, 0d87950), and an estimate on run 16's database reads
 the grid's static drop at 1.26% on VDD (2.13% at its sign-off). CI passed on
 clean checkouts of a14b583 and 3f33e00 in 20 min 51 s and 18 min 44 s on
-three cores (47 min before global placement became a stage of its own).
+three cores (47 min before global placement became a stage of its own), and
+on e33c1e2 in 32 min 47 s on three cores beside run 23's router.
 
 Open, with the figures in signoff/pending: run 16's routing, antenna, DRC,
 LVS, slack, electrical, clocks, IR and record items and the own check's
