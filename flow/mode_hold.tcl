@@ -21,7 +21,8 @@ if {$::env(HOLD_SPEF) ne ""} {
 }
 
 set file [open $::env(HOLD_LIST) w]
-# every endpoint below zero: a cap of 1,000 a path group cut run 24's global route lists at 1,002 (core_clk full)
+# every endpoint below zero: a cap of 1,000 a path group left run 24's global route lists at 1,002, most
+# likely the core_clk group at its cap
 foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
   puts $file [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }

@@ -264,10 +264,10 @@ Area is standard-cell area without pads and macros.
      - 
    * - 24
      - 9b650aa, clean checkout, moved to 85bd677 during synthesis (route and ECO scripts only)
-     - make signoff with every fix of this table's run 23: at global route at this record (no record of its own yet)
-     - 0.000 (placement); -2.266 (global route, before repair)
-     - -214.03 (global route, before repair)
-     - 
+     - make signoff with every fix of this table's run 23: in global route at this record, placing delay cells for 1,002 listed hold endpoints (no record of its own yet)
+     - 0.000 (placement); -2.266 (global route, before repair); -0.344 (after repair)
+     - -214.03 (global route, before repair); -3.53 (after repair)
+     - -0.545 (slow, global route after repair; fast: 1,002 listed endpoints)
      - 
      - 
      - 84,236

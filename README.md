@@ -64,8 +64,10 @@ followed, none yet to a sign-off:
   margin did not lower the route's count), and the run was stopped in its
   first antenna round, without ECO, GDS or sign-off.
 * Run 24 (clean checkout of 9b650aa, moved to 85bd677 during synthesis)
-  carries every fix above and the spare groups of e523528; it was at global
-  route at this writing.
+  carries every fix above and the spare groups of e523528; it was in global
+  route at this writing, where the fast corner listed 1,002 hold endpoints
+  (a cap of 1,000 a path group, lifted in d6c13ca) and the slow corner 274,
+  mostly scan inputs of the transmit FIFO and the reorder table.
 
 Changes not yet in a whole sign-off: antenna repair with a margin of 30%
 of the ratio (f95170b), hold mended at global route (b13d65e), setup
