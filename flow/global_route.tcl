@@ -95,15 +95,18 @@ write_db $build/6_grt_hold_input.odb
 set grt_misses [hold_misses $build/6_grt_hold_input.odb 6_grt ""]
 # On global-route parasitics every inserted cell routes the dirty nets again at once: run 24's insertion for
 # 1,043 endpoints (about 2,100 cells by its lists) had run 58 minutes, the last ten within one cell's global
-# reroute, when it was stopped. The cells go in on the placement estimate inside one incremental global
-# route, which routes their nets together.
+# reroute, when it was stopped. Inside one incremental global route the cells went in within minutes, but
+# the legaliser then nudged most of the chip's 144,000 cells (38,636 um in all, 0.3 um on average), which
+# left nearly every net dirty, and the incremental maze route of them all stood over an hour. The cells
+# therefore go in on the placement estimate, and the whole chip is routed again afresh, as the first global
+# route did in about nine minutes.
 estimate_parasitics -placement
-global_route -start_incremental
 set delay_cells [insert_hold_delays $grt_misses grt_hold]
 global_connect
 utl::report "global route: [llength $delay_cells] delay cells in front of [dict size $grt_misses] hold endpoints"
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/6_grt_hold_congestion.rpt
+global_route -congestion_iterations $grt(congestion_iterations) \
+  -congestion_report_file $build/6_grt_hold_congestion.rpt -verbose
 estimate_parasitics -global_routing
 foreach line [corner_figures {slow}] {
   utl::report "global route after hold delays: $line"
