@@ -65,7 +65,20 @@ proc insert_hold_delays {misses prefix} {
       utl::warn FLW 80 "hold endpoint $name is a port, left to the tree's delays"
       continue
     }
-    set inst [sta::sta_to_db_inst [$pin instance]]
+    # A memory's origin is its lower left corner: run 24's cells for the counters and templates memories'
+    # endpoints, put there, crowded the west end of the channel between the two, and at the pins they
+    # would fill the channel. In front of a memory the cells therefore stand by the net's driver, and in
+    # front of a register by its pin.
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+        set box [$driver getBBox]
+      }
+    }
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     # up to four cells, each the smallest that covers the rest of the miss, else the largest
     set need [expr {$cts(hold_margin) - $slack}]
     for {set step 0} {$step < 4 && $need > 0} {incr step} {
@@ -76,7 +89,7 @@ proc insert_hold_delays {misses prefix} {
       }
       set need [expr {$need - $delay}]
       lappend delay_cells [insert_buffer -buffer_cell $cell -load_pins $pin \
-        -location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] \
+        -location $location \
         -buffer_name ${prefix}_[llength $delay_cells]]
     }
   }
