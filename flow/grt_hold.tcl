@@ -23,9 +23,10 @@ set grt_misses [hold_misses $build/6_1_grt.odb 6_grt ""]
 # same design with 1,211 cells, placed at their endpoints' instance origins, ended its 40 rip-up iterations
 # with 20 gcells over capacity by one track, all in the channel between the templates and counters memories
 # (whose cells had been put at the memories' lower left corners) and at its east mouth; the first global
-# route had needed 27 of the 40. The cells therefore go in on the placement estimate, by their endpoints
-# (see insert_hold_delays), and the whole chip is routed again, the stage failing on any overflow left.
-estimate_parasitics -placement
+# route had needed 27 of the 40. The cells therefore go in before this session estimates any parasitics,
+# by their endpoints (see insert_hold_delays), and the whole chip is routed again, the stage failing on any
+# overflow left. With the placement estimate set for the insertion and the global routes' after it, setup
+# repair after antenna repair stopped with EST-0104 (inconsistent parasitics state).
 set delay_cells [insert_hold_delays $grt_misses grt_hold]
 global_connect
 utl::report "global route: [llength $delay_cells] delay cells in front of [dict size $grt_misses] hold endpoints"
@@ -45,6 +46,7 @@ check_placement -verbose
 # Antenna repair routes its nets again through jumpers and loads them with diodes, which took run 23's setup
 # from -0.274 to -0.945 ns (line_ds1_q into bank 0's A_MEN); a second setup repair on its database took it
 # to 0.000 ns in 39 s, with no antenna violation left by the check.
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt(setup_margin) -repair_tns 100
 legalise_and_reroute $build/6_grt_antenna_congestion.rpt "antenna repair"
 source [file join [file dirname [info script]] decap.tcl]
