@@ -43,13 +43,15 @@ TEST_HOLD_INPUTS := $(BUILD_DIR)/5_cts.odb flow/test_hold.tcl flow/corners.tcl f
 GRT_INPUTS := $(BUILD_DIR)/5_1_test_hold.odb flow/global_route.tcl flow/grt_setup.tcl flow/corners.tcl \
   flow/settings.tcl flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
 GRT_HOLD_INPUTS := $(BUILD_DIR)/6_1_grt.odb flow/grt_hold.tcl flow/grt_setup.tcl flow/hold_delays.tcl \
-  flow/mode_hold.tcl flow/decap.tcl flow/corners.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
+  flow/mode_hold.tcl flow/corners.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
+GRT_FINAL_INPUTS := $(BUILD_DIR)/6_2_grt_hold.odb flow/grt_final.tcl flow/grt_setup.tcl flow/decap.tcl \
+  flow/corners.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
 ROUTE_INPUTS := $(BUILD_DIR)/6_grt.odb flow/route.tcl flow/antenna_rounds.tcl flow/settings.tcl flow/checks.tcl
 ECO_INPUTS := $(BUILD_DIR)/7_route.odb flow/eco.tcl flow/eco_fallback.tcl flow/antenna_rounds.tcl flow/hold_delays.tcl flow/mode_hold.tcl flow/extract.tcl flow/corners.tcl flow/settings.tcl \
   flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
 FINAL_INPUTS := $(BUILD_DIR)/8_eco.odb flow/final.tcl flow/settings.tcl flow/checks.tcl
 
-.PHONY: synth floorplan pdn scan global-place place cts test-hold grt-repair grt route eco final gds handoff clean check-floorplan check-floorplan-cases FORCE
+.PHONY: synth floorplan pdn scan global-place place cts test-hold grt-repair grt-hold grt route eco final gds handoff clean check-floorplan check-floorplan-cases FORCE
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -59,6 +61,7 @@ place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.png
 cts: $(BUILD_DIR)/5_cts.odb
 test-hold: $(BUILD_DIR)/5_1_test_hold.odb
 grt-repair: $(BUILD_DIR)/6_1_grt.odb
+grt-hold: $(BUILD_DIR)/6_2_grt_hold.odb
 grt: $(BUILD_DIR)/6_grt.odb
 route: $(BUILD_DIR)/7_route.odb
 eco: $(BUILD_DIR)/8_eco.odb
@@ -146,12 +149,19 @@ $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/6_1_grt.sum
 	$(TIMED) $(OPENROAD) flow/global_route.tcl > $(LOG) 2>&1 || $(FAILED)
 	@grep -E '^(global route|after repair)|GRT-0096' $(LOG)
 
-$(BUILD_DIR)/6_grt.sum: $(BUILD_DIR)/6_1_grt.odb $(SRAM_LIBS) FORCE
+$(BUILD_DIR)/6_2_grt_hold.sum: $(BUILD_DIR)/6_1_grt.odb $(SRAM_LIBS) FORCE
 	$(call input_sum,$(GRT_HOLD_INPUTS),SDC_FILE=$(SDC_FILE))
 
-$(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/6_grt.sum
+$(BUILD_DIR)/6_2_grt_hold.odb: $(BUILD_DIR)/6_2_grt_hold.sum
 	$(TIMED) $(OPENROAD) flow/grt_hold.tcl > $(LOG) 2>&1 || $(FAILED)
-	@grep -E '^(global route|decap)|GRT-0096' $(LOG)
+	@grep -E '^global route|GRT-0096' $(LOG)
+
+$(BUILD_DIR)/6_grt.sum: $(BUILD_DIR)/6_2_grt_hold.odb $(SRAM_LIBS) FORCE
+	$(call input_sum,$(GRT_FINAL_INPUTS),SDC_FILE=$(SDC_FILE))
+
+$(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/6_grt.sum
+	$(TIMED) $(OPENROAD) flow/grt_final.tcl > $(LOG) 2>&1 || $(FAILED)
+	@grep -E '^(global route|decap)' $(LOG)
 
 $(BUILD_DIR)/7_route.sum: $(BUILD_DIR)/6_grt.odb FORCE
 	$(call input_sum,$(ROUTE_INPUTS),)

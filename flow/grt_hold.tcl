@@ -5,8 +5,7 @@ source [file join [file dirname [info script]] grt_setup.tcl]
 source [file join [file dirname [info script]] hold_delays.tcl]
 set build $::env(BUILD_DIR)
 
-# The second global-route stage, from the first one's repaired routes: hold delays, antenna repair and
-# decap, and the figures that the router starts from.
+# The second global-route stage, from the first one's repaired routes: hold delays and antenna repair.
 read_db $build/6_1_grt.odb
 grt_constraints
 grt_layers
@@ -25,8 +24,7 @@ set grt_misses [hold_misses $build/6_1_grt.odb 6_grt ""]
 # (whose cells had been put at the memories' lower left corners) and at its east mouth; the first global
 # route had needed 27 of the 40. The cells therefore go in before this session estimates any parasitics,
 # by their endpoints (see insert_hold_delays), and the whole chip is routed again, the stage failing on any
-# overflow left. With the placement estimate set for the insertion and the global routes' after it, setup
-# repair after antenna repair stopped with EST-0104 (inconsistent parasitics state).
+# overflow left.
 set delay_cells [insert_hold_delays $grt_misses grt_hold]
 global_connect
 utl::report "global route: [llength $delay_cells] delay cells in front of [dict size $grt_misses] hold endpoints"
@@ -40,28 +38,9 @@ foreach line [corner_figures {slow}] {
   utl::report "global route after hold delays: $line"
 }
 
-# antennas where the kit's rule needs them, then decap in the sites that are left
+# antennas where the kit's rule needs them
 repair_antennas $grt(antenna_cell) -iterations $grt(antenna_iterations) -ratio_margin $grt(antenna_margin)
 check_placement -verbose
-# Antenna repair routes its nets again through jumpers and loads them with diodes, which took run 23's setup
-# from -0.274 to -0.945 ns (line_ds1_q into bank 0's A_MEN); a second setup repair on its database took it
-# to 0.000 ns in 39 s, with no antenna violation left by the check.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $grt(setup_margin) -repair_tns 100
-legalise_and_reroute $build/6_grt_antenna_congestion.rpt "antenna repair"
-source [file join [file dirname [info script]] decap.tcl]
-check_supplies
 
-# the figures that the router starts from: antenna repair routes its nets again (run 23 read -0.275 ns
-# after repair and -0.791 ns at the end of the stage, the worst path into bank 0's A_MEN)
-estimate_parasitics -global_routing
-foreach line [corner_figures {slow}] {
-  utl::report "global route at the end of the stage: $line"
-}
-
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
-  > $build/6_grt_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/6_grt_timing.rpt
-report_design_area
-
-write_db $build/6_grt.odb
+# the stage's checkpoint: setup repair after antenna repair and decap follow in a stage of their own
+write_db $build/6_2_grt_hold.odb
