@@ -263,12 +263,12 @@ Area is standard-cell area without pads and macros.
      - 84,236
      - 
    * - 24
-     - 9b650aa, clean checkout, moved to 85bd677 during synthesis (route and ECO scripts only)
-     - make signoff with every fix of this table's run 23: in global route at this record, placing delay cells for 1,002 listed hold endpoints (no record of its own yet)
-     - 0.000 (placement); -2.266 (global route, before repair); -0.344 (after repair)
-     - -214.03 (global route, before repair); -3.53 (after repair)
-     - -0.545 (slow, global route after repair; fast: 1,002 listed endpoints)
-     - 
+     - 9b650aa, clean checkout, moved to 85bd677 during synthesis and to 9131fd5, 2c1a620 and 1c8ffa1 before the tries of its global route (global route and ECO scripts only)
+     - make signoff with every fix of this table's run 23: five tries at the global route's hold delays (two stopped, three failed), then routed from the three global-route stages (in the router at this record)
+     - 0.000 (placement); -2.266 (global route, before repair); -0.344 (after repair); 0.000 (end of global route)
+     - -214.03 (global route, before repair); -3.53 (after repair); 0.00 (end of global route)
+     - -0.491 (slow, end of global route; fast: 1,043 endpoints on the first global route, mended, 204 at the end)
+     - 0
      - 
      - 84,236
      - 
@@ -281,4 +281,4 @@ r12_clean_checkout_signoff.rst, run 13 in
 r13_scan_gate_and_reset_chains.rst, run 14 in
 r14_clean_checkout_after_name_fix.rst, run 15 in
 r15_slew_target_eco_six_chains.rst, run 16 in r16_clean_checkout_six_chains.rst, run 17 in
-r17_bank_passages.rst, run 18 in r18_repair_at_global_route.rst, run 19 in r19_clean_checkout_routed.rst, run 20 in r20_bench_survivors.rst, run 21 in r21_bench_reorder_gates.rst, run 22 in r22_clean_checkout_eco.rst, run 23 in r23_clean_checkout_grt_hold.rst.
+r17_bank_passages.rst, run 18 in r18_repair_at_global_route.rst, run 19 in r19_clean_checkout_routed.rst, run 20 in r20_bench_survivors.rst, run 21 in r21_bench_reorder_gates.rst, run 22 in r22_clean_checkout_eco.rst, run 23 in r23_clean_checkout_grt_hold.rst, run 24 in r24_clean_checkout_hold_reroute.rst.

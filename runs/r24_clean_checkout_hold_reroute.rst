@@ -1,0 +1,138 @@
+Run 24: make signoff on a clean checkout, hold delays and the reroute after them
+=================================================================================
+
+``make signoff NUM_THREADS=12`` on a clean clone of ``9b650aa`` (cores 0 to
+11), moved to ``85bd677`` during synthesis (route and ECO scripts only). It
+carries every fix of run 23 and the spare groups of ``e523528``. Its global
+route stage was stopped or failed four times in the step that puts delay
+cells in front of the hold endpoints; each time the clone was moved to the
+commit with the fix and ``make signoff`` went on from the global route.
+Every stage's checksum covers the files that it reads, so the stages up to
+the shift hold stage are those of a clean checkout of the last commit.
+
+Stages
+------
+
+.. code-block:: text
+
+   stage               seconds   figure
+   synthesis               114   84,236 cells
+   floorplan                13
+   power grid               22
+   scan                      6   18,082 scan flops, six chains of 3,012 to 3,014
+   global placement        502   633 spare groups (17 of them off the 100 um grid)
+   placement             1,063   setup wns 0.000 ns
+   clock tree              331
+   shift hold              213
+   first global route   about 1,260   overflow 0 after 27 of 40 rip-up iterations; setup -2.266 ns, -0.344 ns after repair
+   hold delays              700   1,211 delay cells for 1,043 endpoints; overflow 0 after 30 of 80 iterations
+   global route end         358   setup 0.000 ns, slow-corner hold -0.491 ns (TNS -1.98 ns)
+
+The first global route (now the stage ``6_1_grt``) placed 4,838 diodes by
+the memories' pins, routed in 6 min 37 s and cleared its overflow in the
+27th of 40 rip-up iterations. Its repair found 997 slew violations and
+added 1,317 buffers and resized 420 cells; setup at the slow corner went
+from -2.266 ns (TNS -214.03 ns) to -0.344 ns (TNS -3.53 ns), and hold at
+the slow corner from -0.392 to -0.545 ns.
+
+Hold lists on the first global route
+------------------------------------
+
+Each mode read at each corner in a session of its own (as sign-off reads
+them) lists 1,043 endpoints below zero at the fast corner and 274 at the
+slow corner, the same in func, shift and bist (run 23: 509 and 3). The
+first listing stopped at 1,002, at a cap of 1,000 paths a group, which
+``d6c13ca`` lifted. At the fast corner 462 endpoints lie in the transmit
+FIFO, 411 in the reorder table, 58 in the counters memory, 52 in the
+templates memory, 26 in bank 7 and the rest in the packetizer, the TDM
+timing and playout; almost all the register endpoints are scan inputs
+(SCD). The worst at the slow corner is
+``u_core.u_reorder_table.gen_bundle[43].gen_entry[0].pair[1]/SCD`` at
+-0.545 ns. On the placement estimate of the shift hold stage's database the
+fast corner in func lists none, so the misses come with the global routes'
+clock wires; the path reports of run 23 show the scan paths crossing
+between the trees of the reorder table's and the transmit FIFO's clock
+gates, whose leaves arrive up to 0.67 ns apart.
+
+Four tries at the hold delays
+-----------------------------
+
+.. code-block:: text
+
+   try  commit    cells   how                                            result
+   1    85bd677   2,113   insert_buffer on the global routes' parasitics  stopped after 58 min, the last ten within one cell
+   2    1576333   2,113   inside one incremental global route              end of the incremental route stood over an hour in maze routing, stopped
+   3    a08854c   1,211   smallest covering delay cell, whole reroute      20 gcells one track over after 40 rip-up iterations, stage failed
+   4    9131fd5   1,211   cells in front of a memory by the net's driver   overflow 0 after 30 of 80 iterations; EST-0104 in setup repair after antenna repair
+   5    2c1a620   1,211   as 4, no placement estimate set for the insertion  the same EST-0104
+   6    1c8ffa1   1,211   as 5, setup repair in a stage of its own           passed: setup 0.000 ns at the end
+
+1. With global-route parasitics active, each ``insert_buffer`` routed the
+   dirty nets again at once.
+2. Inside ``global_route -start_incremental`` the 2,113 cells went in
+   within minutes; ``-end_incremental`` then ran maze routing for over an
+   hour with no end in sight.
+3. ``7b5aca6`` picks for each endpoint the smallest delay cell that covers
+   what is left of the miss (sd1, sd2 or sd3 at their fast-corner delays),
+   which gave 1,211 cells for the 1,043 endpoints. The cells went in on the
+   placement estimate and the whole chip was routed again: the route ended
+   its 40 rip-up iterations with a total overflow of 20 (Metal2 2, Metal3
+   8, Metal5 10), every gcell one track over, all in the 77 um channel
+   between the templates memory (pins up) and the counters memory (pins
+   down) at x = 2,002 to 2,009 um, and at the channel's east mouth at x =
+   2,722 to 2,729 um. The west end of the channel opens only onto the
+   placement blockage beside the L's notch, so its nets leave eastward.
+4. The cells for a memory's endpoints had been put at the memory's
+   origin, its lower left corner. Counted after legalisation on the first
+   global route's database: 53 of them stood in the channel, all west of
+   x = 2,100 um, where the overflow lay. Put at the memory's pins, 163 would
+   stand in the channel (48 by its east mouth); put by the driver of the
+   pin's net, 56, spread along it (7 west of 2,100 um, 19 east of 2,600
+   um). The flow now puts them by the driver, splits the global route into
+   two stages so that this step restarts from a checkpoint (``6_1_grt``,
+   first route and repair; ``6_grt``, hold delays, antenna repair and
+   decap), and gives the reroute after the delay cells twice the rip-up
+   iterations of the first route.
+5. Try 4's reroute after the delay cells cleared its overflow in the 30th
+   of 80 rip-up iterations (Metal2 41.1%, Metal3 38.8%, Metal4 21.4% and
+   Metal5 12.4% of their resources; 15.93 m of wire against 15.79 m before
+   the cells), and read setup -0.504 ns (TNS -2.49 ns) and hold -0.502 ns
+   (TNS -2.05 ns) at the slow corner. Antenna repair then ran, and the setup
+   repair after it stopped with ``EST-0104`` (inconsistent parasitics
+   state), both with the placement estimate set for the insertion (try 4)
+   and with no estimate set before the reroute and a fresh one after
+   antenna repair (try 5). Run 23's setup repair after antenna repair had
+   passed in a session of its own, on the stage's database; ``6_grt`` is
+   therefore split once more, the stage ``6_2_grt_hold`` ending after
+   antenna repair with its database as checkpoint, and ``6_grt`` repairing
+   setup, placing decap and reporting from a session of its own.
+
+The end of the global route
+---------------------------
+
+.. code-block:: text
+
+   global route after hold delays: slow setup wns -0.504 ns tns -2.49 ns
+   [INFO GRT-0012] Found 805 antenna violations.
+   [INFO GRT-0302] Inserted 516 jumpers for 368 nets.
+   [INFO GRT-0015] Inserted 1054 diodes.   (then 33 jumpers, 42 diodes, 7 jumpers, 1 diode)
+   global route after antenna repair: slow setup wns -0.504 ns tns -2.49 ns
+   global route after antenna repair: slow setup wns 0.000 ns tns 0.00 ns   (after the setup repair)
+   decap 692335 of 923117 free row sites (75.0%), 108334 cells, 19090 thinned out
+   global route at the end of the stage: slow setup wns 0.000 ns tns 0.00 ns
+   global route at the end of the stage: slow hold wns -0.491 ns tns -1.98 ns
+
+Shift mode read on the stage's database, each corner in a session of its
+own, lists 204 hold endpoints at the fast corner and 12 at the slow one;
+only 22 of the 204 were on the first global route's list. The worst,
+``u_core.u_packetizer.tx_data[0]/SCD`` (-0.511 ns at the fast corner),
+already has an sd3 delay cell in front of it; its launching register in
+the transmit FIFO is clocked at 1.375 ns, behind the row's clock gate,
+while the capture register's leaf ``clkbuf_leaf_505_core_clk_c_regs`` is
+reached at 2.352 ns, 0.762 ns of it from ``clkbuf_7_10__f_core_clk_c_regs``,
+whose net carries 0.369 pF. The second, ``u_core.u_pkt_buffer_0.rdata[60]``
+(-0.467 ns), hangs on the same driver (leaf 512, 0.779 ns). Neither
+endpoint was on the first global route's list. The whole reroute after the
+delay cells routed every net afresh, the clock nets too, which is the
+likely cause; that net's route was not compared between the two global
+routes. The ECO mends what is left, on extracted parasitics.

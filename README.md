@@ -63,16 +63,30 @@ followed, none yet to a sign-off:
   12 iterations in 143 minutes, with 330 nets over the antenna rule (the
   margin did not lower the route's count), and the run was stopped in its
   first antenna round, without ECO, GDS or sign-off.
-* Run 24 (clean checkout of 9b650aa, moved to 85bd677 during synthesis)
-  carries every fix above and the spare groups of e523528; it was in global
-  route at this writing, where the fast corner listed 1,002 hold endpoints
-  (a cap of 1,000 a path group, lifted in d6c13ca) and the slow corner 274,
-  mostly scan inputs of the transmit FIFO and the reorder table.
+* Run 24 (runs/r24_clean_checkout_hold_reroute.rst, clean checkout of
+  9b650aa, moved forward before each try of its global route) carries every
+  fix above and the spare groups of e523528. Its first global route listed
+  1,043 fast-corner and 274 slow-corner hold endpoints (run 23: 509 and 3),
+  mostly scan inputs of the transmit FIFO and the reorder table. Putting
+  delay cells in front of them took five tries: on global-route parasitics
+  each cell rerouted its nets (58 minutes, stopped); an incremental global
+  route of the 2,113 cells stood over an hour (stopped); 1,211 cells (the
+  smallest covering delay cell each, 7b5aca6) with a whole reroute left 20
+  gcells one track over in the channel between the templates and counters
+  memories, where the memories' cells had been put at their origin; by the
+  nets' drivers the reroute cleared (9131fd5), but setup repair after
+  antenna repair then stopped twice with EST-0104 in that session, and
+  passed in a stage of its own (the global route is now three stages:
+  6_1_grt, 6_2_grt_hold, 6_grt). The global route ended at setup 0.000 ns
+  and slow-corner hold -0.491 ns (TNS -1.98 ns); the router was running at
+  this writing.
 
 Changes not yet in a whole sign-off: antenna repair with a margin of 30%
 of the ratio (f95170b), hold mended at global route (b13d65e), setup
 repaired again after antenna repair (59397f1) and spare groups where the
-grid leaves rows beyond 120 um (e523528). A clean-checkout `make signoff`
+grid leaves rows beyond 120 um (e523528), antenna diodes for the route's
+misses in the ECO's own router pass (ada81f4), and the global route's hold
+delays in three stages (9131fd5 and after). A clean-checkout `make signoff`
 would take about seven hours on this machine (an estimate from the stage
 times of runs 22 and 23) (stages to global route 75
 minutes, the router over two hours with its antenna rounds, then the ECO,
@@ -82,8 +96,9 @@ every 800 um window of Metal2 to Metal5 28.0% or more (three Metal2 windows
 stood at 23.8 to 24.0%, 0d87950), and an estimate on run 16's database reads
 the grid's static drop at 1.26% on VDD (2.13% at its sign-off). CI passed on
 clean checkouts of a14b583 and 3f33e00 in 20 min 51 s and 18 min 44 s on
-three cores (47 min before global placement became a stage of its own), and
-on e33c1e2 in 32 min 47 s on three cores beside run 23's router.
+three cores (47 min before global placement became a stage of its own), on
+e33c1e2 in 32 min 47 s on three cores beside run 23's router, and on 9131fd5
+in 32 min 2 s on three cores beside run 24's global route.
 
 Open, with the figures in signoff/pending: run 16's routing, antenna, DRC,
 LVS, slack, electrical, clocks, IR and record items and the own check's
