@@ -132,7 +132,11 @@ while the capture register's leaf ``clkbuf_leaf_505_core_clk_c_regs`` is
 reached at 2.352 ns, 0.762 ns of it from ``clkbuf_7_10__f_core_clk_c_regs``,
 whose net carries 0.369 pF. The second, ``u_core.u_pkt_buffer_0.rdata[60]``
 (-0.467 ns), hangs on the same driver (leaf 512, 0.779 ns). Neither
-endpoint was on the first global route's list. The whole reroute after the
-delay cells routed every net afresh, the clock nets too, which is the
-likely cause; that net's route was not compared between the two global
-routes. The ECO mends what is left, on extracted parasitics.
+endpoint was on the first global route's list. Read the same way on the
+first global route's database, the net
+``clknet_7_10__leaf_core_clk_c_regs`` (driver at (2654, 1151) um, in the
+templates-counters channel; three leaf buffers at y = 512 to 701 um, below
+the templates memory) had 0.112 pF of wire, the leaf's stage took 0.112 ns
+and the two endpoints passed by 0.096 and 0.303 ns. The whole reroute after
+the delay cells gave that clock net 0.341 pF of wire, three times its first
+route. The ECO mends what is left, on extracted parasitics.
