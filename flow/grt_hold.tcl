@@ -17,22 +17,28 @@ grt_layers
 set grt_misses [hold_misses $build/6_1_grt.odb 6_grt ""]
 # On global-route parasitics every inserted cell routes the dirty nets again at once: run 24's insertion for
 # 1,043 endpoints (about 2,100 cells by its lists) had run 58 minutes, the last ten within one cell's global
-# reroute, when it was stopped. Inside one incremental global route the cells went in within minutes, but
-# the incremental route of their nets then stood over an hour in maze routing. A whole global route of the
-# same design with 1,211 cells, placed at their endpoints' instance origins, ended its 40 rip-up iterations
-# with 20 gcells over capacity by one track, all in the channel between the templates and counters memories
-# (whose cells had been put at the memories' lower left corners) and at its east mouth; the first global
-# route had needed 27 of the 40. The cells therefore go in before this session estimates any parasitics,
-# by their endpoints (see insert_hold_delays), and the whole chip is routed again, the stage failing on any
-# overflow left.
+# reroute, when it was stopped. The cells go in on the placement estimate inside one incremental global
+# route. With the cells in front of a memory put at the memory's lower left corner, that incremental route
+# stood over an hour in maze routing, and a whole reroute of the chip ended 40 rip-up iterations with 20
+# gcells one track over, all in the channel between the templates and counters memories and at its east
+# mouth. With those cells by their nets' drivers (see insert_hold_delays) the whole reroute cleared its
+# overflow, but it routed the clock nets afresh too: clknet_7_10__leaf_core_clk_c_regs went from 0.112 to
+# 0.341 pF of wire, and shift mode listed 204 fast-corner and 12 slow-corner hold endpoints after the stage
+# (worst -0.511 ns, behind that net's leaves). The incremental route of the same cells took 2 s, kept that
+# net at 0.112 pF and left 22 and none (worst -0.221 ns), each read on the stage's database in a session of
+# its own. The router writes its congestion report only where overflow is left, and the stage then fails.
+estimate_parasitics -placement
+global_route -start_incremental
 set delay_cells [insert_hold_delays $grt_misses grt_hold]
 global_connect
 utl::report "global route: [llength $delay_cells] delay cells in front of [dict size $grt_misses] hold endpoints"
 detailed_placement
-# twice the first route's rip-up iterations: this route starts with the repair and delay cells added, and
-# run 24's ended its 40 with 20 gcells one track over
-global_route -congestion_iterations [expr {2 * $grt(congestion_iterations)}] \
-  -congestion_report_file $build/6_grt_hold_congestion.rpt -verbose
+file delete -force $build/6_grt_hold_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/6_grt_hold_congestion.rpt
+if {[file exists $build/6_grt_hold_congestion.rpt]} {
+  utl::error FLW 86 "the incremental global route after the hold delays left overflow:\
+    see $build/6_grt_hold_congestion.rpt"
+}
 estimate_parasitics -global_routing
 foreach line [corner_figures {slow}] {
   utl::report "global route after hold delays: $line"

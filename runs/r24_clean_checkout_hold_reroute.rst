@@ -140,3 +140,28 @@ the templates memory) had 0.112 pF of wire, the leaf's stage took 0.112 ns
 and the two endpoints passed by 0.096 and 0.303 ns. The whole reroute after
 the delay cells gave that clock net 0.341 pF of wire, three times its first
 route. The ECO mends what is left, on extracted parasitics.
+
+A trial after the route had started
+-----------------------------------
+
+On three cores beside the router, from the first global route's database
+(``6_1_grt``), the stage as in ``1c8ffa1`` but with the cells, still by
+the memories' drivers, put in inside one incremental global route (the
+form of try 2): the incremental route of their nets took 2 s. Read on the
+trial's database in sessions of their own, as the stage's lists are:
+
+.. code-block:: text
+
+                                           whole reroute (run 24)   incremental (trial)
+   clknet_7_10__leaf_core_clk_c_regs wire  0.341 pF                 0.112 pF (first route: 0.112 pF)
+   shift hold endpoints, fast corner       204 (worst -0.511 ns)    22 (worst -0.221 ns, counters A_ADDR[0])
+   shift hold endpoints, slow corner       12 (worst -0.491 ns)     0
+
+Try 2's hour of maze routing thus came from the pile of cells at the
+memories' origins, not from the incremental route itself. The flow now
+puts the cells in inside one incremental global route and fails the stage
+where that route leaves overflow (it writes its congestion report only
+then; the guard, run on try 3's report, stopped with FLW-0086, and passed
+with the report absent). Run 24's router had been running about 90
+minutes on the whole reroute's database when the trial ended, so run 24
+goes on from it, and the next whole run takes the incremental route.
