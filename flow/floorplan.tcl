@@ -123,9 +123,15 @@ set keepout [list $core_x $core_y [expr {$core_x + $half_x}] [expr {$core_y + $h
 # macros
 source [file join [file dirname [info script]] macros.tcl]
 
-# keep-out: no cells, and no signal wires but in the band along the pad ring
+# keep-out: no cells, and no signal wires but in the band along the pad ring. Cells stay a margin away
+# from its east and north edges: run 24's router spent its last iterations on Metal2 shorts and spacing
+# between 1843 and 1846 um in x and 1845 and 1854 um in y, beside the keep-out's corner at (1842.72,
+# 1844.64) um, where cells stood against the wires' obstruction.
 set dbu [$block getDbUnitsPerMicron]
-create_blockage -region $keepout
+set placement_keepout [list $core_x $core_y \
+  [expr {[lindex $keepout 2] + $floorplan(keepout_margin_sites) * $floorplan(site_width)}] \
+  [expr {[lindex $keepout 3] + $floorplan(keepout_margin_rows) * $floorplan(row_height)}]]
+create_blockage -region $placement_keepout
 
 # the corridor beside the column stays free of logic for the channels' nets
 create_blockage -soft -region [list [lindex $keepout 2] $column_y(0) $column_x \
@@ -139,7 +145,8 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 
 # rows, cut around the macros and out of the keep-out
 cut_rows -halo_width_x $floorplan(macro_halo) -halo_width_y $floorplan(macro_halo)
-lassign [lmap value $keepout { expr {round($value * $dbu)} }] keepout_left keepout_bottom keepout_right keepout_top
+lassign [lmap value $placement_keepout { expr {round($value * $dbu)} }] keepout_left keepout_bottom keepout_right \
+  keepout_top
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $keepout_top || [$box yMax] <= $keepout_bottom || [$box xMin] >= $keepout_right} {

@@ -43,6 +43,9 @@ set floorplan(bondpad) 70.0
 set floorplan(seal_ring) 70.0
 set floorplan(ring_gap) 50.0
 set floorplan(keepout_band) 100.0
+# cells keep this far from the keep-out's east and north edges, where the wires' obstruction ends
+set floorplan(keepout_margin_sites) 10
+set floorplan(keepout_margin_rows) 2
 set floorplan(macro_halo) 20.0
 # The bank channels and the gap between the columns hold the banks' registers and the logic that the
 # placer puts there. Wider channels (130 um) and gap (80 um) kept free of logic by soft blockages moved
