@@ -18,6 +18,12 @@ foreach line [corner_figures {slow}] {
 # Antenna repair routes its nets again through jumpers and loads them with diodes, which took run 23's setup
 # from -0.274 to -0.945 ns (line_ds1_q into bank 0's A_MEN); a second setup repair on its database took it
 # to 0.000 ns in 39 s, with no antenna violation left by the check.
+# The delay cells in front of a memory stand by their nets' drivers and drive the long wire to the memory's
+# pin: run 24's stage ended with 249 slew misses inside the chip, most of them counters and templates
+# memory pins (2.42 ns at A_ADDR[2] against 0.60 ns), and its routed database's worst setup path ran into
+# the templates memory's A_DIN[31] through a dlygate4sd1_1 driving 0.353 pF at 2.2 ns of slew (-1.019 ns).
+# Design repair therefore comes first.
+repair_electrical
 repair_timing -setup -setup_margin $grt(setup_margin) -repair_tns 100
 legalise_and_reroute $build/6_grt_antenna_congestion.rpt "antenna repair"
 source [file join [file dirname [info script]] decap.tcl]
