@@ -264,12 +264,12 @@ Area is standard-cell area without pads and macros.
      - 
    * - 24
      - 9b650aa, clean checkout, moved to 85bd677 during synthesis and to 9131fd5, 2c1a620 and 1c8ffa1 before the tries of its global route (global route and ECO scripts only)
-     - make signoff with every fix of this table's run 23: five tries at the global route's hold delays (two stopped, three failed), then routed from the three global-route stages (in the router at this record)
-     - 0.000 (placement); -2.266 (global route, before repair); -0.344 (after repair); 0.000 (end of global route)
-     - -214.03 (global route, before repair); -3.53 (after repair); 0.00 (end of global route)
-     - -0.491 (slow, end of global route; fast: 1,043 endpoints on the first global route, mended, 204 at the end)
+     - make signoff with every fix of this table's run 23: five tries at the global route's hold delays (two stopped, three failed), then routed from the three global-route stages (0 violations after 20 iterations, 315 antenna nets); in the ECO's router pass at this record
+     - 0.000 (placement); -2.266 (global route, before repair); -0.344 (after repair); 0.000 (end of global route); -1.019 (extracted route)
+     - -214.03 (global route, before repair); -3.53 (after repair); 0.00 (end of global route); -5.55 (extracted route)
+     - -0.230 (slow, extracted route; fast: 300 endpoints, mended by the ECO's 330 delay cells)
      - 0
-     - 
+     - 0 router violations after 20 iterations, before the ECO
      - 84,236
      - 
 

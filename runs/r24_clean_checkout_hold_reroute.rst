@@ -27,6 +27,7 @@ Stages
    first global route   about 1,260   overflow 0 after 27 of 40 rip-up iterations; setup -2.266 ns, -0.344 ns after repair
    hold delays              700   1,211 delay cells for 1,043 endpoints; overflow 0 after 30 of 80 iterations
    global route end         358   setup 0.000 ns, slow-corner hold -0.491 ns (TNS -1.98 ns)
+   detailed route         7,534   0 violations after 20 iterations; 315 nets over the antenna rule
 
 The first global route (now the stage ``6_1_grt``) placed 4,838 diodes by
 the memories' pins, routed in 6 min 37 s and cleared its overflow in the
@@ -165,3 +166,59 @@ then; the guard, run on try 3's report, stopped with FLW-0086, and passed
 with the report absent). Run 24's router had been running about 90
 minutes on the whole reroute's database when the trial ended, so run 24
 goes on from it, and the next whole run takes the incremental route.
+
+Detailed route
+--------------
+
+.. code-block:: text
+
+   iteration   violations   (elapsed at the last progress line)
+   0           92,673       22.4 min
+   1           45,927       16.1 min
+   2           42,501       13.8 min
+   3            2,024        7.9 min
+   4              330        2.5 min
+   5              143
+   6              124
+   7               75
+   8               75        8.7 min (guides tiles)
+   9                6       11.9 min (stubborn tiles)
+   10 to 18         1        stubborn tiles iterations of 4 to 7 min each
+   19               0
+
+The stage took 7,534 s (run 23: about 143 minutes to its last iteration).
+The router now writes its markers after every iteration, and from the
+seventh iteration on they lie in one place: Metal2 shorts and spacing
+between x = 1843 and 1846 um and y = 1845 and 1854 um, beside the keep-out
+corner at (1842.72, 1844.64) um, where the rows above and east of the
+keep-out let cells stand against the wires' obstruction (iteration 7: 75
+markers, most of them there; iterations 10 to 18: the one short between
+``net63137`` and ``net63169`` at (1843.6, 1846.3) um). ``dad450d`` keeps
+cells 10 sites and 2 rows away from the keep-out's east and north edges;
+CI passed on it in 31 min 8 s on three cores beside the router.
+
+With the ECO on, the route runs no antenna rounds of its own; 315 nets
+broke the antenna rule after it (run 23: 330), left to the ECO's router
+pass.
+
+On the extracted route
+----------------------
+
+.. code-block:: text
+
+   routed: slow setup wns -1.019 ns tns -5.55 ns
+   routed: slow hold wns -0.230 ns tns -3.31 ns
+   7_route: hold misses at the slow corner: 62, at the fast corner: 300 (func, shift and bist alike)
+
+The three worst setup paths end at the templates and counters memories:
+``u_core.u_tdm_timing.phase[0]`` into templates ``A_DIN[31]`` (-1.019 ns),
+``u_core.u_counters_control.field_q[0]`` into the counters memory (-0.780
+ns) and ``phase[0]`` into the counters memory (-0.713 ns). On the first,
+the global route's delay cells ``grt_hold_44271443`` (sd3) and
+``grt_hold_44371444`` (sd1) stand by the driver, and the sd1 drives the
+0.353 pF wire to the memory's pin at 2.219 ns of slew (1.69 ns of delay).
+The global route's last stage had reported it: 249 slew misses inside the
+chip at its end, led by the counters memory's ``A_ADDR[2]`` (2.42 ns
+against 0.60 ns) and the templates memory's ``A_DIN[31]`` (1.80 ns), since
+that stage repaired setup but not slew after the delay cells. ``576dfa6``
+adds design repair there, ahead of the setup repair.

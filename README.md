@@ -78,15 +78,24 @@ followed, none yet to a sign-off:
   antenna repair then stopped twice with EST-0104 in that session, and
   passed in a stage of its own (the global route is now three stages:
   6_1_grt, 6_2_grt_hold, 6_grt). The global route ended at setup 0.000 ns
-  and slow-corner hold -0.491 ns (TNS -1.98 ns); the router was running at
-  this writing.
+  and slow-corner hold -0.491 ns (TNS -1.98 ns). The router was clean after
+  20 iterations (7,534 s), its last ten on one short beside the keep-out's
+  corner (dad450d keeps cells off the keep-out's edges); on the extracted
+  route setup is -1.019 ns (a delay cell driving the wire into the
+  templates memory; 576dfa6 repairs slew after the delay cells) and hold
+  -0.230 ns at the slow corner, 300 endpoints at the fast one. Its ECO was
+  running at this writing. A trial on its first global route showed that
+  the delay cells routed incrementally keep the clock routes, leaving 22
+  fast-corner hold endpoints against 204 after a whole reroute (c2c8781).
 
 Changes not yet in a whole sign-off: antenna repair with a margin of 30%
 of the ratio (f95170b), hold mended at global route (b13d65e), setup
 repaired again after antenna repair (59397f1) and spare groups where the
 grid leaves rows beyond 120 um (e523528), antenna diodes for the route's
-misses in the ECO's own router pass (ada81f4), and the global route's hold
-delays in three stages (9131fd5 and after). A clean-checkout `make signoff`
+misses in the ECO's own router pass (ada81f4), the global route's hold
+delays in three stages (9131fd5 and after) and inside one incremental global
+route (c2c8781), design repair after them (576dfa6), and cells kept off the
+keep-out's edges (dad450d). A clean-checkout `make signoff`
 would take about seven hours on this machine (an estimate from the stage
 times of runs 22 and 23) (stages to global route 75
 minutes, the router over two hours with its antenna rounds, then the ECO,
@@ -98,7 +107,8 @@ the grid's static drop at 1.26% on VDD (2.13% at its sign-off). CI passed on
 clean checkouts of a14b583 and 3f33e00 in 20 min 51 s and 18 min 44 s on
 three cores (47 min before global placement became a stage of its own), on
 e33c1e2 in 32 min 47 s on three cores beside run 23's router, and on 9131fd5
-in 32 min 2 s on three cores beside run 24's global route.
+in 32 min 2 s on three cores beside run 24's global route, and on dad450d in
+31 min 8 s beside its router.
 
 Open, with the figures in signoff/pending: run 16's routing, antenna, DRC,
 LVS, slack, electrical, clocks, IR and record items and the own check's
