@@ -222,3 +222,27 @@ chip at its end, led by the counters memory's ``A_ADDR[2]`` (2.42 ns
 against 0.60 ns) and the templates memory's ``A_DIN[31]`` (1.80 ns), since
 that stage repaired setup but not slew after the delay cells. ``576dfa6``
 adds design repair there, ahead of the setup repair.
+
+ECO
+---
+
+.. code-block:: text
+
+   7_route: hold endpoints to mend: 328
+   routed: 315 nets over the antenna rule
+   eco: 6712 antenna diode pins out of design repair and back
+   eco: 330 delay cells in front of hold endpoints
+   eco: 107727 of 108334 decap cells back, the rest under 1221 new, resized or moved cells
+   eco: 1195 nets routed again
+   router: 24,651, 3,221, 2,557, 129, 87, 31, 28 violations after iterations 0 to 6
+
+The ECO stage had run about 75 minutes at this record, its router pass in
+its seventh iteration, with its last markers again beside the
+keep-out's corner (iteration 6: 25 of 28 between x = 1800 and 1900 um and
+y = 1800 and 1900 um, on Metal2 to Metal5), the place that ``dad450d``
+clears. Its antenna rounds, its judgement on extracted parasitics, the
+final stage, the GDS, the hand-off and the sign-off had not run when this
+record was written.
+
+Not run in this record: the sign-off of any stage, DRC, LVS, IR drop, the
+GDS and the hand-off views.

@@ -83,8 +83,10 @@ followed, none yet to a sign-off:
   corner (dad450d keeps cells off the keep-out's edges); on the extracted
   route setup is -1.019 ns (a delay cell driving the wire into the
   templates memory; 576dfa6 repairs slew after the delay cells) and hold
-  -0.230 ns at the slow corner, 300 endpoints at the fast one. Its ECO was
-  running at this writing. A trial on its first global route showed that
+  -0.230 ns at the slow corner, 300 endpoints at the fast one. Its ECO (330 delay
+  cells, 1,195 nets routed again) was in its router pass at this writing,
+  28 violations after its seventh iteration, most of them again at the
+  keep-out's corner; final, GDS, hand-off and sign-off were not reached. A trial on its first global route showed that
   the delay cells routed incrementally keep the clock routes, leaving 22
   fast-corner hold endpoints against 204 after a whole reroute (c2c8781).
 
@@ -107,8 +109,8 @@ the grid's static drop at 1.26% on VDD (2.13% at its sign-off). CI passed on
 clean checkouts of a14b583 and 3f33e00 in 20 min 51 s and 18 min 44 s on
 three cores (47 min before global placement became a stage of its own), on
 e33c1e2 in 32 min 47 s on three cores beside run 23's router, and on 9131fd5
-in 32 min 2 s on three cores beside run 24's global route, and on dad450d in
-31 min 8 s beside its router.
+in 32 min 2 s on three cores beside run 24's global route, on dad450d in
+31 min 8 s beside its router, and on 5d91163 in 29 min 9 s beside its ECO.
 
 Open, with the figures in signoff/pending: run 16's routing, antenna, DRC,
 LVS, slack, electrical, clocks, IR and record items and the own check's
