@@ -19,6 +19,32 @@ proc grt_layers {} {
   foreach {layer adjustment} $grt(adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  set corner [keepout_corner]
+  lassign $corner x y
+  set region [list [expr {$x - $grt(corner_inside)}] [expr {$y - $grt(corner_inside)}] \
+    [expr {$x + $grt(corner_reach)}] [expr {$y + $grt(corner_reach)}]]
+  foreach {layer adjustment} $grt(corner_adjustment) {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+  }
+  utl::report "global route: keep-out corner at [format {%.2f %.2f} $x $y] um, region [join $region { }] um\
+    adjusted [join $grt(corner_adjustment) { }]"
+}
+
+# the keep-out's inner (north-east) corner in um: the upper right corner of its Metal2 routing obstruction
+proc keepout_corner {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set corners {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "Metal2"} {
+      lappend corners [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  if {[llength $corners] != 1} {
+    utl::error FLW 90 "expected one Metal2 routing obstruction for the keep-out, found [llength $corners]"
+  }
+  return [lindex $corners 0]
 }
 
 # legalise the new and resized cells, route their nets again and report the slow corner
