@@ -12,6 +12,15 @@ proc grt_constraints {} {
   set_dont_use $synth(dont_use)
 }
 
+# The keep-out's inner corner: the router's last iterations lay there in run 24 (75 markers at the seventh)
+# and run 25 (1,018 of 1,476 markers after the tenth within 40 um north-east of it, Metal2 and Metal3 shorts
+# and spacing), while the global route had left no overflow. Every net between the arms turns there, beside
+# the densest rows, so the global router is given less of each layer in a square from just inside the corner
+# to this far north-east of it, and spreads those nets wider.
+set ::grt(corner_reach) 120.0
+set ::grt(corner_inside) 20.0
+set ::grt(corner_adjustment) {Metal2 0.7 Metal3 0.5 Metal4 0.4 Metal5 0.3}
+
 # Metal2 and Metal3 keep most of their tracks free for pin access, which halves detailed routing
 proc grt_layers {} {
   global routing grt

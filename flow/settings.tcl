@@ -180,14 +180,6 @@ set rc(rules) $platform_dir/IHP_rcx_patterns.rules
 # passages, six rip-up iterations left 78 overflow in the gap between the bank columns, and ten cleared it in
 # a minute (run 17). The stage fails on any overflow.
 set grt(adjustment) {Metal2 0.4 Metal3 0.15 Metal4 0.1 Metal5 0.1}
-# The keep-out's inner corner: the router's last iterations lay there in run 24 (75 markers at the seventh)
-# and run 25 (1,018 of 1,476 markers after the tenth within 40 um north-east of it, Metal2 and Metal3 shorts
-# and spacing), while the global route had left no overflow. Every net between the arms turns there, beside
-# the densest rows, so the global router is given less of each layer in a square from just inside the corner
-# to this far north-east of it, and spreads those nets wider.
-set grt(corner_reach) 120.0
-set grt(corner_inside) 20.0
-set grt(corner_adjustment) {Metal2 0.7 Metal3 0.5 Metal4 0.4 Metal5 0.3}
 set grt(congestion_iterations) 40
 set grt(setup_margin) 0.1
 set grt(antenna_cell) sg13g2_antennanp
