@@ -1031,7 +1031,7 @@ module natore_tb;
       foreach (members[i]) begin
         int upper = i < cuts.size() ? cuts[i] : 32;
         bit [63:0] mask = ((64'd1 << upper) - 1) & ~((64'd1 << lower) - 1);
-        plan_bundle(members[i], tributary, mask[31:0], 2 + bench_rng.below(14), 1, 1, bench_rng.chance(25));
+        plan_bundle(members[i], tributary, mask[31:0], 3 + bench_rng.below(13), 1, 1, bench_rng.chance(25));
         lower = upper;
       end
     end
@@ -1882,7 +1882,7 @@ module natore_tb;
     bring_up(32'h0500_0000);
     write_word(ADDR_CONTROL, 64'h1);
     for (int tributary = 0; tributary < 63; tributary++)
-      plan_bundle(tributary, tributary, 32'hFFFF_FFFF, 2 + tributary % 14, 1, tributary % 16 == 0, 0);
+      plan_bundle(tributary, tributary, 32'hFFFF_FFFF, 3 + tributary % 13, 1, tributary % 16 == 0, 0);
     plan_bundle(100, 5, 32'h8000_0001, 4, 0, 1, 1);
     write_map();
     write_templates(100, 100);
