@@ -17,9 +17,13 @@ proc grt_constraints {} {
 # and spacing), while the global route had left no overflow. Every net between the arms turns there, beside
 # the densest rows, so the global router is given less of each layer in a square from just inside the corner
 # to this far north-east of it, and spreads those nets wider.
+# The regions stay off the gcells that the keep-out's obstruction covers: there the router's capacity is
+# already near zero, and an adjustment wraps it to about 65,500 (GRT-0113 and GRT-0114). Its gcells are
+# 7.2 um squares from the die's origin (the guides of run 25).
 set ::grt(corner_reach) 120.0
 set ::grt(corner_inside) 20.0
 set ::grt(corner_adjustment) {Metal2 0.7 Metal3 0.5 Metal4 0.4 Metal5 0.3}
+set ::grt(gcell) 7.2
 
 # Metal2 and Metal3 keep most of their tracks free for pin access, which halves detailed routing
 proc grt_layers {} {
@@ -28,15 +32,23 @@ proc grt_layers {} {
   foreach {layer adjustment} $grt(adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  set corner [keepout_corner]
-  lassign $corner x y
-  set region [list [expr {$x - $grt(corner_inside)}] [expr {$y - $grt(corner_inside)}] \
-    [expr {$x + $grt(corner_reach)}] [expr {$y + $grt(corner_reach)}]]
-  foreach {layer adjustment} $grt(corner_adjustment) {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+
+  # east of the corner's gcell column, then north of its gcell row and west of that column
+  lassign [keepout_corner] x y
+  set gcell $grt(gcell)
+  set free_x [expr {ceil($x / $gcell) * $gcell}]
+  set free_y [expr {ceil($y / $gcell) * $gcell}]
+  set top [expr {$y + $grt(corner_reach)}]
+  set regions [list \
+    [list $free_x [expr {$y - $grt(corner_inside)}] [expr {$x + $grt(corner_reach)}] $top] \
+    [list [expr {$x - $grt(corner_inside)}] $free_y [expr {$free_x - $gcell / 2}] $top]]
+  foreach region $regions {
+    foreach {layer adjustment} $grt(corner_adjustment) {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    }
+    utl::report "global route: region [join [lmap value $region { format %.2f $value }] { }] um adjusted\
+      [join $grt(corner_adjustment) { }]"
   }
-  utl::report "global route: keep-out corner at [format {%.2f %.2f} $x $y] um, region [join $region { }] um\
-    adjusted [join $grt(corner_adjustment) { }]"
 }
 
 # the keep-out's inner (north-east) corner in um: the upper right corner of its Metal2 routing obstruction
