@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] hold_delays.tcl]
 source [file join [file dirname [info script]] antenna_rounds.tcl]
-source [file join [file dirname [info script]] grt_setup.tcl]
 set build $::env(BUILD_DIR)
 set flow_dir [file dirname [info script]]
 
@@ -16,7 +15,10 @@ load_corners $eco_corners
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-grt_layers
+set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
+foreach {layer adjustment} $grt(adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use $synth(dont_use)
 
 # extracted parasitics of a database, each corner's from its own copy

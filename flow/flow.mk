@@ -47,7 +47,7 @@ GRT_HOLD_INPUTS := $(BUILD_DIR)/6_1_grt.odb flow/grt_hold.tcl flow/grt_setup.tcl
 GRT_FINAL_INPUTS := $(BUILD_DIR)/6_2_grt_hold.odb flow/grt_final.tcl flow/grt_setup.tcl flow/decap.tcl \
   flow/corners.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
 ROUTE_INPUTS := $(BUILD_DIR)/6_grt.odb flow/route.tcl flow/antenna_rounds.tcl flow/settings.tcl flow/checks.tcl
-ECO_INPUTS := $(BUILD_DIR)/7_route.odb flow/eco.tcl flow/eco_fallback.tcl flow/grt_setup.tcl flow/antenna_rounds.tcl flow/hold_delays.tcl flow/mode_hold.tcl flow/extract.tcl flow/corners.tcl flow/settings.tcl \
+ECO_INPUTS := $(BUILD_DIR)/7_route.odb flow/eco.tcl flow/eco_fallback.tcl flow/antenna_rounds.tcl flow/hold_delays.tcl flow/mode_hold.tcl flow/extract.tcl flow/corners.tcl flow/settings.tcl \
   flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
 FINAL_INPUTS := $(BUILD_DIR)/8_eco.odb flow/final.tcl flow/settings.tcl flow/checks.tcl
 
