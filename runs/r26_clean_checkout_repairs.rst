@@ -95,6 +95,49 @@ The survivors:
    * - 108 (control), ``select_register`` decoded in every cycle
      - As run 20's 107: equivalent in operation.
 
+Restart from the first global route
+-----------------------------------
+
+The run stopped in its first global route. Its folder was kept, moved to
+``9403843`` (only records had changed since ``46415cd``) and went on from
+the first global route with ``make signoff NUM_THREADS=12`` on cores 0 to
+11. Every stage's checksum covers the files that it reads, so the stages up
+to the shift hold stage are those of the clean checkout above.
+
+An adjustment at the keep-out's corner, tried and taken out
+-----------------------------------------------------------
+
+Run 25's router kept 1,018 of its 1,476 markers after the tenth iteration
+within 40 um north-east of the keep-out's corner at (1842.72, 1844.64) um,
+where its global route had left no overflow. ``e823c0b`` gave the global
+router less of each layer there (0.7, 0.5, 0.4 and 0.3 on Metal2 to
+Metal5, against 0.4, 0.15, 0.1 and 0.1 elsewhere), so that the nets between
+the arms would spread wider, in every global-route session and the ECO's.
+
+The first form, a square from 20 um inside the corner to 120 um north-east
+of it, also covered gcells that the keep-out's obstruction blocks. There
+the global router subtracts the adjustment from a capacity of zero, warns
+``GRT-0113`` and ``GRT-0114`` (16 gcell edges) and, by its source, stores
+the wrapped value (about 65,530 tracks), which would have opened the
+keep-out to the layer assignment. That try was stopped in its rip-up
+iterations. The global route's gcells are 7.2 um squares from the die's
+origin (read from run 25's guides), so ``fc0f676`` put the two regions on
+the first free gcell column east of the corner and the first free row north
+of it. That route read:
+
+.. code-block:: text
+
+                                      run 25    corner regions (fc0f676)
+   rip-up iterations to no overflow   28        32 of 40
+   global routing runtime             6 min 38 s  23 min 42 s
+   wire                               15.76 m   17.12 m
+   slow setup before repair (ns)      -1.827    -30.413
+   slow hold before repair (ns)       -0.581    -16.649
+
+The nets that cross the corner left the regions by long detours, so
+``5d6ece7`` takes the regions out and the run went on with the flow of
+``9403843``. About an hour of the run's time went into the two tries.
+
 Not run
 -------
 
