@@ -183,13 +183,14 @@ While any logic behind a port is in reset, the port takes no transfer:
 
 * receive bytes are dropped until the first ``pkt_rx_sop`` after the reset
   ends, and a frame cut by a reset is dropped and counted in
-  ``GLOBAL_COUNTERS.rx_aborted``. After ``pkt_rst_n`` rises, the first byte
-  taken is the one sampled on the fourth rising edge of ``pkt_rx_clk`` (the
-  fifth when the rise falls inside that clock's setup window), so a frame
-  whose ``sop`` comes earlier is dropped without a count. A frame cut in its
-  first two bytes is counted at that reset only when ``pkt_rx_clk`` gives two
-  rising edges while ``pkt_rst_n`` is low, and otherwise at the next
-  ``pkt_rst_n``;
+  ``GLOBAL_COUNTERS.rx_aborted``. So is a frame whose ``sop`` was taken
+  but which a soft reset drops from the receive FIFO. After ``pkt_rst_n``
+  rises, the first byte taken is the one sampled on the fourth rising edge of
+  ``pkt_rx_clk`` (the fifth when the rise falls inside that clock's setup
+  window), so a frame whose ``sop`` comes earlier is dropped without a
+  count. A frame cut in its first two bytes is counted at that reset only
+  when ``pkt_rx_clk`` gives two rising edges while ``pkt_rst_n`` is low, and
+  otherwise at the next ``pkt_rst_n``;
 * ``pkt_tx_val`` stays 0 while ``rst_n`` or ``pkt_rst_n`` holds the packet
   side. During a soft reset the transmit port sends the frames that are
   complete in the transmit FIFO and the frame that the reset closes, which

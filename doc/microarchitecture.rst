@@ -272,7 +272,10 @@ that ``pkt_rx`` takes, in a six-bit Gray count that only ``rst_n`` resets,
 and sends it to the core beside the write pointer through the same
 synchronizer. While ``fifo_reset_core`` is asserted the parser closes its
 open frame and counts the starts that it has not read in ``rx_aborted``,
-one per cycle. The input ``val`` register and the synchronizer of
+one per cycle. A soft reset reaches the parser about 30 ns before ``pkt_rx``,
+so a frame that ``pkt_rx`` starts in that time is cut after the parser's
+drain has begun. The drain therefore counts every start that it reads in the
+same way. The input ``val`` register and the synchronizer of
 ``datapath_reset`` also take ``rst_n`` alone, so that a ``sop`` sampled as
 ``pkt_rst_n`` falls is still counted. Two flags behind ``pkt_rst_n_sync``
 open the port, so the first byte taken after the release stays the one on

@@ -283,9 +283,11 @@ table, write engine and playout) in its idle state. It reaches ``pkt_rx``
 through a synchronizer, and ``pkt_rx`` then drops bytes until the first
 ``pkt_rx_sop`` after the release. Meanwhile the parser drains the receive FIFO
 and discards what it reads, so no byte from before or during the reset reaches
-the parser after it. A frame that the packetizer has open is closed with end of
-packet and the error flag. Configuration registers, the memories, SPI, the
-reference time and the FIFO pointers are kept.
+the parser after it. Each frame start that the drain reads is counted in
+``rx_aborted``, as is the frame that the parser had open. A frame that the
+packetizer has open is closed with end of packet and the error flag.
+Configuration registers, the memories, SPI, the reference time and the FIFO
+pointers are kept.
 
 Zero pass
 ^^^^^^^^^

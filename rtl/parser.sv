@@ -562,8 +562,9 @@ module parser (
     end
   end
 
-  // Frames that pkt_rx started but a FIFO reset removed before their start was read. They are counted one a
-  // cycle between the other aborted frames, and during a soft reset they are dropped as the drain would.
+  // Frames that pkt_rx started but that never reach an outcome: starts that a FIFO reset removed before they
+  // were read, and starts that the drain reads during a soft reset. They are counted one a cycle between the
+  // other aborted frames.
   assign abort_now = (finish_now & outcome_aborted) | (cut & ~datapath_reset);
   assign lost_now  = (starts_lost != 6'd0) & ~abort_now;
 
@@ -573,12 +574,12 @@ module parser (
       starts_lost <= '0;
     end else if (fifo_reset) begin
       starts_read <= rx_starts;
-      starts_lost <= starts_lost + (datapath_reset ? 6'd0 : rx_starts - starts_read) - 6'(lost_now);
+      starts_lost <= starts_lost + (rx_starts - starts_read) - 6'(lost_now);
     end else begin
       if (take & rx_sop) begin
         starts_read <= starts_read + 6'd1;
       end
-      starts_lost <= starts_lost - 6'(lost_now);
+      starts_lost <= starts_lost + 6'(take & rx_sop & datapath_reset) - 6'(lost_now);
     end
   end
 
