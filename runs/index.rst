@@ -284,12 +284,12 @@ Area is standard-cell area without pads and macros.
      - 
    * - 26
      - 46415cd, clean checkout (RTL, constraints and flow of 2816b8d)
-     - make signoff on three cores with the RTL repairs and the SPI budget from the falling edge; in its first global route at this record
-     - -0.052 (placement)
-     - -0.05 (placement)
-     - SPI inputs: setup 0.30 (slow), hold 0.17 (fast), placement parasitics
-     - 
-     - 
+     - make signoff with the RTL repairs and the SPI budget from the falling edge; ended in the router's third iteration, its build lost with the machine
+     - -0.052 (placement); -2.701 (global route, before repair); 0.000 (end of global route)
+     - -174.76 (global route, before repair); 0.00 (end of global route)
+     - -0.001 (slow, end of global route; fast: 233 endpoints, 263 delay cells); SPI inputs: setup 0.30 (slow), hold 0.17 (fast), placement parasitics
+     - 0
+     - 88,874 router violations after iteration 2
      - 84,507
      - 
 

@@ -138,8 +138,30 @@ The nets that cross the corner left the regions by long detours, so
 ``5d6ece7`` takes the regions out and the run went on with the flow of
 ``9403843``. About an hour of the run's time went into the two tries.
 
+After the restart
+-----------------
+
+From the first global route the run went on at twelve threads:
+
+.. code-block:: text
+
+   stage                     seconds   figure
+   first global route          1,221   overflow 0 after 20 rip-up iterations, wire 15.87 m,
+                                        setup -2.701 ns (tns -174.76) before repair, 0.000 after;
+                                        slow hold -0.372 ns
+   hold delays                   110   233 fast and 15 slow endpoints in each of func, shift, bist;
+                                        263 delay cells; setup 0.000, hold -0.004 ns
+   last global route             350   798 antenna violations (19 + 234 + 4 jumpers, 1,868 diodes);
+                                        setup -0.712 ns after antenna repair, 0.000 after repair;
+                                        decap on 75.0% of free sites; hold -0.001 ns
+
+The router started at 145,996 violations after its first iteration (run
+25: 163,366; run 24: 92,673) and stood at 88,874 after the second (run 25:
+101,534; run 24: 45,927).
+
 Not run
 -------
 
-The run had reached its first global route when this record was written.
-Its route, ECO, GDS, hand-off views and sign-off are not yet read.
+The run ended in the router's third iteration, when its build folder was
+lost with the machine. Its route, ECO, GDS, hand-off views and sign-off were
+never read. Run 27 lays out the same flow with one more RTL repair.
