@@ -83,6 +83,7 @@
       "+test=playout",
       "+test=silent",
       "+test=reset_edges",
+      "+test=stopped_clock",
       "+test=bist_fault +sram_fault=templates,bank_6:300:12:1,bundle_state:130:63,pkt_buffer_1:77:50:1+counters:200:20"
     ]
   },

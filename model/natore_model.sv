@@ -402,6 +402,7 @@ package natore_model_pkg;
     bit rx_open;
     bit rx_skip;
     bit rx_maybe;
+    bit rx_cut_counted;
     byte_queue_t rx_bytes;
     bit rx_header_done;
     int rx_header_length;
@@ -466,6 +467,7 @@ package natore_model_pkg;
       rx_open = 0;
       rx_skip = 1;
       rx_maybe = 0;
+      rx_cut_counted = 0;
       rx_header_done = 0;
       rx_header_length = 34;
       rx_kind = KIND_OTHER;
@@ -578,6 +580,7 @@ package natore_model_pkg;
       tx_cut_until = late + latency;
       if (rx_open) begin
         rx_maybe = 1;
+        rx_cut_counted = 1;
         bump_global(RX_ABORTED, early, 0);
       end
       forget_all(early);
@@ -1067,7 +1070,9 @@ package natore_model_pkg;
         if (port == ACTIVE && !held && (rx_open || sop)) bump_global(RX_PARITY, now, 1);
         else bump_global(RX_PARITY, now, 0);
       end
+      // a sop taken in the unsure time before a datapath hold is counted when the hold cuts its frame
       if (port == HELD) begin
+        if (rx_open && !rx_cut_counted && pin_rst_n && pin_pkt_rst_n) bump_global(RX_ABORTED, now, 0);
         if (rx_open) forget_rx_entry();
         rx_open = 0;
         rx_skip = 1;
@@ -1081,6 +1086,7 @@ package natore_model_pkg;
         rx_open = 1;
         rx_skip = 0;
         rx_maybe = port == UNSURE;
+        rx_cut_counted = 0;
         rx_bytes.delete();
         rx_header_done = 0;
         rx_header_length = 34;

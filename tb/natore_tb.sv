@@ -130,10 +130,16 @@ module natore_tb;
     return $ceil(after / core_half - 1.0e-6) * core_half;
   endfunction
 
+  // rx_clock_held stops pkt_rx_clk low at its next falling edge
+  bit rx_clock_held = 0;
+
   initial begin
     wait (started);
     wait_ns(3.1 + (seed % 7) * 0.9);
-    forever #(PACKET_PERIOD / 2) pkt_rx_clk = ~pkt_rx_clk;
+    forever begin
+      #(PACKET_PERIOD / 2);
+      if (!rx_clock_held || pkt_rx_clk) pkt_rx_clk = ~pkt_rx_clk;
+    end
   end
 
   initial begin
@@ -1993,6 +1999,49 @@ module natore_tb;
                             k, following ? " and a frame following" : " and the bus idle", aborted_count, seen));
   endtask
 
+  // The soft reset reaches the parser about 30 ns before pkt_rx, so a sop sampled near the landing is
+  // either open in the parser, read by its drain or cut in pkt_rx. Each way a taken sop counts once.
+  realtime soft_cut_offsets[11] = '{-60.0, -40.0, -20.0, 1.0, 3.0, 5.0, 7.0, 10.0, 20.0, 30.0, 40.0};
+
+  // a 460-byte frame with its sop on first_edge, and CONTROL = 1 landing offset after that edge
+  task automatic soft_reset_cuts();
+    byte_queue_t frame;
+    realtime first_edge;
+    realtime offset;
+    bit [63:0] words[$];
+    bit [15:0] aborted_count;
+    bit [15:0] seen;
+
+    spi_read(ADDR_GLOBAL_COUNTERS, 1, words);
+    aborted_count = words[0][63:48];
+    foreach (soft_cut_offsets[i]) begin
+      offset = soft_cut_offsets[i];
+      @(posedge pkt_rx_clk);
+      first_edge = $realtime + 450 * PACKET_PERIOD;
+      frame.delete();
+      repeat (460) frame.push_back(8'(bench_rng.next()));
+      frame[12] = 8'h08;
+      frame[13] = 8'h00;
+      rx_push(make_item(frame, first_edge - PACKET_PERIOD - 5.0));
+      write_word_landing_at(ADDR_CONTROL, 64'h1, first_edge + offset);
+      write_word(ADDR_CONTROL, 64'h0);
+      wait_ns(8000.0);
+
+      // The write reaches pkt_rx six core edges and two packet edges after its last bit at the soonest
+      // (about 53 ns), so a sop up to 50 ns after the landing is always taken. An earlier landing may beat the
+      // sop, and the frame is then dropped without a count.
+      spi_read(ADDR_GLOBAL_COUNTERS, 1, words);
+      seen = words[0][63:48];
+      if (offset > -50.0 && seen != aborted_count + 16'd1)
+        bench_error($sformatf("rx_aborted after a soft reset landing %0.1f ns after the sop edge of a 460-byte frame: went from %0d to %0d, expected one count",
+                              offset, aborted_count, seen));
+      if (offset <= -50.0 && seen - aborted_count > 16'd1)
+        bench_error($sformatf("rx_aborted after a soft reset landing %0.1f ns after the sop edge of a 460-byte frame: went from %0d to %0d, expected one count at most",
+                              offset, aborted_count, seen));
+      aborted_count = seen;
+    end
+  endtask
+
   task automatic test_reset_edges();
     bit [63:0] words[$];
     bit [63:0] loaded[$];
@@ -2018,6 +2067,7 @@ module natore_tb;
 
     chip_reset(200.0, 1);
     bring_up(32'h0900_0000);
+    soft_reset_cuts();
     write_word(ADDR_CONTROL, 64'h1);
     for (int bundle = 0; bundle < TX_BUNDLES; bundle++) plan_bundle(bundle, bundle, 32'h0000_0002, 6, 0, 1, 0);
     for (int bundle = 40; bundle < 45; bundle++) plan_bundle(bundle, bundle, 32'h0000_0001, bundle == 44 ? 6 : bundle - 34, 1, 0, 0);
@@ -2172,6 +2222,78 @@ module natore_tb;
     report_counts(40, 44);
   endtask
 
+  // test=stopped_clock: rst_n and pkt_rst_n with pkt_rx_clk stopped, after frame starts that rst_n must clear
+
+  task automatic test_stopped_clock();
+    byte_queue_t frame;
+    rx_item item;
+    realtime first_edge;
+    bit [63:0] words[$];
+
+    chip_reset(200.0, 1);
+    bring_up(32'h0A00_0000);
+    wait_frames(1);
+
+    // seven frame starts before the clock stops
+    repeat (7) begin
+      frame.delete();
+      repeat (60) frame.push_back(8'(bench_rng.next()));
+      frame[12] = 8'h08;
+      frame[13] = 8'h00;
+      rx_push(make_item(frame, $realtime));
+    end
+    wait_rx_idle();
+
+    // both resets and the zero pass with pkt_rx_clk held low
+    @(negedge pkt_rx_clk);
+    rx_clock_held = 1;
+    wait_ns(100.0);
+    set_resets(0, 1);
+    wait_ns(300.0);
+    set_resets(1, 1);
+    bring_up(32'h0A00_1000);
+    wait_frames(1);
+    set_resets(1, 0);
+    wait_ns(400.0);
+    set_resets(1, 1);
+    wait_ns(100.0);
+    rx_clock_held = 0;
+
+    // three whole frames on a new bundle
+    plan_bundle(0, 0, 32'h0000_0002, 6, 1, 0, 0);
+    configure_held(0, 0);
+    for (int i = 0; i < 3; i++)
+      rx_push(far_frame(0, plan[0].sequence_number + 16'(i), playout_pair(0) + 2 + 31'(i), $realtime));
+    wait_rx_idle();
+    wait_ns(5000.0);
+    read_counters(0, 0, words);
+    if (words[0][15:0] != 16'd3)
+      bench_error($sformatf("stopped clock: received reads %0d after three whole frames, expected 3", words[0][15:0]));
+    spi_read(ADDR_GLOBAL_COUNTERS, 1, words);
+    if (words[0][63:48] != 16'd0)
+      bench_error($sformatf("stopped clock: rx_aborted reads %0d after three whole frames, expected 0", words[0][63:48]));
+
+    // one frame cut by pkt_rst_n after its byte 40
+    @(posedge pkt_rx_clk);
+    first_edge = $realtime + 3 * PACKET_PERIOD;
+    frame.delete();
+    repeat (600) frame.push_back(8'(bench_rng.next()));
+    frame[12] = 8'h08;
+    frame[13] = 8'h00;
+    item = make_item(frame, first_edge - PACKET_PERIOD - 5.0);
+    item.no_eop = 1;
+    rx_push(item);
+    wait_ns(first_edge + 40 * PACKET_PERIOD + 2.0 - $realtime);
+    set_resets(1, 0);
+    rx_current = null;
+    wait_ns(200.0);
+    set_resets(1, 1);
+    wait_ns(20000.0);
+    spi_read(ADDR_GLOBAL_COUNTERS, 1, words);
+    if (words[0][63:48] != 16'd1)
+      bench_error($sformatf("stopped clock: rx_aborted reads %0d for one cut frame, expected 1", words[0][63:48]));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2198,6 +2320,7 @@ module natore_tb;
       "silent": test_silent();
       "bist_fault": test_bist_fault();
       "reset_edges": test_reset_edges();
+      "stopped_clock": test_stopped_clock();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
