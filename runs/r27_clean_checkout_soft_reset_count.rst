@@ -1,0 +1,62 @@
+Run 27: make signoff on a clean checkout with the soft reset's abort count
+==========================================================================
+
+``make signoff NUM_THREADS=12`` on a clean clone of ``0f0e468`` (cores 0
+to 11). It lays out the repairs of run 26 (the four RTL repairs and the SPI
+input budget counted from the falling edge) and one more: the parser counts
+in ``rx_aborted`` every frame start that its drain reads during a soft
+reset (``0f0e468``). A frame that ``pkt_rx`` started in the 30 ns between
+the soft reset reaching the parser and reaching ``pkt_rx`` was cut there,
+but the drain read its start and dropped it without a count.
+
+Stages
+------
+
+.. code-block:: text
+
+   stage                     seconds   figure
+   synthesis                      78   84,792 cells (run 26: 84,507)
+   floorplan                      10
+   power grid                     18
+   scan                            5   18,122 scan flops
+   global placement              503   634 spare groups (18 off the 100 um grid)
+   placement                     869   setup wns -0.027 ns
+   clock tree                    286
+   shift hold                    167
+   first global route            780   overflow 0 after 14 rip-up iterations (run 26: 20),
+                                        wire 15.48 m (run 26: 15.87 m); setup -1.598 ns
+                                        before repair, -0.308 ns after
+   hold delays                    78   41 fast-corner endpoints (run 26: 233), 46 delay cells;
+                                        809 antenna violations, 2,140 diodes, 206 jumpers
+   last global route             299   setup 0.000 ns, slow hold 0.006 ns; decap on 75.0%
+                                        of free sites (107,354 cells)
+   detailed route              5,963   0 violations after 15 iterations; 482 nets over
+                                        the antenna rule
+
+Run 24's router took 7,534 s for 20 iterations, and run 25's stood at
+1,476 violations after its tenth. This one fell as run 26's did through its
+first three iterations and then cleared the keep-out's corner in two:
+
+.. code-block:: text
+
+   iteration     0        1       2      3     4    5    6    7    8   9  10  11  12  13  14
+   violations  143,796  86,345  79,749  5,422  740  300  225  200  143  49  21  11   5   5   0
+
+ECO
+---
+
+On the extracted route, setup read -0.566 ns at the slow corner (tns
+-11.72 ns) and hold -0.281 ns (18 fast-corner and 10 slow-corner misses in
+func, 22 endpoints to mend). The ECO's repairs (29 buffers for slew and
+capacitance, 26 cells sized up, 23 delay cells, 1,099 diodes) rerouted 639
+nets. Its router was clean after 14 iterations, and three antenna rounds
+(90, 5 and 1 nets) routed clean after them, leaving no antenna violation.
+Extracted again, setup read -1.024 ns (tns -3.58 ns) and hold 0.056 ns. The
+try is judged on its worst slack, so it was not kept:
+
+.. code-block:: text
+
+   [WARNING FLW-0081] eco: not kept, setup -1.024 ns against the routed -0.566 ns; the routed database goes on
+
+The routed database went on with the antenna rounds of
+``flow/eco_fallback.tcl``, so its hold misses stand.
