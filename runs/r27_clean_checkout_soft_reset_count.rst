@@ -60,3 +60,33 @@ try is judged on its worst slack, so it was not kept:
 
 The routed database went on with the antenna rounds of
 ``flow/eco_fallback.tcl``, so its hold misses stand.
+
+The try's worst path, read from its own database and slow-corner SPEF in
+func mode, runs from ``u_tdm_timing.phase[2]`` to ``A_ADDR[3]`` of
+``u_pkt_buffer_1``, and ends in a buffer that the ECO's design repair put
+on the net:
+
+.. code-block:: text
+
+   Fanout   Cap     Slew    Delay     Time   Description
+        2   0.213   0.349   0.430    9.528 ^ place29476/X (sg13g2_buf_4)
+        3   0.229   1.447   1.180   10.709 ^ wire71823/X (sg13g2_buf_1)
+                    1.948   0.122   10.830 ^ u_core.u_pkt_buffer_1.u_macro/A_ADDR[3]
+                                    -1.024   slack (VIOLATED)
+
+The ECO reads the route's extracted parasitics, which cover only the nets
+that existed before the repairs. The nets that design repair creates have
+none, and the resizer warns ``EST-0027`` and takes them as bare pins, so
+its timing repair saw ``wire71823`` drive no wire and left it at the
+smallest size. Extracted after the reroute, that net carries 0.229 pF. The
+next ECO must give the new nets estimated parasitics before its timing
+repair, or judge the try on its own extraction and size such buffers up in
+a second round. The other violators of the try are within -0.39 ns
+(``u_reorder_table`` sequence numbers of bundle 33).
+
+Not run
+-------
+
+At this record the run was in the fallback's antenna rounds, with the GDS,
+the hand-off views and the sign-off still to come. None of their figures is
+read here.

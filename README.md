@@ -29,33 +29,30 @@ on the floorplan of 3caa43c, with a 100 um gap between the bank columns and a
 The design is **not signed off**. The last whole sign-off is run 16's
 (runs/r16_clean_checkout_six_chains.rst): `make signoff` on a clean checkout
 of c5ef4ea, SIGNOFF FAIL with 21 checks passing, and its failing items stand
-in signoff/pending with their figures. Six whole runs of the new flow have
-followed, none yet to a sign-off. Runs 19, 22, 23 and 24 (runs/r19 to
+in signoff/pending with their figures. Seven whole runs of the new flow
+have followed, none yet to a sign-off. Runs 19, 22, 23 and 24 (runs/r19 to
 runs/r24) each routed to no violations by the router's count, and each
 ended before its GDS; the fixes that they led to are listed in their
-records. The last two:
+records. Run 25 stood at 1,476 router violations after its tenth iteration,
+most of them north-east of the keep-out's corner, and run 26 ended in its
+router's third iteration, its build folder lost with the machine. The last:
 
-* Run 25 (runs/r25_clean_checkout_incremental_hold.rst, clean checkout of
-  b74111e) carries every fix of run 24: the hold delays routed inside one
-  incremental global route (440 cells for 382 fast-corner endpoints in
-  92 s; run 24 took five tries and a whole reroute), design repair after
-  them, and cells kept off the keep-out's edges. Its stages up to the
-  router took 53 minutes (run 24: 77), and global route ended at setup
-  0.000 ns and slow-corner hold -0.050 ns. The router started from 163,366
-  violations (run 24: 92,673) and fell more slowly; from its fourth
-  iteration most of the rest lay within 150 um north-east of the keep-out's
-  corner, where cells cover 63 to 80% of the rows. It has the RTL of run 24.
-* Run 26 (runs/r26_clean_checkout_repairs.rst, clean checkout of 46415cd,
-  whose RTL, constraints and flow are those of 2816b8d) lays out the repairs listed under the RTL freeze below and the SPI input
-  budget counted from the falling edge (453eb39). After the tree and shift
-  hold stages, on placement parasitics, the SPI inputs meet the new budget
-  with 0.30 ns of setup at the slow corner and 0.17 ns of hold at the fast
-  one (run 25's database: -1.18 ns, with the hold delay cells of the old
-  budget). It was in its global route at this writing.
+* Run 27 (runs/r27_clean_checkout_soft_reset_count.rst, clean checkout of
+  0f0e468) lays out every repair to date: the four RTL repairs under the
+  RTL freeze below, the SPI input budget counted from the falling edge
+  (453eb39) and the soft reset's abort count (0f0e468). Its stages up to
+  the router took 52 minutes, its global route needed 41 hold endpoints
+  mended (run 26: 233), and the router was clean after 15 iterations in
+  99 minutes. On the extracted route, setup read -0.566 ns and hold
+  -0.281 ns at the slow corner. The ECO's try read -1.024 ns of setup and
+  was not kept, so the routed database, with its hold misses, went on to
+  its antenna rounds, the GDS and the sign-off, which had not ended at this
+  writing.
 
-A clean-checkout `make signoff` would take about seven hours on this
-machine, an estimate from the stage times of runs 24 and 25 (stages to global route under an hour in run 25, the router over two
-hours, then the ECO, the GDS and about 75 minutes of sign-off), over its
+A clean-checkout `make signoff` takes about seven hours on this machine,
+an estimate from run 27's stage times: 52 minutes to the router, 99 in the
+router, over two hours in the ECO's try and its fallback, then the GDS,
+the hand-off views and about 75 minutes of sign-off. That is over its
 six-hour target.
 
 On run 16's GDS the flow's metal fill gives every 800 um window of Metal2
@@ -80,7 +77,7 @@ Coverage (99.1% of lines, 98.9% of branches) and mutants (27 of 30, 18 of
 are in runs/r26_clean_checkout_repairs.rst. The bench's runs take 24.8 s
 in all (CI test on 2816b8d), within their 40 s budget.
 
-**RTL freeze:** the RTL was frozen at commit 38acfb4. Ten changes have
+**RTL freeze:** the RTL was frozen at commit 38acfb4. Eleven changes have
 been made since, each with its reason: the reorder table's group clock-gate
 enables are registered (run 8, design review R19, commit ee86cb5), which met
 the gates' check by 4.94 ns; ingress reads `tb_in` as zeros while
@@ -103,7 +100,10 @@ frame waits for that frame, then starts its own batch (609038d); a
 `REF_TIME` load clears every bundle at the frame start where it takes
 effect, also when it repeats the current value (1ebe7cb); and a receive
 frame cut by `pkt_rst_n` is counted once in `rx_aborted` at the reset,
-whatever byte it was cut at (4071b0b). The flow derived the outline from each
+whatever byte it was cut at (4071b0b). The parser's drain during a soft
+reset counts each frame start that it reads in `rx_aborted`, since a frame
+that `pkt_rx` starts as the soft reset arrives is cut there but read by the
+drain (0f0e468, checked in `reset_edges` since d0f7854). The flow derived the outline from each
 synthesis, so the first of them moved the die from 3.690 to 3.686 mm. The outline is now
 fixed in flow/settings.tcl: a die of 3.686 mm square and a core of 2945.28 x
 2944.62 um at (370.08, 370.44) um, with the keep-out in its south-west
