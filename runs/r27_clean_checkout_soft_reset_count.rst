@@ -84,6 +84,49 @@ repair, or judge the try on its own extraction and size such buffers up in
 a second round. The other violators of the try are within -0.39 ns
 (``u_reorder_table`` sequence numbers of bundle 33).
 
+Bench on the repaired RTL
+-------------------------
+
+The CI test on a clean checkout of ``532d945`` (three cores, ``.ci/run``,
+beside the run's antenna rounds, 34 min 48 s):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 334 s
+   PASS  coverage     3 of 3 items passed, 340 s
+   PASS  mutants      2 of 2 items passed, 1578 s
+     lines 99.109 % (1558 of 1572), branches 98.901 % (630 of 637)
+     all 28 of 30 caught, control 18 of 20 caught
+     rtl_simulation_s 24.5
+
+The soft-reset sweep in ``reset_edges`` failed on the parser before
+``0f0e468`` at landings of -40, -20, 1, 3, 5 and 7 ns (no count), and the
+run ``stopped_clock`` failed on a hand-built copy of mutant 22 (``rx_aborted
+reads 7 after three whole frames, expected 0``); both pass on ``0f0e468``.
+The mutants check now catches 22. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run sees it
+   * - 15, the test enable of the reorder table's clock gate for group 15
+       stuck at 1
+     - As in run 20: the gate's registered enable covers every register
+       enable behind it, so an open gate changes no register.
+   * - 17, the packetizer buffer read left on in a soft reset
+     - As in run 20: the stale word could go out only after a ``REF_TIME``
+       load, where the interface manual gives no payload.
+   * - 94 (control), playout's ``framing_q`` loaded in every cycle
+     - As run 20's 94.
+   * - 108 (control), ``select_register`` decoded in every cycle
+     - As run 20's 107: equivalent in operation.
+
+A soft reset that lands 50 ns or more before a frame's ``sop`` can reach
+``pkt_rx`` before it takes the ``sop``, and the frame is then dropped
+without a count. The sweep allows that case, since the interface manual
+counts only frames whose ``sop`` was taken.
+
 Not run
 -------
 
