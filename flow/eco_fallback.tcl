@@ -1,6 +1,7 @@
 # The ECO's fallback when its try is not kept: the routed database goes on, with the antenna rounds that
 # the route stage leaves to the ECO's own router pass.
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] antenna_rounds.tcl]
 set build $::env(BUILD_DIR)
 

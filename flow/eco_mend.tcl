@@ -1,0 +1,165 @@
+# The ECO's mending round: setup, hold and electrical repair on the try's own extracted parasitics, then a
+# router pass over what changed. The try (flow/eco.tcl) repairs on the route's extraction, where a net that
+# its repairs create has no parasitics at all (EST-0027): in run 27 a design-repair buffer on an SRAM
+# address net stayed at sg13g2_buf_1 and drove 0.229 pF after the reroute, and the try read -1.024 ns of
+# setup against the route's -0.566 ns. Here the try's nets keep their extracted parasitics and every net
+# that the round creates or changes gets the global route's estimate. The result is kept if its setup at
+# the slow corner is no worse than the routed database's by more than eco(setup_allowance); otherwise the
+# routed database goes on with antenna rounds of its own (flow/eco_fallback.tcl).
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] hold_delays.tcl]
+source [file join [file dirname [info script]] antenna_rounds.tcl]
+source [file join [file dirname [info script]] eco_steps.tcl]
+set build $::env(BUILD_DIR)
+# The buffer after a gate without a larger size whose stage on a failing path takes more than split_delay
+# ns (buffer_weak_drivers). They stand here and not in flow/settings.tcl, which every stage reads.
+set eco(split_buffer) sg13g2_buf_4
+set eco(split_delay) 0.3
+set flow_dir [file dirname [info script]]
+
+# After setup repair a failing path can still run through a gate that has no larger size in the library
+# and drives a long net: in run 27's try an sg13g2_o21ai_1 took 0.40 ns into a 0.03 pF net, and the
+# resizer's rebuffering left the net whole. On each failing endpoint's worst path, the output of the slowest
+# such gate, if its stage takes more than least_delay ns, gets a buffer of the given cell beside it that
+# drives all its loads. Returns the new buffers.
+proc buffer_weak_drivers {cell least_delay} {
+  set buffers {}
+  set done {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set worst ""
+    set worst_delay $least_delay
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        set family [regsub {_[0-9]+$} [get_property [get_cells -of_objects $pin] ref_name] ""]
+        set delay [expr {$arrival - $previous}]
+        if {[llength [get_lib_cells */${family}_*]] == 1 && $delay > $worst_delay} {
+          set worst $pin
+          set worst_delay $delay
+        }
+      }
+      set previous $arrival
+    }
+    if {$worst eq "" || [get_full_name $worst] in $done} {
+      continue
+    }
+    lappend done [get_full_name $worst]
+    set loads [get_pins -of_objects [get_nets -of_objects $worst] -filter "direction==input"]
+    set box [[[sta::sta_to_db_pin $worst] getInst] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+    utl::report [format "eco: %s (%.3f ns) on the path to %s gets an %s beside it" [get_full_name $worst] \
+      $worst_delay [get_full_name [get_property $path endpoint]] $cell]
+    lappend buffers [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+      -buffer_name eco_split_[llength $buffers]]
+  }
+  return $buffers
+}
+
+# setup of the routed database on its extraction from the try stage, the yardstick for the result
+set env(SLACK_DB) $build/7_route.odb
+set env(SLACK_SPEF) $build/7_route_slow.spef
+set env(SLACK_FILE) $build/8_eco_routed_slack.txt
+file delete -force $env(SLACK_FILE)
+exec openroad -exit -no_init -threads 1 $flow_dir/eco_slack.tcl > $build/logs/8_eco_routed_slack.log 2>@1
+set file [open $env(SLACK_FILE)]
+set routed_wns [string trim [read $file]]
+close $file
+if {![string is double -strict $routed_wns]} {
+  utl::error FLW 86 "eco: the routed database's setup slack could not be read (see logs/8_eco_routed_slack.log)"
+}
+
+read_db $build/8_eco_try.odb
+set block [ord::get_db_block]
+set eco_corners {slow}
+load_corners $eco_corners
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
+foreach {layer adjustment} $grt(adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $synth(dont_use)
+
+read_extracted $build/8_eco_try.odb 8_eco_try
+utl::report [format "routed: slow setup wns %.3f ns" $routed_wns]
+foreach line [corner_figures $eco_corners] {
+  utl::report "try: $line"
+}
+set try_wns [sta::worst_slack -corner slow -max]
+set setup_miss [expr {$try_wns < 0}]
+set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+set mode_misses [hold_misses $build/8_eco_try.odb 8_eco_try $build/8_eco_try_CORNER.spef]
+set antenna_nets [check_antennas]
+utl::report "try: $antenna_nets nets over the antenna rule"
+
+if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses] || $antenna_nets)} {
+  set before [cell_record]
+  global_route -start_incremental
+  # Every net gets the global route's estimate, then the extraction replaces it on the try's nets. A net
+  # that the repairs below create or change is estimated again from the incremental global route.
+  estimate_parasitics -global_routing
+  foreach corner $eco_corners {
+    read_spef -corner $corner $build/8_eco_try_$corner.spef
+  }
+  if {$electrical_miss} {
+    design_repair_without_diodes
+  }
+  repair_timing -setup -setup_margin $cts(setup_margin)
+  set splits [buffer_weak_drivers $eco(split_buffer) $eco(split_delay)]
+  utl::report "eco: [llength $splits] nets split after a gate without a larger size"
+
+  set delay_cells [insert_hold_delays $mode_misses eco_hold]
+  global_connect
+  foreach cell $delay_cells {
+    [sta::sta_to_db_inst $cell] setDoNotTouch 1
+  }
+  utl::report "eco: [llength $delay_cells] delay cells in front of hold endpoints"
+  foreach line [corner_figures $eco_corners] {
+    utl::report "estimate: $line"
+  }
+
+  legalise_changes $before
+  unroute_changes $before
+  if {[route_changes 8_eco_mend $build/8_eco_mend.odb]} {
+    read_extracted $build/8_eco_mend.odb 8_eco_mend
+    foreach line [corner_figures $eco_corners] {
+      utl::report "mended: $line"
+    }
+    set mend_wns [sta::worst_slack -corner slow -max]
+  } else {
+    set mend_wns -1e30
+  }
+  if {$mend_wns < $routed_wns - $eco(setup_allowance)} {
+    utl::warn FLW 81 [format "eco: not kept, setup %.3f ns against the routed %.3f ns; the routed database goes on" \
+      $mend_wns $routed_wns]
+    exec openroad -exit -no_init -threads $env(NUM_THREADS) $flow_dir/eco_fallback.tcl \
+      > $build/logs/8_eco_fallback.log 2>@1
+    utl::report "eco: the routed database's antennas repaired by flow/eco_fallback.tcl"
+    set eco_note "the ECO's result below was not kept (setup [format %.3f $mend_wns] ns against the routed\
+      [format %.3f $routed_wns] ns); 8_eco.odb is the routed database"
+  } else {
+    utl::report [format "eco: kept, setup %.3f ns against the routed %.3f ns" $mend_wns $routed_wns]
+    file rename -force $build/8_eco_mend.odb $build/8_eco.odb
+    set eco_note "the mending round's result"
+  }
+} else {
+  utl::report "eco: the try needs no mending"
+  file copy -force $build/8_eco_try.odb $build/8_eco.odb
+  set eco_note "the try's result"
+}
+# the copy keeps its source's date, older than the stage's checksum, which would make every later make run
+# the stage again
+file mtime $build/8_eco.odb [clock seconds]
+
+set report [open $build/8_eco_timing.rpt w]
+puts $report "# $eco_note"
+close $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
+  >> $build/8_eco_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build/8_eco_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/8_eco_timing.rpt
