@@ -85,6 +85,11 @@ foreach {layer adjustment} $grt(adjustment) {
 }
 set_dont_use $synth(dont_use)
 
+# Every net gets the global route's estimate, then the extraction replaces it on the try's nets. A net that
+# the repairs below create or change is estimated again from the incremental global route. The estimate
+# comes first: after a SPEF, estimate_parasitics stops (EST-0104).
+global_route -start_incremental
+estimate_parasitics -global_routing
 read_extracted $build/8_eco_try.odb 8_eco_try
 utl::report [format "routed: slow setup wns %.3f ns" $routed_wns]
 foreach line [corner_figures $eco_corners] {
@@ -99,13 +104,6 @@ utl::report "try: $antenna_nets nets over the antenna rule"
 
 if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses] || $antenna_nets)} {
   set before [cell_record]
-  global_route -start_incremental
-  # Every net gets the global route's estimate, then the extraction replaces it on the try's nets. A net
-  # that the repairs below create or change is estimated again from the incremental global route.
-  estimate_parasitics -global_routing
-  foreach corner $eco_corners {
-    read_spef -corner $corner $build/8_eco_try_$corner.spef
-  }
   if {$electrical_miss} {
     design_repair_without_diodes
   }
