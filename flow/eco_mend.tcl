@@ -3,8 +3,8 @@
 # its repairs create has no parasitics at all (EST-0027): in run 27 a design-repair buffer on an SRAM
 # address net stayed at sg13g2_buf_1 and drove 0.229 pF after the reroute, and the try read -1.024 ns of
 # setup against the route's -0.566 ns. Here the try's nets keep their extracted parasitics and every net
-# that the round creates or changes gets the global route's estimate. The result is kept if its setup at
-# the slow corner is no worse than the routed database's by more than eco(setup_allowance); otherwise the
+# that the round creates or changes gets the placement's estimate. The result is kept if its setup at the
+# slow corner is no worse than the routed database's by more than eco(setup_allowance); otherwise the
 # routed database goes on with antenna rounds of its own (flow/eco_fallback.tcl).
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
@@ -59,6 +59,70 @@ proc buffer_weak_drivers {cell least_delay} {
   return $buffers
 }
 
+# Pins still over the slew or capacitance limit after design repair, outside the pad ring: run 27's try
+# left 0.84 ns of slew on a memory's data input behind an sg13g2_buf_4 and 0.07 pF on a memory output, which
+# design repair did not take. A standard cell that drives such a net goes one size up; a memory output gets
+# a buffer of the given cell at its pin that drives all its loads. Returns the number of nets mended.
+proc mend_electrical {cell} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set log [utl::teeStringEnd]
+  set drivers {}
+  foreach line [split $log \n] {
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} {
+      continue
+    }
+    dict set drivers [$net getName] $driver
+  }
+  set mended 0
+  dict for {name driver} $drivers {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      set net [$driver getNet]
+      set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]
+      set box [$driver getBBox]
+      set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      insert_buffer -buffer_cell $cell -load_pins $loads -location $location -buffer_name eco_load_$mended
+      utl::report "eco: [$inst getName]/[[$driver getMTerm] getName] gets an $cell at its pin"
+      incr mended
+      continue
+    }
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+      continue
+    }
+    set sizes [lsort -integer [lmap lib_cell [get_lib_cells */${family}_*] {
+      regsub {^.*_} [get_name $lib_cell] ""
+    }]]
+    set index [lsearch -exact -integer $sizes $size]
+    if {$index < 0 || $index + 1 >= [llength $sizes]} {
+      continue
+    }
+    set next ${family}_[lindex $sizes [expr {$index + 1}]]
+    replace_cell [$inst getName] $next
+    utl::report "eco: [$inst getName] from $master to $next for slew or capacitance"
+    incr mended
+  }
+  return $mended
+}
+
 # setup of the routed database on its extraction from the try stage, the yardstick for the result
 set env(SLACK_DB) $build/7_route.odb
 set env(SLACK_SPEF) $build/7_route_slow.spef
@@ -85,11 +149,12 @@ foreach {layer adjustment} $grt(adjustment) {
 }
 set_dont_use $synth(dont_use)
 
-# Every net gets the global route's estimate, then the extraction replaces it on the try's nets. A net that
-# the repairs below create or change is estimated again from the incremental global route. The estimate
-# comes first: after a SPEF, estimate_parasitics stops (EST-0104).
+# Every net gets the placement's estimate, then the extraction replaces it on the try's nets. A net that the
+# repairs below create or change is estimated again from placement. The estimate comes first: after a SPEF,
+# estimate_parasitics stops (EST-0104). The global route's estimate is no use here: the try's guides miss
+# pins that its legalising moved, and design repair stopped on them (RSZ-0074).
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_extracted $build/8_eco_try.odb 8_eco_try
 utl::report [format "routed: slow setup wns %.3f ns" $routed_wns]
 foreach line [corner_figures $eco_corners] {
@@ -104,12 +169,19 @@ utl::report "try: $antenna_nets nets over the antenna rule"
 
 if {$eco(repair) && ($setup_miss || $electrical_miss || [dict size $mode_misses] || $antenna_nets)} {
   set before [cell_record]
+  # Design repair here counts the antenna diodes in a net's fanout: taking them off their nets, as the try
+  # does, leaves the estimator inconsistent with the SPEF (EST-0104 on run 27's try).
   if {$electrical_miss} {
-    design_repair_without_diodes
+    hold_clock_buffer_inputs 1
+    repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+    hold_clock_buffer_inputs 0
   }
   repair_timing -setup -setup_margin $cts(setup_margin)
   set splits [buffer_weak_drivers $eco(split_buffer) $eco(split_delay)]
   utl::report "eco: [llength $splits] nets split after a gate without a larger size"
+  utl::report "eco: [mend_electrical $eco(split_buffer)] nets mended for slew or capacitance"
+  utl::report "estimate: slew misses [sta::max_slew_violation_count], capacitance misses\
+    [sta::max_capacitance_violation_count], pad pins included"
 
   set delay_cells [insert_hold_delays $mode_misses eco_hold]
   global_connect
