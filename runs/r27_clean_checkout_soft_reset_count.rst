@@ -127,9 +127,19 @@ A soft reset that lands 50 ns or more before a frame's ``sop`` can reach
 without a count. The sweep allows that case, since the interface manual
 counts only frames whose ``sop`` was taken.
 
-Not run
--------
+End of the run
+--------------
 
-At this record the run was in the fallback's antenna rounds, with the GDS,
-the hand-off views and the sign-off still to come. None of their figures is
-read here.
+The fallback's antenna rounds ran for 69 minutes on the routed database and
+left one net over the rule. The fallback then stopped at its supply check,
+which it called without reading ``flow/checks.tcl``:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 1 net violations.
+   Error: eco_fallback.tcl, 14 invalid command name "check_supplies"
+
+The ECO stage failed with it after 11,675 s, and ``make signoff`` ended
+there (exit 2, 345 minutes in all), before the final database, the GDS,
+the hand-off views and the sign-off. None of their figures exists for this
+run. Run 28 continues from this run's build folder.
