@@ -49,12 +49,12 @@ GRT_FINAL_INPUTS := $(BUILD_DIR)/6_2_grt_hold.odb flow/grt_final.tcl flow/grt_se
 ROUTE_INPUTS := $(BUILD_DIR)/6_grt.odb flow/route.tcl flow/antenna_rounds.tcl flow/settings.tcl flow/checks.tcl
 ECO_TRY_INPUTS := $(BUILD_DIR)/7_route.odb flow/eco.tcl flow/eco_steps.tcl flow/antenna_rounds.tcl flow/hold_delays.tcl \
   flow/mode_hold.tcl flow/extract.tcl flow/corners.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
-ECO_INPUTS := $(BUILD_DIR)/8_eco_try.odb flow/eco_mend.tcl flow/eco_steps.tcl flow/eco_slack.tcl flow/eco_fallback.tcl \
-  flow/antenna_rounds.tcl flow/hold_delays.tcl flow/mode_hold.tcl flow/extract.tcl flow/corners.tcl flow/settings.tcl \
-  flow/checks.tcl $(SDC_FILES) $(SRAM_LIBS)
+ECO_MEND_INPUTS := flow/eco_mend.tcl flow/eco_steps.tcl flow/eco_slack.tcl flow/eco_fallback.tcl flow/antenna_rounds.tcl \
+  flow/hold_delays.tcl flow/mode_hold.tcl flow/extract.tcl flow/corners.tcl flow/settings.tcl flow/checks.tcl \
+  $(SDC_FILES) $(SRAM_LIBS)
 FINAL_INPUTS := $(BUILD_DIR)/8_eco.odb flow/final.tcl flow/settings.tcl flow/checks.tcl
 
-.PHONY: synth floorplan pdn scan global-place place cts test-hold grt-repair grt-hold grt route eco-try eco final gds handoff clean check-floorplan check-floorplan-cases FORCE
+.PHONY: synth floorplan pdn scan global-place place cts test-hold grt-repair grt-hold grt route eco-try eco-mend1 eco final gds handoff clean check-floorplan check-floorplan-cases FORCE
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -68,6 +68,7 @@ grt-hold: $(BUILD_DIR)/6_2_grt_hold.odb
 grt: $(BUILD_DIR)/6_grt.odb
 route: $(BUILD_DIR)/7_route.odb
 eco-try: $(BUILD_DIR)/8_eco_try.odb
+eco-mend1: $(BUILD_DIR)/8_eco_mend1.odb
 eco: $(BUILD_DIR)/8_eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
@@ -181,12 +182,19 @@ $(BUILD_DIR)/8_eco_try.odb: $(BUILD_DIR)/8_eco_try.sum
 	$(TIMED) $(OPENROAD) flow/eco.tcl > $(LOG) 2>&1 || $(FAILED)
 	@grep -E '^(routed|eco):' $(LOG)
 
-$(BUILD_DIR)/8_eco.sum: $(BUILD_DIR)/8_eco_try.odb $(SRAM_LIBS) FORCE
-	$(call input_sum,$(ECO_INPUTS),SDC_FILE=$(SDC_FILE))
+$(BUILD_DIR)/8_eco_mend1.sum: $(BUILD_DIR)/8_eco_try.odb $(SRAM_LIBS) FORCE
+	$(call input_sum,$(BUILD_DIR)/8_eco_try.odb $(ECO_MEND_INPUTS),SDC_FILE=$(SDC_FILE) ECO_ROUND=1)
+
+$(BUILD_DIR)/8_eco_mend1.odb: $(BUILD_DIR)/8_eco_mend1.sum
+	$(TIMED) env ECO_ROUND=1 $(OPENROAD) flow/eco_mend.tcl > $(LOG) 2>&1 || $(FAILED)
+	@grep -E '^(round|estimate|mended|eco):' $(LOG)
+
+$(BUILD_DIR)/8_eco.sum: $(BUILD_DIR)/8_eco_mend1.odb $(SRAM_LIBS) FORCE
+	$(call input_sum,$(BUILD_DIR)/8_eco_mend1.odb $(ECO_MEND_INPUTS),SDC_FILE=$(SDC_FILE) ECO_ROUND=2)
 
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.sum
-	$(TIMED) $(OPENROAD) flow/eco_mend.tcl > $(LOG) 2>&1 || $(FAILED)
-	@grep -E '^(routed|try|estimate|mended|eco):' $(LOG)
+	$(TIMED) env ECO_ROUND=2 $(OPENROAD) flow/eco_mend.tcl > $(LOG) 2>&1 || $(FAILED)
+	@grep -E '^(routed|round|estimate|mended|eco):' $(LOG)
 
 $(BUILD_DIR)/final.sum: $(BUILD_DIR)/8_eco.odb FORCE
 	$(call input_sum,$(FINAL_INPUTS),)
