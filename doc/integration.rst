@@ -9,7 +9,7 @@ die of 3686 x 3686 um with 94 pads. The Interface chapter defines the
 behaviour at every pin, and the Specification chapter derives the die size.
 
 The hand-off views described below are built from the final database of a
-whole run. Run 16 is the last one (Runs, run 16). It ended SIGNOFF FAIL, so
+whole run. Run 28 is the last one (Runs, run 28). It ended SIGNOFF FAIL, so
 its database is not signed off, and the README, section Status, lists what
 still misses its limit. Its views serve integration and the ECO team until a
 run passes.
@@ -325,10 +325,12 @@ carry one byte per cycle without backpressure. The receive bus may be full.
 The transmit bus carries at most about 41% of its cycles, with at least one
 idle cycle between frames.
 
-The timing models give the chip's own side of these budgets. From run 16's
-final database, with 10 pF on each output, they read as follows (largest
-setup and clock-to-output at the slow corner, largest hold and smallest
-clock-to-output at the fast corner).
+The timing models give the chip's own side of these budgets. From run 28's
+hand-off views (``natore_chip_slow.lib`` and ``natore_chip_fast.lib``, the
+final netlist with each corner's SPEF, 10 pF on each output), read by
+``scripts/port_timing.py``: the largest setup and clock-to-output at the
+slow corner, the largest hold and the smallest clock-to-output at the fast
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -339,35 +341,37 @@ clock-to-output at the fast corner).
      - Fast
    * - ``pkt_rx_*``, setup and hold
      - ``pkt_rx_clk``
-     - setup 3.08 ns
+     - setup 2.86 ns
      - hold -0.60 ns
    * - ``spi_cs_n``, ``spi_mosi``, setup and hold
      - ``spi_sclk``
-     - setup 4.33 ns
-     - hold -0.61 ns
+     - setup 2.74 ns
+     - hold -0.38 ns
    * - ``pkt_tx_*``, clock to output
      - ``pkt_rx_clk``
-     - 9.66 ns
-     - 3.63 ns
+     - 9.83 ns
+     - 2.78 ns
    * - ``tb_out_*``, clock to output
      - ``core_clk``
-     - 8.70 ns
-     - 3.21 ns
+     - 9.87 ns
+     - 2.75 ns
    * - ``spi_miso``, clock to output
      - ``spi_sclk``
-     - 9.43 ns
-     - 3.52 ns
+     - 10.16 ns
+     - 2.77 ns
    * - ``irq_n``, clock to output
      - ``core_clk``
-     - 13.66 ns
-     - 5.60 ns
+     - 13.63 ns
+     - 2.94 ns
 
 Before the clock uncertainty of the constraints, the receive inputs leave
-10 - 4.5 - 3.08 = 2.4 ns of setup margin and 1 - 0.60 = 1.6 ns of hold
-margin, and the SPI inputs 50 - 45 - 4.33 = 0.67 ns and 0.6 ns against the
-constraints' hold of 0 ns. The constraints' 1.5 ns of setup uncertainty on
-``spi_sclk`` turns run 16's SPI setup into a miss of 0.83 ns, which the
-present constraints hold the layout to. The models relate
+10 - 4.5 - 2.86 = 2.64 ns of setup margin and 1 + 0.60 = 1.60 ns of hold
+margin. The SPI inputs, valid 20 ns after the falling edge, arrive 45 ns
+after the rising edge that comes before it and leave 50 - 45 - 2.74 =
+2.26 ns of setup margin, 0.76 ns after the constraints' 1.5 ns of setup
+uncertainty on ``spi_sclk``, and 0.38 ns of hold margin against the
+constraints' hold of 0 ns from the rising edge (a mode-0 master holds them
+until the falling edge, 25 ns at 20 MHz). The models relate
 ``tb_out``, ``tb_in`` and ``pkt_tx`` to the source clocks ``core_clk`` and
 ``pkt_rx_clk``, since the generated clocks ``tb_clk`` and ``pkt_tx_clk``
 start at their own output pins. A Liberty reader drops the arcs of those two

@@ -294,7 +294,7 @@ Area is standard-cell area without pads and macros.
      - 
    * - 27
      - 0f0e468, clean checkout
-     - make signoff with the soft reset's abort count; router clean after 15 iterations; ECO try not kept; sign-off not ended at this record
+     - make signoff with the soft reset's abort count; router clean after 15 iterations; ECO try not kept; the fallback stopped at its supply check, no GDS or sign-off
      - -0.027 (placement); -1.598 (global route, before repair); 0.000 (end of global route); -0.566 (extracted route); -1.024 (ECO try)
      - -135.64 (global route, before repair); 0.00 (end of global route); -11.72 (extracted route)
      - 0.006 (slow, end of global route; fast: 41 endpoints, 46 delay cells); -0.281 (slow, extracted route)
@@ -302,7 +302,16 @@ Area is standard-cell area without pads and macros.
      - 0 router violations after iteration 15
      - 84,792
      - 
-
+   * - 28
+     - 43dcb16, run 27's build folder
+     - ECO's mending rounds on run 27's try (try and first round put in place by hand, runs/r28), final, GDS, hand-off views, whole sign-off
+     - -0.851 (first mending round, extracted); 0.000 (second round, extracted, kept)
+     - -2.92 (first mending round); 0.00 (second round)
+     - 0.014 (slow, first round); 0.030 (slow, second round)
+     - 0
+     - 0 router violations after the second round's four iterations and one antenna round
+     - 84,792
+     - 
 
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
 r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst, run 6 in
@@ -314,4 +323,4 @@ r14_clean_checkout_after_name_fix.rst, run 15 in
 r15_slew_target_eco_six_chains.rst, run 16 in r16_clean_checkout_six_chains.rst, run 17 in
 r17_bank_passages.rst, run 18 in r18_repair_at_global_route.rst, run 19 in r19_clean_checkout_routed.rst, run 20 in r20_bench_survivors.rst, run 21 in r21_bench_reorder_gates.rst, run 22 in r22_clean_checkout_eco.rst, run 23 in r23_clean_checkout_grt_hold.rst, run 24 in r24_clean_checkout_hold_reroute.rst, run 25 in
 r25_clean_checkout_incremental_hold.rst, run 26 in r26_clean_checkout_repairs.rst, run 27 in
-r27_clean_checkout_soft_reset_count.rst.
+r27_clean_checkout_soft_reset_count.rst, run 28 in r28_eco_mending_rounds.rst.

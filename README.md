@@ -12,8 +12,7 @@ a March BIST.
 
 ![routed layout](doc/images/natore_routed.png)
 
-The picture is the routed design of run 16 (`make signoff` on a clean
-checkout of c5ef4ea, drawn by `flow/layout_picture.py` from the streamed GDS
+The picture is the routed design of run 28 (runs/r28, drawn by `flow/layout_picture.py` from the streamed GDS
 before fill): the playout banks in the north-east, bundle state and map
 stacked below the east bank column, the south-east column of memories 100 um
 east of the keep-out, and the south-west quarter kept empty for the next
@@ -26,28 +25,18 @@ on the floorplan of 3caa43c, with a 100 um gap between the bank columns and a
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off is run 16's
-(runs/r16_clean_checkout_six_chains.rst): `make signoff` on a clean checkout
-of c5ef4ea, SIGNOFF FAIL with 21 checks passing, and its failing items stand
-in signoff/pending with their figures. Seven whole runs of the new flow
-have followed, none yet to a sign-off. Runs 19, 22, 23 and 24 (runs/r19 to
-runs/r24) each routed to no violations by the router's count, and each
-ended before its GDS; the fixes that they led to are listed in their
-records. Run 25 stood at 1,476 router violations after its tenth iteration,
-most of them north-east of the keep-out's corner, and run 26 ended in its
-router's third iteration, its build folder lost with the machine. The last:
-
-* Run 27 (runs/r27_clean_checkout_soft_reset_count.rst, clean checkout of
-  0f0e468) lays out every repair to date: the four RTL repairs under the
-  RTL freeze below, the SPI input budget counted from the falling edge
-  (453eb39) and the soft reset's abort count (0f0e468). Its stages up to
-  the router took 52 minutes, its global route needed 41 hold endpoints
-  mended (run 26: 233), and the router was clean after 15 iterations in
-  99 minutes. On the extracted route, setup read -0.566 ns and hold
-  -0.281 ns at the slow corner. The ECO's try read -1.024 ns of setup and
-  was not kept, so the routed database, with its hold misses, went on to
-  its antenna rounds, the GDS and the sign-off, which had not ended at this
-  writing.
+The design is **not signed off**. The last whole sign-off is run 28's
+(runs/r28_eco_mending_rounds.rst): run 27's route of 0f0e468 with the ECO's
+try and two mending rounds (flow at 43dcb16; the try and the first round were
+put in place by hand from the same scripts, as the record says), then the
+final database, GDS, hand-off views and `signoff run`. SIGNOFF FAIL with 20
+checks passing. Slack (63 of 64 items), routing, antenna and IR drop measured
+within their limits; each failed only on its stale pending row, which is now
+removed. DRC (3 of 4 items) and LVS (26 of 27 items) fail, and clocks,
+electrical and record stay open with their rows in signoff/pending; their run
+28 figures are not yet read into those rows. The own checks passed. The
+ECO's second round read setup 0.000 ns and hold 0.030 ns at the slow corner
+on the flow's extraction. The picture above is run 28's.
 
 A clean-checkout `make signoff` takes about seven hours on this machine,
 an estimate from run 27's stage times: 52 minutes to the router, 99 in the
