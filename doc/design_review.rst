@@ -159,7 +159,10 @@ that covers the case.
      - An entry ends when the playout leaves its pair, and with no live entry
        any sequence number starts a new window. A restart then costs at most
        the 2 ms that the banks hold.
-     - playout run, far-end restart with a backward sequence jump
+     - playout run, far-end restart with a backward sequence jump, on
+       bundles 3, 6, 45 and 126, so that the entries end in four of the
+       reorder table's sixteen clock-gate groups (both halves of the
+       first, a middle one and the last)
    * - R14
      - Pair p + 8 uses the bank words of pair p. A packet accepted eight pairs
        ahead overwrites the pair being played, and the playout sends the newer

@@ -1793,7 +1793,12 @@ module natore_tb;
     spi_read(ADDR_ID, 9, words);
   endtask
 
-  // test=playout: reference time wrap, delay 15, window edges, restart, rewrite of delay and reference time
+  // test=playout: reference time wrap, delay 15, window edges, restart (in four clock-gate groups of the reorder
+  // table), rewrite of delay and reference time
+
+  // bundles that run bundle 3's far-end restart in other clock-gate groups of the reorder table (eight
+  // bundles to a gate): in the first group's upper half, in a middle group and in the last group
+  localparam int RESTART_BUNDLES[3] = '{6, 45, 126};
 
   task automatic test_playout();
     bit [63:0] words[$];
@@ -1801,6 +1806,7 @@ module natore_tb;
     bit [15:0] sequence_number = 16'h0300;
     longint earlier[BUNDLES];
     longint restart_mark;
+    longint restart_marks[3];
     bit [31:0] frame_mark;
     int waited = 0;
     chip_reset(200.0, 1);
@@ -1810,13 +1816,15 @@ module natore_tb;
     plan_bundle(2, 2, 32'h0000_00F0, 4, 1, 0, 0);
     plan_bundle(3, 3, 32'h0000_0003, 8, 1, 0, 0);
     plan_bundle(4, 4, 32'h0000_0F00, 4, 1, 1, 0);
+    foreach (RESTART_BUNDLES[i]) plan_bundle(RESTART_BUNDLES[i], 5 + i, 32'h0000_0003, 8, 1, 0, i % 2);
     configure_held(0, 4);
+    foreach (RESTART_BUNDLES[i]) configure_held(RESTART_BUNDLES[i], RESTART_BUNDLES[i]);
     loop_mode = 1;
     loop_delay = 60000.0;
 
     // in the first frame of a pair: the far end of bundle 3 runs with high sequence numbers, so sequence 0
     // is out of window while they live; bundle 2 gets the window edges, a packet in the first frame of its
-    // own pair, and one ending in error
+    // own pair, and one ending in error. The restart bundles, with bundle 3's delay, take its packets.
     wait_pair_start();
     wait_byte_time(600);
     frame_mark = model.frame;
@@ -1824,6 +1832,11 @@ module natore_tb;
     rx_push(far_frame(3, 16'd1000, pair + 2, $realtime));
     rx_push(far_frame(3, 16'd1001, pair + 3, $realtime));
     rx_push(far_frame(3, 16'd0, pair + 4, $realtime));
+    foreach (RESTART_BUNDLES[i]) begin
+      rx_push(far_frame(RESTART_BUNDLES[i], 16'd1000, pair + 2, $realtime));
+      rx_push(far_frame(RESTART_BUNDLES[i], 16'd1001, pair + 3, $realtime));
+      rx_push(far_frame(RESTART_BUNDLES[i], 16'd0, pair + 4, $realtime));
+    end
     pair = playout_pair(2);
     rx_push(far_frame(2, sequence_number, pair + 7, $realtime));
     rx_push(far_frame(2, sequence_number + 1, pair + 8, $realtime));
@@ -1850,14 +1863,21 @@ module natore_tb;
     end
 
     // the far end of bundle 3 restarts at sequence 0 once its entries have ended; the later entry's pair
-    // leaves playout in the seventh frame after the first packets
+    // leaves playout in the seventh frame after the first packets. An entry ends when its retire clocks
+    // the bundle's own gate, and a live one would put the restart out of window.
     while (model.frame != frame_mark + 7) wait_byte_time(0);
     wait_byte_time(600);
     restart_mark = bundle_data_checked[3];
     rx_push(far_frame(3, 16'd0, playout_pair(3) + 2, $realtime));
     rx_push(far_frame(3, 16'd1, playout_pair(3) + 3, $realtime));
+    foreach (RESTART_BUNDLES[i]) begin
+      restart_marks[i] = bundle_data_checked[RESTART_BUNDLES[i]];
+      rx_push(far_frame(RESTART_BUNDLES[i], 16'd0, playout_pair(3) + 2, $realtime));
+      rx_push(far_frame(RESTART_BUNDLES[i], 16'd1, playout_pair(3) + 3, $realtime));
+    end
     while (waited < 10 * BYTE_TIMES && (bundle_data_checked[0] == 0 || bundle_data_checked[1] == earlier[1]
-                                        || bundle_data_checked[2] == 0 || bundle_data_checked[3] == restart_mark)) begin
+                                        || bundle_data_checked[2] == 0 || bundle_data_checked[3] == restart_mark
+                                        || !restarts_played(restart_marks))) begin
       wait_bus_cycles(50);
       waited += 50;
     end
@@ -1866,6 +1886,9 @@ module natore_tb;
     if (bundle_data_checked[1] == earlier[1]) bench_error("bundle 1 played no data after its delay was rewritten");
     if (bundle_data_checked[2] == 0) bench_error("bundle 2 played no data");
     if (bundle_data_checked[3] == restart_mark) bench_error("bundle 3 played no data after its far end restarted");
+    foreach (RESTART_BUNDLES[i])
+      if (bundle_data_checked[RESTART_BUNDLES[i]] == restart_marks[i])
+        bench_error($sformatf("bundle %0d played no data after its far end restarted", RESTART_BUNDLES[i]));
 
     // reference time loaded in traffic
     write_word_in_gap(ADDR_REF_TIME, {model.frame[31:1] + 31'd5000, 1'b0}, 1);
@@ -1878,7 +1901,20 @@ module natore_tb;
     require_count("bundle 2 duplicates", model.bundle_count(2, DUPLICATE), 1);
     require_count("bundle 3 out-of-window frames", model.bundle_count(3, OUT_OF_WINDOW), 1);
     require_count("bundle 3 received frames", model.bundle_count(3, RECEIVED), 4);
+    foreach (RESTART_BUNDLES[i]) begin
+      read_counters(RESTART_BUNDLES[i], RESTART_BUNDLES[i], words);
+      require_count($sformatf("bundle %0d out-of-window frames", RESTART_BUNDLES[i]),
+                    model.bundle_count(RESTART_BUNDLES[i], OUT_OF_WINDOW), 1);
+      require_count($sformatf("bundle %0d received frames", RESTART_BUNDLES[i]),
+                    model.bundle_count(RESTART_BUNDLES[i], RECEIVED), 4);
+    end
   endtask
+
+  function automatic bit restarts_played(longint marks[3]);
+    foreach (RESTART_BUNDLES[i])
+      if (bundle_data_checked[RESTART_BUNDLES[i]] == marks[i]) return 0;
+    return 1;
+  endfunction
 
   // test=silent: whole-line bundles on every E1 tributary with the far end silent; a sparse transmit bundle
 
