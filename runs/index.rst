@@ -312,6 +312,16 @@ Area is standard-cell area without pads and macros.
      - 0 router violations after the second round's four iterations and one antenna round
      - 84,792
      - 
+   * - 29 (bench)
+     - 3759a37, far-end restart in four clock-gate groups
+     - RTL bench, coverage and mutants: 28 of 30, 18 of 20 in control; the retire's group decode fault caught by the playout run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
 r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst, run 6 in
@@ -323,4 +333,5 @@ r14_clean_checkout_after_name_fix.rst, run 15 in
 r15_slew_target_eco_six_chains.rst, run 16 in r16_clean_checkout_six_chains.rst, run 17 in
 r17_bank_passages.rst, run 18 in r18_repair_at_global_route.rst, run 19 in r19_clean_checkout_routed.rst, run 20 in r20_bench_survivors.rst, run 21 in r21_bench_reorder_gates.rst, run 22 in r22_clean_checkout_eco.rst, run 23 in r23_clean_checkout_grt_hold.rst, run 24 in r24_clean_checkout_hold_reroute.rst, run 25 in
 r25_clean_checkout_incremental_hold.rst, run 26 in r26_clean_checkout_repairs.rst, run 27 in
-r27_clean_checkout_soft_reset_count.rst, run 28 in r28_eco_mending_rounds.rst.
+r27_clean_checkout_soft_reset_count.rst, run 28 in r28_eco_mending_rounds.rst, run 29 in
+r29_bench_restart_gate_groups.rst.

@@ -59,14 +59,17 @@ sign-off leaves out the kit's extra DRC rules, as a release does at over
 10,000 cells: on run 12 the first of their six decks had not ended after
 more than three hours.
 
-The bench passes all eleven runs (16 items) on the RTL of 0f0e468, and
-passed on the synthesized and final netlists of run 16 from random starts
-(gatesim). Coverage (99.1% of lines, 98.9% of branches) and mutants (28 of
-30, 18 of 20 in control) pass and run in CI; the survivors and why no run
-sees them are in runs/r27_clean_checkout_soft_reset_count.rst. The bench's
-runs take 24.5 s in all (CI test on 532d945), within their 40 s budget. CI
-passed on that clean checkout in 34 min 48 s on three cores beside run
-27's antenna rounds.
+The bench passes all eleven runs (16 items) on the RTL of 0f0e468 with the
+bench of 3759a37, and passed on the synthesized and final netlists of run 16
+from random starts (gatesim). Coverage (99.1% of lines, 98.9% of branches)
+and mutants (28 of 30, 18 of 20 in control) pass and run in CI; the
+survivors and why no run sees them are in
+runs/r27_clean_checkout_soft_reset_count.rst. The playout run's far-end
+restart covers four of the reorder table's clock-gate groups
+(runs/r29_bench_restart_gate_groups.rst). The bench's runs take 34.5 s in all
+when run one after another on an idle machine, within their 40 s budget, but
+56.4 s as the sign-off counts them in CI, nine at a time beside the flow (not
+met there). CI passed on a clean checkout of 3759a37 in 24 min 9 s.
 
 **RTL freeze:** the RTL was frozen at commit 38acfb4. Eleven changes have
 been made since, each with its reason: the reorder table's group clock-gate
@@ -106,12 +109,12 @@ failing test.
 | Cells at synthesis | planned 80,000, at most 160,000 | 84,561 (the size check counts 84,557 without buffers and ties) | c5ef4ea, run 16 |
 | Starting utilization over the L-shaped core | 52% | 52.0% | c5ef4ea, run 16 |
 | Die | square, from 52% | 3.686 mm | ee86cb5, run 9; fixed since |
-| Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | 532d945, CI test (bench) |
-| Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | 532d945, CI test (bench) |
-| Bench | every run passes, all runs under 40 s | 16 of 16 items pass (eleven runs); the runs take 24.5 s in all | 532d945, CI test |
-| Coverage, lines and branches | 90% each | 99.1%, 98.9% | 532d945, CI test |
+| Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | 3759a37, CI test (bench) |
+| Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | 3759a37, CI test (bench) |
+| Bench | every run passes, all runs under 40 s | 16 of 16 items pass (eleven runs); the runs take 34.5 s one after another on an idle machine, 56.4 s as the sign-off counts them in CI beside the flow (not met in CI) | 3759a37, CI test and run 29 |
+| Coverage, lines and branches | 90% each | 99.1%, 98.9% | 3759a37, CI test |
 | Gate-level bench, synthesized and final netlists | every run, from random starts | 18 of 18 items on the run's own final netlist | c5ef4ea, run 16 |
-| Mutants caught | 26 of 30 overall, 14 of 20 in control | 28 of 30, 18 of 20 (survivors in runs/r27) | 532d945, CI test |
+| Mutants caught | 26 of 30 overall, 14 of 20 in control | 28 of 30, 18 of 20 (survivors in runs/r27) | 3759a37, CI test |
 | Placed setup, func, slow corner | within about 5% of the period (WNS no worse than -0.43 ns) | 0.000 ns | e251b63, run 22 |
 | Port budgets counted from the pin (sdc check) | every item | 31 of 31 at sign-off | c5ef4ea, run 16 |
 | Fanout of gated clock roots | at most 8 | 8 after the split (16 in run 9) | 8831603, run 10 |
