@@ -483,8 +483,10 @@ A spare group holds ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
 input of the group is tied low from that tie cell, and no output is connected.
 The groups are placed after global placement on a square grid over the L-shaped
 core, so that every cell is within 150 um of a group. The grid's pitch is
-105 um. Run 16 used 110 um and had 560 groups, 2,800 spare cells (1.99% of
-141,027 instances) and no cell more than 115.2 um from a group.
+100 um, and a group is added wherever a row lies more than 120 um from the
+grid's groups. Run 28 has run 27's 634 groups, 18 of them added off the grid,
+and its own check found the share of spare cells (2% wanted) and the
+distance within their limits; those two figures were not recorded.
 
 ``spare_cells.csv`` gives one row per cell of every group, read from the final
 database.

@@ -964,7 +964,9 @@ TopMetal2 strap, 10 for a TopMetal1 strap).
 
 The core grid takes 5.9 mV, against 7 mV allowed, which is why the 4.4 um
 TopMetal2 straps stay as they are. On the same database VSS reads 14.3 mV
-(1.19%), against 17.7 mV (1.47%) at the sign-off of run 16.
+(1.19%), against 17.7 mV (1.47%) at the sign-off of run 16. Run 28's
+sign-off found the drop within 1.6% on both nets; its figures were not
+recorded.
 
 Power of the two loads
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1065,7 +1067,8 @@ all) and 79.4 mW in the 5,387 buffers behind the gates. A clear therefore
 opens the gates for its first cycle only, which clears every register, and
 the table then holds its cleared state with its clock stopped. The pass
 should then draw about 132 mW, most of it in the 14 macros (an estimate from
-run 16's figures, not yet measured).
+run 16's figures; run 28's sign-off measured the pass, but its figure was not
+recorded).
 
 On run 16's netlist and parasitics, ``make power-workload`` read 61.1 mW
 over 550.7 us of the full receive bus, against 264.8 mW for the BIST pass

@@ -116,7 +116,18 @@ the row``); the rows are removed. Slack passed 63 of its 64 items with that
 row. Clocks: clock-pin slew 223.61 ps at the typical corner on 10 of 18,131
 pins (150 ps allowed, ``u_rx_fifo.start_count[4]``), and one port register of
 ``core_clk`` in shift 1.76 ns from the mean (1.5 ns allowed,
-``u_reorder_table.row_live[3]``). DRC (3 of 4 items) and LVS (26 of 27) failed;
-their figures, and those of electrical, are not read into this record yet.
-The own checks passed. ``scripts/port_timing.py`` read the hand-off models
-for the integration chapter's port table.
+``u_reorder_table.row_live[3]``). DRC and LVS failed, with 3 of 4 and 26 of
+27 items passing. The own checks passed. ``scripts/port_timing.py`` read the
+hand-off models for the integration chapter's port table.
+
+The summary line names no passing check, and its list of checks that were
+not applicable was not kept. By count, the 20 that passed are the 21 that
+passed in run 16 less lock, which in a clone under ``/var/cache`` has
+nothing to compare and is then not applicable. Frozen, rebuilt, levels and
+faults have nothing to judge in this configuration, as in run 16, and no
+other check of the block can be not applicable here.
+
+The build folder was lost with the machine before the DRC and LVS checks'
+failing items, the electrical and record figures, the power and static drop,
+and the slack check's own figures were read. They are not recorded; the
+next whole sign-off measures them again.

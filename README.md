@@ -17,8 +17,7 @@ before fill): the playout banks in the north-east, bundle state and map
 stacked below the east bank column, the south-east column of memories 100 um
 east of the keep-out, and the south-west quarter kept empty for the next
 revision's PLL. The dense horizontal bands across the banks are the nets
-between the north-west logic and the memories. The thin wires that hug the
-notch's edges are nets that the ECO routed again round it (runs/r16). The
+between the north-west logic and the memories. The
 placed picture in doc/images/natore_placed.png is run 17's: the same netlist
 on the floorplan of 3caa43c, with a 100 um gap between the bank columns and a
 60 um strip between the east column and the core's edge.
@@ -29,14 +28,16 @@ The design is **not signed off**. The last whole sign-off is run 28's
 (runs/r28_eco_mending_rounds.rst): run 27's route of 0f0e468 with the ECO's
 try and two mending rounds (flow at 43dcb16; the try and the first round were
 put in place by hand from the same scripts, as the record says), then the
-final database, GDS, hand-off views and `signoff run`. SIGNOFF FAIL with 20
-checks passing. Slack (63 of 64 items), routing, antenna and IR drop measured
-within their limits; each failed only on its stale pending row, which is now
-removed. DRC (3 of 4 items) and LVS (26 of 27 items) fail, and clocks,
-electrical and record stay open with their rows in signoff/pending; their run
-28 figures are not yet read into those rows. The own checks passed. The
-ECO's second round read setup 0.000 ns and hold 0.030 ns at the slow corner
-on the flow's extraction. The picture above is run 28's.
+final database, GDS, hand-off views and `signoff run`. It ended SIGNOFF FAIL.
+Slack, routing, antenna and IR drop were within their limits. DRC and LVS
+failed on one item each, and clocks, electrical and record stayed open. The
+project's own checks passed. The sign-off's summary named the failed and
+open checks and counted 20 passing ones: by that count they are the 21 that
+passed in run 16 less lock, which had nothing to compare in the run's clone
+under /var/cache (runs/r28). Run 28's results were lost with the machine
+before most of its figures were read (DRC, LVS, electrical, record, power,
+static drop and the slack check's own), so the table below gives those items
+without a figure.
 
 A clean-checkout `make signoff` takes about seven hours on this machine,
 an estimate from run 27's stage times: 52 minutes to the router, 99 in the
@@ -44,23 +45,15 @@ router, over two hours in the ECO's try and its fallback, then the GDS,
 the hand-off views and about 75 minutes of sign-off. That is over its
 six-hour target.
 
-On run 16's GDS the flow's metal fill gives every 800 um window of Metal2
-to Metal5 28.0% or more (0d87950), and an estimate on run 16's database
-reads the grid's static drop at 1.26% on VDD (2.13% at its sign-off). CI
-passed on clean checkouts of a14b583 and 3f33e00 in 20 min 51 s and
-18 min 44 s on three otherwise idle cores, on b74111e in 29 min 12 s
-on three cores beside run 24's ECO, and on 2816b8d in 24 min 49 s on three
-cores beside run 25's router.
-
-Open, with the figures in signoff/pending: run 16's routing, antenna, DRC,
-LVS, slack, electrical, clocks, IR and record items and the own check's
-spare share, each until a whole sign-off on the new flow measures it. The
+Open, each with a row in signoff/pending that gives run 28's figure or says
+that it was not recorded: DRC, LVS, clocks (a `core_clk` port register in
+shift and clock-pin slew at the typical corner), electrical and record. The
 sign-off leaves out the kit's extra DRC rules, as a release does at over
 10,000 cells: on run 12 the first of their six decks had not ended after
 more than three hours.
 
 The bench passes all eleven runs (16 items) on the RTL of 0f0e468 with the
-bench of 3759a37, and passed on the synthesized and final netlists of run 16
+bench of 3759a37, and passed on the synthesized and final netlists of run 28
 from random starts (gatesim). Coverage (99.1% of lines, 98.9% of branches)
 and mutants (28 of 30, 18 of 20 in control) pass and run in CI; the
 survivors and why no run sees them are in
@@ -69,7 +62,8 @@ restart covers four of the reorder table's clock-gate groups
 (runs/r29_bench_restart_gate_groups.rst). The bench's runs take 34.5 s in all
 when run one after another on an idle machine, within their 40 s budget, but
 56.4 s as the sign-off counts them in CI, nine at a time beside the flow (not
-met there). CI passed on a clean checkout of 3759a37 in 24 min 9 s.
+met there). CI passed on clean checkouts of 3759a37 and d552f0f in 24 min
+9 s and 21 min 3 s.
 
 **RTL freeze:** the RTL was frozen at commit 38acfb4. Eleven changes have
 been made since, each with its reason: the reorder table's group clock-gate
@@ -106,29 +100,29 @@ failing test.
 
 | Target (specification) | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Cells at synthesis | planned 80,000, at most 160,000 | 84,561 (the size check counts 84,557 without buffers and ties) | c5ef4ea, run 16 |
+| Cells at synthesis | planned 80,000, at most 160,000 | 84,792 at synthesis (run 27); the size check passed in run 28 on the same netlist, its count not recorded | 0f0e468, runs 27 and 28 |
 | Starting utilization over the L-shaped core | 52% | 52.0% | c5ef4ea, run 16 |
 | Die | square, from 52% | 3.686 mm | ee86cb5, run 9; fixed since |
 | Receive throughput (full bus) | at least 1.0 byte per cycle | 1.0000 | 3759a37, CI test (bench) |
 | Transmit frames per frame pair, 128 bundles | at least 128 | 128.00 | 3759a37, CI test (bench) |
 | Bench | every run passes, all runs under 40 s | 16 of 16 items pass (eleven runs); the runs take 34.5 s one after another on an idle machine, 56.4 s as the sign-off counts them in CI beside the flow (not met in CI) | 3759a37, CI test and run 29 |
 | Coverage, lines and branches | 90% each | 99.1%, 98.9% | 3759a37, CI test |
-| Gate-level bench, synthesized and final netlists | every run, from random starts | 18 of 18 items on the run's own final netlist | c5ef4ea, run 16 |
+| Gate-level bench, synthesized and final netlists | every run, from random starts | passed in run 28; its item count was not recorded | 43dcb16 on the route of 0f0e468, run 28 |
 | Mutants caught | 26 of 30 overall, 14 of 20 in control | 28 of 30, 18 of 20 (survivors in runs/r27) | 3759a37, CI test |
-| Placed setup, func, slow corner | within about 5% of the period (WNS no worse than -0.43 ns) | 0.000 ns | e251b63, run 22 |
-| Port budgets counted from the pin (sdc check) | every item | 31 of 31 at sign-off | c5ef4ea, run 16 |
+| Placed setup, func, slow corner | within about 5% of the period (WNS no worse than -0.43 ns) | -0.027 ns | 0f0e468, run 27 (the placement that run 28 continues) |
+| Port budgets counted from the pin (sdc check) | every item | passed in run 28; its item count was not recorded | 43dcb16 on the route of 0f0e468, run 28 |
 | Fanout of gated clock roots | at most 8 | 8 after the split (16 in run 9) | 8831603, run 10 |
-| Global route overflow | none | 0 | e251b63, run 22 |
-| Detailed route violations | none | 0 after 20 iterations and three antenna rounds (run 19: nine); the routing check of run 16 listed 5,036 and 180 shorts, run 22's sign-off pending | e251b63, run 22 |
-| Setup and hold at sign-off | WNS >= 0 in every mode and corner | setup -13.99 ns (slow, after the ECO's detours; -4.33 ns on the route before it); hold -0.049 ns (slow), -0.169 ns (fast, shift); recovery -5.54 ns (not met) | c5ef4ea, run 16 |
-| Port skew and clock slew | 0.5 ns; 150 ps | pkt_rx_clk port registers 0.85 ns (slow); clock slew 594 ps (typical) on 21 pins (not met) | c5ef4ea, run 16 |
-| Decap share of free row sites | at least 70% | 75.0% | c5ef4ea, run 16 |
-| Spare groups | at least 2% of instances, one within 150 um of every cell | 1.99% (not met; 105 um grid in 568e040), 115.2 um | c5ef4ea, run 16 |
-| TopMetal2 spacing beside wide lines | 5 um | 0 runs closer | c5ef4ea, run 16 |
-| DRC, LVS, antenna | see specification | DRC: 1,707 markers in 18 rules (3 of 21 items pass); LVS: 25 of 26 items, 68 shorts; antenna: 837 nets over the rule (not met) | c5ef4ea, run 16 |
-| IR drop, static, BIST pass | 1.6% | 2.13% on VDD (not met), VSS within | c5ef4ea, run 16 |
-| Power, BIST pass, typical | figure recorded | 264.8 mW | c5ef4ea, run 16 |
-| Power, full receive bus, typical (the other peak load) | smaller than the BIST pass, or it becomes the workload | 61.1 mW (estimate, `make power-workload` on run 16's netlist and parasitics) | 1dcfe1c (merged in 0b95d4d), on run 16's files |
+| Global route overflow | none | 0 after 14 rip-up iterations | 0f0e468, run 27 (the route that run 28 continues) |
+| Detailed route violations | none | 0: the router was clean after the ECO's second mending round, and the sign-off's routing check met every item | 43dcb16 on the route of 0f0e468, run 28 |
+| Setup and hold at sign-off | WNS >= 0 in every mode and corner | met: the slack check passed every setup, hold, recovery, removal, gating and pulse-width item in every mode and corner; its slack figures were not recorded. The ECO's second mending round read setup 0.000 ns and hold 0.030 ns (slow, func) on the flow's extraction | 43dcb16 on the route of 0f0e468, run 28 |
+| Port skew and clock slew | port registers within 3% of the period or 0.5 ns of the mean, whichever is larger (1.5 ns in shift); clock-pin slew 150 ps at the typical corner | a `core_clk` port register in shift 1.76 ns from the mean; 223.61 ps on 10 of 18,131 clock pins (not met) | 43dcb16 on the route of 0f0e468, run 28 |
+| Decap share of free row sites | at least 70% | met (the own checks passed); the share was not recorded | 43dcb16 on the route of 0f0e468, run 28 |
+| Spare groups | at least 2% of instances, one within 150 um of every cell | met (the own checks passed); share and distance were not recorded | 43dcb16 on the route of 0f0e468, run 28 |
+| TopMetal2 spacing beside wide lines | 5 um | 0 runs closer (the own check passed) | 43dcb16 on the route of 0f0e468, run 28 |
+| DRC, LVS, antenna | see specification | DRC: 3 of 4 items pass, the failing item not recorded (not met); LVS: 26 of 27 items pass, the failing item not recorded (not met); antenna: no violation | 43dcb16 on the route of 0f0e468, run 28 |
+| IR drop, static, BIST pass | 1.6% | within the limit on VDD and VSS; the drops were not recorded | 43dcb16 on the route of 0f0e468, run 28 |
+| Power, BIST pass, typical | figure recorded | not recorded: the power check passed in run 28, but its figure was not read before the run's results were lost with the machine (not met) | 43dcb16 on the route of 0f0e468, run 28 |
+| Power, full receive bus, typical (the other peak load) | smaller than the BIST pass, or it becomes the workload | 61.1 mW against 264.8 mW for the BIST pass (estimates, `make power-workload` and the sign-off on run 16's netlist and parasitics; not repeated since) | 1dcfe1c (merged in 0b95d4d), on run 16's files |
 
 ## Use
 
