@@ -322,6 +322,16 @@ Area is standard-cell area without pads and macros.
      - 
      - 
      - 
+   * - 30
+     - d552f0f, clean checkout
+     - make signoff; every stage to the router gave run 27's figures; in the ECO's try when recorded (runs/r30)
+     - -0.027 (placement); -1.598 (global route, before repair); 0.000 (end of global route)
+     - -135.64 (global route, before repair); 0.00 (end of global route)
+     - 0.006 (slow, end of global route; fast: 41 endpoints, 46 delay cells)
+     - 0
+     - 0 router violations after iteration 15
+     - 84,792
+     - 
 
 Records: run 1 in r01_sizing.rst, run 2 in r02_first_placement.rst, run 3 in
 r03_first_bench.rst, run 4 in r04_placement_with_scan.rst, run 5 in r05_first_clock_tree.rst, run 6 in
@@ -334,4 +344,4 @@ r15_slew_target_eco_six_chains.rst, run 16 in r16_clean_checkout_six_chains.rst,
 r17_bank_passages.rst, run 18 in r18_repair_at_global_route.rst, run 19 in r19_clean_checkout_routed.rst, run 20 in r20_bench_survivors.rst, run 21 in r21_bench_reorder_gates.rst, run 22 in r22_clean_checkout_eco.rst, run 23 in r23_clean_checkout_grt_hold.rst, run 24 in r24_clean_checkout_hold_reroute.rst, run 25 in
 r25_clean_checkout_incremental_hold.rst, run 26 in r26_clean_checkout_repairs.rst, run 27 in
 r27_clean_checkout_soft_reset_count.rst, run 28 in r28_eco_mending_rounds.rst, run 29 in
-r29_bench_restart_gate_groups.rst.
+r29_bench_restart_gate_groups.rst, run 30 in r30_clean_checkout_repeat.rst.

@@ -39,11 +39,11 @@ before most of its figures were read (DRC, LVS, electrical, record, power,
 static drop and the slack check's own), so the table below gives those items
 without a figure.
 
-A clean-checkout `make signoff` takes about seven hours on this machine,
-an estimate from run 27's stage times: 52 minutes to the router, 99 in the
-router, over two hours in the ECO's try and its fallback, then the GDS,
-the hand-off views and about 75 minutes of sign-off. That is over its
-six-hour target.
+A clean-checkout `make signoff` takes seven hours or more, an estimate from
+stage times: 52 minutes to the router and 99 in it in run 27, 89 and 161 in
+run 30 (the same stages with the same figures, runs/r30), then over two
+hours of ECO, the GDS, the hand-off views and about 75 minutes of sign-off.
+That is over its six-hour target.
 
 Open, each with a row in signoff/pending that gives run 28's figure or says
 that it was not recorded: DRC, LVS, clocks (a `core_clk` port register in
