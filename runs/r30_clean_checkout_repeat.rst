@@ -52,9 +52,10 @@ State when recorded
 
 The ECO's try (``flow/eco.tcl``) was in its router pass. Up to there it
 repeated run 27's try: the extracted route read setup -0.566 ns (tns
--11.72 ns) and hold -0.281 ns at the slow corner, the try placed 23 delay
-cells and routed 639 nets again, and its router read 53,604 and 11,271
-violations after its first two iterations. The rest of the try, the two
+-11.72 ns) and hold -0.281 ns at the slow corner, and the try placed 23
+delay cells and routed 639 nets again. Its router then read 53,604 and
+11,271 violations after its first two iterations (run 27's record gives
+only its last). The rest of the try, the two
 mending rounds, the GDS, the hand-off views and the sign-off had not run,
 so this run gives no sign-off figure yet. Whether the try and the first
 round come out as the databases that run 28 put in place stays open until
